@@ -1,0 +1,466 @@
+odivelas-RTMR specification
+===========================
+
+odivelas-RTMR is the link-layer core of an x8 PCIe 6.0/CXL retimer. Every lane carries two
+independent streams. The ``dn`` direction takes words from the upstream PHY on the north edge and
+sends them to the downstream PHY on the south edge, and the ``up`` direction runs the other way.
+Each lane-direction retimes its stream through an elastic buffer, parses ordered sets, rewrites
+selected TS1/TS2 fields and hands the words to the transmit clock. A central controller keeps
+the rewrites of all sixteen lane-directions identical and records them in trace SRAMs that a
+management processor reads over AHB-Lite.
+
+The ports, registers and field layouts are in :doc:`interface`. This page says what the block
+does with them. The block is built in ASAP7 and signed off at SS (0.63 V, 100 C) with 5% OCV for
+setup, and at SS and FF for hold.
+
+Levels and units
+----------------
+
+The lane partition ``rtmr_lane`` is hardened once and placed eight times as ``u_lane_0`` to
+``u_lane_7``. Lanes 0 to 3 sit west of the central column in R0, and lanes 4 to 7 sit east of it
+mirrored (MY). The top ``rtmr_top`` holds the column's own logic and the sixteen trace SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - unit
+     - clock
+     - job
+   * - ``rtmr_rx_port``
+     - receive
+     - registers the received word at the pin
+   * - ``rtmr_elastic_buffer``
+     - receive to core
+     - ``EB_DEPTH`` word slots with Gray pointers, start at an EIEOS after an arm, common
+       read, SKP add and drop
+   * - ``rtmr_os_parser``
+     - core
+     - finds ordered sets in 128b/130b blocks and flits, checks framing, emits field records
+   * - ``rtmr_os_modifier``
+     - core
+     - holds the stream 9 cycles, then overrides fields and recomputes their checks
+   * - ``rtmr_tx_fifo``
+     - core to transmit
+     - 8 words with Gray pointers, read by the common transmit strobe, drives the transmit
+       register
+   * - ``rtmr_eq_tracker``
+     - core
+     - follows the equalization phase and switches the lane between forwarding and execution
+   * - ``rtmr_pacing``
+     - core and transmit
+     - one per direction: mask, arm, release, common read enable, SKP command and transmit
+       strobe
+   * - ``rtmr_negotiation``
+     - core
+     - registers the sixteen records, compares them and broadcasts the decision
+   * - ``rtmr_trace``
+     - core
+     - writes records with timestamps into the trace SRAMs and serves trace reads
+   * - ``rtmr_ahb_slave``
+     - fabric and core
+     - AHB-Lite registers, configuration transfer to the core, status and trace reads
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper:
+``rtmr_sram_128x64`` around ``fakeram7_128x64``, ``rtmr_clock_gate`` around ``ICGx1``,
+``rtmr_clock_mux``, ``rtmr_sync_bit`` (two flops) and ``rtmr_reset_sync``.
+
+Normal operation
+----------------
+
+Receive and buffer write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive port registers data, sync header, block start and valid on every edge of the
+recovered clock. The buffer's write side stores every word-clock slot, valid or not, as one slot
+of 70 bits: the word, the sync header, block start, valid, a start mark and the arm epoch. So a
+slot always stands for one receive clock period, and center fill (8 of 16 slots) is 8 ns at
+either rate.
+
+The write side is idle after reset. An arm from the core side (a toggle through a two-flop
+synchronizer) makes it write every slot with the start mark clear until the first valid word
+that begins an EIEOS, which it writes with the start mark set and the arm epoch of that arm. It
+then writes every slot until the next arm or reset. The write pointer never jumps: it moves by
+one slot at a time in Gray code, so the core side can follow it through a two-flop synchronizer.
+
+The write side also watches for overflow. If a write would reach the slot that the core side
+(seen through its synchronized read pointer) has not read, it stops writing and raises the
+buffer's fault until the next arm.
+
+Start and release
+~~~~~~~~~~~~~~~~~
+
+All eight lanes of one side share one far transmitter, so they run at one frequency with
+arbitrary phase and up to 4 ns of arrival skew. ``rtmr_pacing`` makes every decision that moves
+the lanes of a direction, once, in the column, and delivers it over equal register stages, so
+that no lane moves on its own synchronizer.
+
+A lane is ready when its receive side is out of reset with valid words arriving (a valid word in
+each four receive cycles), its buffer's core side is out of reset, and its buffer shows no
+fault. A direction is armed:
+
+- automatically, when it is enabled (``CTRL.DN_EN`` or ``UP_EN``), not running, and its set of
+  ready lanes is not empty and has not changed for 64 core cycles;
+- by software, with ``CTRL.DN_ARM`` or ``UP_ARM``, whenever it is enabled and a lane is ready;
+- again by itself, when the lanes of an arm don't start together (below).
+
+At an arm, the mask becomes the set of ready lanes, and each of them gets the arm pulse. A
+lane's core side then reads and discards every slot until it finds the start mark of the current
+epoch, stops there and reports ``ebs_started``. Because each lane starts at its first EIEOS after
+the arm, the buffers hold streams aligned on content, and the block removes the arrival skew
+instead of adding to it.
+
+An arm can land between the arrivals of one EIEOS at different lanes. The early lanes then start
+on that EIEOS and the late ones on the next, which comes many ordered sets later. To catch this,
+pacing requires every masked lane to report its start within 12 core cycles (10.7 ns) of the
+first. That window covers the 4 ns of arrival skew and the synchronizer's uncertainty, and is
+far shorter than the gap between two EIEOSs (at least 64 words). If a lane misses the window,
+pacing counts a late start and arms the direction again, which flushes every buffer.
+
+Release waits until the fill of the fullest-lagging masked lane, as seen in the column,
+reaches the release threshold. The fill reaches the column late: it passes the pointer
+synchronizer, the lane's output register and the column's input register, and the read enable
+goes back through the column's output register and the lane's input register before the first
+read. Meanwhile each buffer keeps filling at the receive rate. The threshold is therefore set
+below center fill by the slots that arrive during that loop, so that the latest lane holds
+center fill when the first read happens. The threshold is a constant of ``rtmr_pacing``, derived
+in :ref:`release-threshold`.
+
+Common read and pacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+After release, pacing sends one read enable to every masked lane of the direction in the same
+cycle. Each read moves the read stage of every masked lane one slot on. A lane reads a slot only
+when its own fill is at least one; a read enable that finds the buffer empty is an underflow,
+which raises the fault, so the lane leaves the mask and never sends a slot twice.
+
+Pacing issues a read enable while the words in flight, between the read stage and the transmit
+register, stay below the set point of the current rate. It counts words entering the pipeline
+from the ``ebs_word`` of the lowest-numbered masked lane, which stands for every masked lane
+because their streams are aligned. It counts words leaving the tx FIFOs in the transmit domain
+of the column, and brings that count to the core through a Gray counter and a two-flop
+synchronizer. The set points are constants of ``rtmr_pacing``, one per rate.
+
+The transmit side of pacing moves every tx FIFO of the direction with one strobe,
+``ebc_DIR_tx_read``, delivered over equal register stages. It starts strobing when the words
+written into the FIFOs (the entering count delayed by the fixed pipeline latency, seen in the
+transmit domain through a Gray counter) exceed the words read by the start threshold, and stops
+when none are left. At 64 GT/s it strobes on every transmit cycle and at 32 GT/s on every other
+one, which rebuilds the 32 GT/s valid pattern at the PHY.
+
+SKP add and drop
+~~~~~~~~~~~~~~~~
+
+The receive clocks of one side and the transmit clock differ by up to 5,600 ppm, so a buffer
+gains or loses one slot in about 178 words. The far transmitter sends a SKP ordered set after
+every 37 blocks at 32 GT/s and after every 4 flits (128 words) at 64 GT/s, and the drift between
+two SKP ordered sets stays under one slot.
+
+Pacing watches the fill of the lowest-fill masked lane and holds the SKP command at drop while
+that fill is at least center plus 2, at add while it is at most center minus 2, and at none
+otherwise. In every masked lane, the read stage applies the command to the first ``AA`` word of
+the next SKP ordered set. A drop reads that word's slot and passes nothing on. An add passes the
+word on twice while reading its slot once. Block start goes with the first word that is passed
+on. A SKP ordered set without ``AA`` words is left as it is, and the command waits for the next
+one. Because the lanes are aligned and the command reaches them in one cycle, every lane adds or
+drops at the same SKP ordered set.
+
+Parser and records
+~~~~~~~~~~~~~~~~~~
+
+The parser follows block starts. At 32 GT/s every block is two words, and at 64 GT/s a data
+block is a 32-word flit and an ordered set is two words. SKP ordered sets end with their end
+word at either rate. A missing or early block start is a framing error, reported on
+``sts_DIR_frame_error``, and the parser then follows the block start bit it sees.
+
+After the last word of a TS1, TS2, modified TS1 or TS2, SKP or EIEOS, the parser's record
+register holds the field record for one cycle, with the direction's sequence tag. The tag counts
+records from 0 after each arm, so the masked lanes give one ordered set one tag, in one cycle.
+
+Negotiation and decision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The agreement loop, in core cycles from the record register, is fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - cycle
+     - where
+     - what
+   * - 0
+     - lane
+     - record register drives ``rec_*``, after the ordered set's last word
+   * - 1
+     - column edge
+     - record input register, after up to 300 um of wire
+   * - 2
+     - column
+     - comparison of all records, registered
+   * - 3
+     - column
+     - decision register, one copy per side
+   * - 4
+     - lane
+     - decision input register
+   * - 5
+     - lane
+     - decision stored in the modifier's table under its tag
+
+For each direction, the comparison takes the records of the masked lanes in one cycle. When all
+of them are valid and carry one tag, the decision is valid with that tag and:
+
+- usage is the AND of the masked lanes' usage fields and ``ALT_MASK``;
+- details are those of the lowest-numbered masked lane;
+- vendor is ``VENDOR`` bits 7:0 when the override is enabled, else that of the lowest-numbered
+  masked lane.
+
+When some masked lanes give a record and others don't, or their tags differ, no decision is made
+and the direction's tag mismatch count goes up. Records of unmasked lanes are not compared.
+
+Modifier
+~~~~~~~~
+
+The modifier delays every word by a fixed 9 core cycles after the parser, and then applies the
+rewrite in one more cycle. Decisions are kept in a table of eight entries, indexed by the low
+three bits of the tag and checked against the whole tag, so a decision waits for its own ordered
+set even when later ordered sets have already been decided. A modified TS1 or TS2 takes its
+usage, details and vendor fields from the decision with its own tag, and symbol 15 is
+recomputed. If no decision with its tag is present, the ordered set is forwarded unchanged and
+``sts_DIR_decision_miss`` pulses.
+
+In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
+preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
+is sampled at the first word of each ordered set and holds for both its words. Other fields and
+other ordered sets are carried unchanged, and words stay in order.
+
+Equalization tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker reads the lane's own records in both directions. The phase is the EC field of the
+last TS1 or modified TS1 seen in either direction. The lane is in execution while the phase is 2
+or 3, and forwards in phases 0 and 1. A record of another kind doesn't change the phase.
+
+Transmit FIFO
+~~~~~~~~~~~~~
+
+The modifier writes every valid word into the tx FIFO of 8 words. On each strobe the transmit
+side moves the oldest word into the transmit register, which drives the PHY pins. Without a
+strobe, or with an empty FIFO, the transmit register holds valid 0 with all other outputs 0. A
+strobe into an empty FIFO and a write into a full one raise ``sts_DIR_tx_fault`` until the next
+arm. Neither happens in a masked lane in normal operation. The FIFO's own Gray pointers serve
+only these checks.
+
+Trace
+~~~~~
+
+Each lane-direction has a 128-entry trace SRAM (``2N`` for lane N ``dn``, ``2N+1`` for ``up``).
+Writing ``TRACE_CTRL.ARM`` clears every write pointer and the wrapped flags, clears the freeze
+and starts capture. While armed and not frozen, each record that reaches the column is written
+with its timestamp at the SRAM's write pointer, which then moves on and wraps after 127. The SKP
+filter leaves out SKP records, and the repeat filter leaves out a record equal in all 48 bits to
+the last one written to that SRAM.
+
+A trigger freezes every SRAM at once: ``TRACE_CTRL.TRIGGER``, or with the event trigger enabled,
+a record of any lane-direction whose kind equals the trigger kind and, for kinds 0 to 3, whose EC
+equals the trigger EC. The record that triggers is still written. Capture stops from the next
+cycle, and the trace stays frozen until the next arm.
+
+A trace read fetches the entry that ``TRACE_ADDR`` selects when ``TRACE_DATA_LO`` is read. The
+core side waits for a cycle in which that SRAM is not written, reads the whole 64-bit entry and
+holds it, so ``TRACE_DATA_HI`` then returns the upper half of the same entry. Reads of a trace
+that is still capturing are allowed and return the entry as it is at the read.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric domain holds every config register. A write to one starts a transfer: the fabric
+flips a request toggle, and the core, seeing the synchronized toggle differ from its own
+acknowledge, loads the whole held configuration and sets its acknowledge to match. The fabric
+sees the transfer end when the synchronized acknowledge equals its request. The arm and trigger
+bits are carried as commands inside the held value, cleared when the transfer ends, and acted on
+once at the load. A write to a config register during a transfer waits.
+
+Reads of core registers go through a request and acknowledge handshake with held data, so the
+data phase of such a read takes a few ``hclk`` cycles. The fabric sees the core's reset through
+a two-flop synchronizer (``RESET_STATUS`` bit 0).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - clock
+     - period
+     - uncertainty setup / hold
+     - contents
+   * - ``core_clk``
+     - 0.8888 ns
+     - 26.7 / 8 ps
+     - buffer read sides, parsers, modifiers, pacing, negotiation, trace, SRAMs
+   * - ``tx_clk``
+     - 1.000 ns
+     - 30 / 8 ps
+     - tx FIFO read sides, transmit registers, pacing's transmit side
+   * - ``us_rx_clk_N``, ``ds_rx_clk_N``
+     - 0.997 ns
+     - 30 / 8 ps
+     - receive ports, buffer write sides
+   * - ``hclk``
+     - 4.000 ns
+     - 120 / 8 ps
+     - AHB slave and config registers
+   * - ``test_clk``
+     - 10.00 ns
+     - 300 / 8 ps
+     - every flop, in shift mode only
+
+All clocks are asynchronous to each other, core and transmit included, because the phase of
+the 9:8 divider is unknown after reset. Every crossing is local to one level and is bounded by
+800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - crossing
+     - scheme
+   * - buffer pointers, receive to core and back
+     - Gray code, two-flop ``rtmr_sync_bit``
+   * - tx FIFO pointers, core to transmit and back
+     - Gray code, two-flop ``rtmr_sync_bit``
+   * - pacing word counts, core to transmit and back
+     - Gray code, two-flop ``rtmr_sync_bit``
+   * - buffer arm, core to receive
+     - toggle, two-flop ``rtmr_sync_bit``
+   * - receive ready, receive to core
+     - level, two-flop ``rtmr_sync_bit``
+   * - buffer and FIFO words
+     - held data, qualified by the synchronized pointer
+   * - configuration, fabric to core
+     - held value with a toggle handshake, in the column
+   * - status and trace reads, core to fabric
+     - request and acknowledge toggles, held data, in the column
+   * - core reset status, core to fabric
+     - level, two-flop ``rtmr_sync_bit``
+   * - resets
+     - ``rtmr_reset_sync`` per domain; partner resets through ``rtmr_sync_bit``
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset input. ``rtmr_reset_sync`` asserts its output at once and
+releases it after two edges of its own clock. Its two flops are the only flops with an
+asynchronous reset, and they are left out of the scan chains. Every other flop takes its
+domain's synchronized reset as a synchronous reset on its next clock edge.
+
+Both sides of a crossing reset when either domain's reset asserts. A side sees its partner's
+reset input through a plain two-flop ``rtmr_sync_bit``, never through an asynchronous reset, so
+the partner's reset reaches running logic on a clock edge of its own domain, like any other
+synchronized signal. Valid stays low on both sides until both are out of reset. ``hresetn`` is
+deasserted synchronously to ``hclk`` by the AHB-Lite system, so the AHB slave takes it directly
+as a synchronous reset, timed as an input, and captures the first transfer after it.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``us_rx_rst_n_N``
+     - Lane N's ``dn`` receive port and both sides of its ``dn`` buffer reset. Lane N is no longer
+       ready, leaves the ``dn`` mask and rejoins at the next arm. The other lanes keep
+       forwarding, and lane N's ``up`` direction is not affected.
+   * - ``ds_rx_rst_n_N``
+     - The same for lane N's ``up`` direction.
+   * - ``core_rst_n``
+     - Every core register resets: records, decisions, pacing, masks, the trace state and the
+       core's copy of the configuration. Both sides of every buffer, tx FIFO and pacing count
+       reset, so every transmit port sends valid 0. AHB accesses to config, trace and core
+       registers answer ERROR. When the reset ends, the fabric sends the configuration again,
+       and each enabled direction arms itself once its lanes are ready.
+   * - ``tx_rst_n``
+     - Both sides of every tx FIFO and pacing's transmit counts reset, and so do the core-side
+       pipelines of both directions in every lane. Both directions return to idle and arm again
+       once ``tx_rst_n`` has ended. The buffers are flushed by that arm.
+   * - ``hresetn``
+     - The AHB slave and every fabric register reset. The core's configuration follows: after
+       any transfer in flight has ended, the fabric sends one transfer of the reset values, so
+       the core always ends with the defaults whatever the toggle state was before. Traffic
+       continues, and a direction whose enable or rate changes re-arms as after a write.
+
+No port accepts a transfer while the logic behind it is in reset: receive words are dropped,
+transmit ports send valid 0, and AHB accesses answer as above.
+
+Modes
+~~~~~
+
+Modes are ``func`` (both line rates) and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
+are 1, ``rtmr_clock_mux`` at the root of every domain, in the lanes and in the top, selects
+``test_clk``, every clock gate is open, and the reset synchronizers are bypassed. Scan uses
+``SDFHx1`` flops, swapped in after the floorplan and stitched by location, at most 300 flops a
+chain and one clock domain a chain. Each lane has 32 chains and the column 12.
+
+Budgets
+-------
+
+Forwarding latency
+~~~~~~~~~~~~~~~~~~
+
+Receive pin to transmit pin, with the buffer of the latest lane at center fill:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - 64 GT/s (ns)
+     - 32 GT/s (ns)
+   * - receive register and buffer write
+     - 2.0
+     - 2.0
+   * - buffer at center fill, 8 of 16 slots
+     - 8.0
+     - 8.0
+   * - buffer read, SKP alignment, parser (3 cycles)
+     - 2.7
+     - 2.7
+   * - ordered-set hold and modifier (10 cycles)
+     - 8.9
+     - 8.9
+   * - tx FIFO write, common start, residence
+     - 6.0
+     - 6.0
+   * - transmit register
+     - 1.0
+     - 1.0
+   * - total (limit 30)
+     - 28.6
+     - 28.6
+
+Each buffer slot above 16 adds 0.5 ns at center fill, so latency caps ``EB_DEPTH`` at 18.
+
+.. _release-threshold:
+
+Release threshold
+~~~~~~~~~~~~~~~~~
+
+Between a buffer reaching the release threshold and its first read, the fill passes the
+two-flop pointer synchronizer (1 to 2 core cycles), the lane's ``ebs`` register, the column's
+input register, pacing's release register, the column's ``ebc`` register and the lane's input
+register, about 6 core cycles or 5.3 ns, in which about 5 slots arrive. Once reading starts,
+pacing reads at the core rate until the pipeline holds its set point, which takes back about 2
+slots. The threshold of 5 slots therefore puts the latest lane at about center fill in steady
+state.
+
+Buffer depth
+~~~~~~~~~~~~
+
+The buffer absorbs up to 4 ns of arrival skew between lanes, the SRIS drift between SKP
+ordered sets (under one slot), the SKP hysteresis of two slots each way and the synchronizer's
+uncertainty. With 16 slots and the latest lane at 8, the earliest lane holds about 12.
