@@ -1,0 +1,53 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 8
+
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+REFERENCE = gatesyn ref --threads $(THREADS)
+EQUIVALENCE = eqcheck
+SIMULATOR = poppy
+
+# Synthesis of LEVEL: top, output folder, constraints, libraries, black boxes, then the RTL
+# (synthesize TOP,OUT,SDC,LIBERTY,LEF,BLACKBOX,RTL)
+synthesize = THREADS=$(THREADS) $(SYNTHESIS) $(1) $(2) $(3) $(addprefix LIBERTY=,$(4)) \
+	$(addprefix LEF=,$(5)) $(addprefix BLACKBOX=,$(6)) $(7)
+
+# Equivalence of a placed netlist with the RTL: level, netlist, synthesis stages, RTL, libraries,
+# clocks. The checker refuses paths through a link and inputs in its own folder, so it runs in
+# the real build folder with its inputs one folder below. Scan outputs come off both sides, and
+# scan_en and test_mode are held at 0, so the functional logic is compared.
+# (prove_equal LEVEL,NETLIST,STAGES,RTL,LIBS,CLOCKS)
+define prove_equal
+	@rm -rf $(realpath $(BUILD_FLOW))/$(1)/equivalence
+	@mkdir -p $(realpath $(BUILD_FLOW))/$(1)/equivalence/in
+	$(eval work := $(realpath $(BUILD_FLOW))/$(1)/equivalence)
+	@$(REFERENCE) --top $(1) $(addprefix --lib ,$(5)) --remove-port scan_out \
+		--findings $(work)/in/ref.found -o $(work)/in/ref.v $(4) > $(work)/reference.log 2>&1
+	@awk '/^module / { header = 1 } \
+		header && /^[ \t]*scan_out[,)]/ { sub(/scan_out,/, ""); sub(/,?[ \t]*scan_out\);/, ");"); if ($$0 ~ /^[ \t]*$$/) next } \
+		header && /\);/ { header = 0 } \
+		/^[ \t]*output[ \t]+\[[0-9]+:0\][ \t]+scan_out;/ { sub(/output/, "wire") } \
+		{ print }' $(2) > $(work)/in/net.v
+	@cp -r $(3) $(work)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: $(1)"; \
+	   echo "verilog_design2_top: $(1)"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(6))]"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(work)/job.yaml
+	cd $(work) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+endef
+comma := ,
+space := $(subst ,, )
