@@ -96,8 +96,11 @@ the lanes of a direction, once, in the column, and delivers it over equal regist
 that no lane moves on its own synchronizer.
 
 A lane is ready when its receive side is out of reset with valid words arriving (a valid word in
-each four receive cycles), its buffer's core side is out of reset, and its buffer shows no
-fault. A direction is armed:
+each four receive cycles), its receive clock is running, its buffer's core side is out of reset,
+and its buffer shows no fault. A stopped recovered clock freezes every receive-side flop, valid
+included, so the core side watches the clock itself: the receive side toggles a flop on every
+edge, and the core side, through a two-flop synchronizer, takes the clock as stopped when that
+copy has not changed for 8 core cycles. A direction is armed:
 
 - automatically, when it is enabled (``CTRL.DN_EN`` or ``UP_EN``), not running, and its set of
   ready lanes is not empty and has not changed for 64 core cycles;
@@ -117,8 +120,8 @@ first. That window covers the 4 ns of arrival skew and the synchronizer's uncert
 far shorter than the gap between two EIEOSs (at least 64 words). If a lane misses the window,
 pacing counts a late start and arms the direction again, which flushes every buffer.
 
-Release waits until the fill of the fullest-lagging masked lane, as seen in the column,
-reaches the release threshold. The fill reaches the column late: it passes the pointer
+Release waits until the lowest fill among the masked lanes, as seen in the column, reaches
+the release threshold. The fill reaches the column late: it passes the pointer
 synchronizer, the lane's output register and the column's input register, and the read enable
 goes back through the column's output register and the lane's input register before the first
 read. Meanwhile each buffer keeps filling at the receive rate. The threshold is therefore set
@@ -336,8 +339,10 @@ the 9:8 divider is unknown after reset. Every crossing is local to one level and
      - Gray code, two-flop ``rtmr_sync_bit``
    * - buffer arm, core to receive
      - toggle, two-flop ``rtmr_sync_bit``
-   * - receive ready, receive to core
+   * - receive ready and buffer overflow, receive to core
      - level, two-flop ``rtmr_sync_bit``
+   * - receive clock activity, receive to core
+     - a flop toggled on every receive edge, two-flop ``rtmr_sync_bit``
    * - buffer and FIFO words
      - held data, qualified by the synchronized pointer
    * - configuration, fabric to core

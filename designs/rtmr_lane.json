@@ -1,0 +1,106 @@
+{
+  "top": "rtmr_lane",
+  "files": [
+    "rtl/rtmr_clock_gate.sv",
+    "rtl/rtmr_clock_mux.sv",
+    "rtl/rtmr_sync_bit.sv",
+    "rtl/rtmr_reset_sync.sv",
+    "rtl/rtmr_rx_port.sv",
+    "rtl/rtmr_elastic_buffer.sv",
+    "rtl/rtmr_os_parser.sv",
+    "rtl/rtmr_os_modifier.sv",
+    "rtl/rtmr_tx_fifo.sv",
+    "rtl/rtmr_eq_tracker.sv",
+    "rtl/rtmr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "us_rx_clk",
+      "period_ns": 0.997,
+      "target_ns": 0.997
+    },
+    {
+      "port": "ds_rx_clk",
+      "period_ns": 0.997,
+      "target_ns": 0.997
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "us_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ds_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtmr_tb",
+    "files": [
+      "rtl/rtmr_sram_128x64.sv",
+      "rtl/rtmr_pacing.sv",
+      "rtl/rtmr_negotiation.sv",
+      "rtl/rtmr_trace.sv",
+      "rtl/rtmr_core_status.sv",
+      "rtl/rtmr_ahb_slave.sv",
+      "rtl/rtmr_top.sv",
+      "model/fakeram7_128x64.sv",
+      "model/rtmr_model_pkg.sv",
+      "tb/rtmr_tb_pkg.sv",
+      "tb/rtmr_tb_ahb.sv",
+      "tb/rtmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": [],
+    "instance": "dut.u_lane_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rtmr_lane.tcl",
+    "sdc": [
+      "constraints/rtmr_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

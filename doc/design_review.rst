@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through it.
+Each row below is a fault that was shown with a failing case, the fix now in the design, and the
+test or run that covers it. Rows R1 to R10 come from the first review of the plan and rows S1 to
+S6 from a second one. A row whose cover is marked open has no passing test or run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 9:8 a transmit pointer change lands within about 56 ps of a core edge every 8 ns. With
+       up to 100 ps of clock skew between partitions, two lanes catch it a cycle apart, so their
+       records of one ordered set reach the comparison a cycle apart, SKP steps fall on
+       different ordered sets and two tx FIFOs start a transmit cycle apart (1.1 ns of skew).
+     - high
+     - ``rtmr_pacing`` makes one read enable, one SKP command and one transmit strobe per
+       direction, delivered over equal register stages. Records carry a sequence tag and a
+       mismatch is counted.
+     - the ``workload`` run (``lane_skew_ns``) and the assertion in ``rtmr_negotiation`` that
+       every masked lane presents its record in one cycle
+   * - R2
+     - A TS1's first word leaves the hold before the ordered set's decision arrives, so it goes
+       out with the previous decision while its second word is rewritten for the new one.
+     - high
+     - The record follows the last word, the modifier holds the stream a fixed 9 cycles, and
+       the rewritten fields and their checks are all in the second word or follow the lane's
+       mode sampled at the first.
+     - the ``fields`` and ``rate32`` runs, checked word by word on every lane
+   * - R3
+     - With valid words only in the buffer, center fill at 32 GT/s is 16 ns and latency 34.7 ns.
+       One pacing set point either overflows the tx FIFO at 32 GT/s or underflows it at
+       64 GT/s.
+     - high
+     - The buffer stores every slot with its valid bit, and the set point depends on the rate.
+     - ``FIGURE latency_32g_ns`` and the tx FIFO assertions at both rates
+   * - R4
+     - A reset of one domain alone makes a Gray pointer jump under a live reader, so the far
+       side sees 27 words in a 16-slot buffer or 9 words in an 8-word FIFO.
+     - high
+     - Both sides of every crossing reset when either domain's reset asserts, and valid stays
+       low until both are released. The lane-direction leaves the mask.
+     - the reset runs, one domain at a time in mid-traffic, every port checked
+   * - R5
+     - After a rate change the receivers lock at different times; a lane valid 9 ns late leaves
+       the early lane at 17 words. A lane that loses lock stalls the common read or drives the
+       SKP command to add.
+     - high
+     - A lane mask per direction, an arm, a start at each lane's first EIEOS after it, and a
+       lane that loses lock, valid or a reset leaves the mask until the next arm.
+     - the ``lock`` run
+   * - R6
+     - Through a two-flop synchronizer the AHB slave stays in reset two cycles after
+       ``hresetn`` rises and drops a write that it answers OKAY. A trace read during a core
+       reset waits forever.
+     - high
+     - ``hresetn`` is taken directly as a synchronous reset. Config, trace and core accesses
+       answer ERROR while the core is in reset, and the configuration is resent after it.
+     - the reset runs, with accesses in the first cycle after each reset
+   * - R7
+     - No ASAP7 scan flop has a reset pin, so every flop with an asynchronous reset would stay
+       out of the chains.
+     - high
+     - Only the reset synchronizers have an asynchronous reset. Every other flop resets
+       synchronously.
+     - the scan check and the scan shift simulation (open)
+   * - R8
+     - Back-to-back TS1s wrap an SRAM every 256 ns while one AHB beat takes 16 to 20 ns, so an
+       SRAM is rewritten about 20 times during its own read.
+     - medium
+     - Arm and freeze by a trigger, a readable write pointer, SKP and repeat filters, and each
+       entry read once and held for both beats.
+     - the ``trace`` run
+   * - R9
+     - At 48 x 145 um, swapping 4,450 to 6,000 flops to ``SDFHx1`` takes a lane from 58% to 63
+       or 64%.
+     - medium
+     - Utilization is measured on the placed scan netlist, and the lane is sized from it.
+     - the floorplan check on the placed scan netlist
+   * - R10
+     - Eight SRAMs at 4 mW on about 3,900 um2 make 8.2 W/mm2. With 40 um bumps the drop over a
+       group reads 4 to 9%, against the top's 2%.
+     - medium
+     - Bumps at 20 um over the groups with pad-shaped sources, and an M5 macro grid across the
+       SRAMs' M4 supply stripes.
+     - the top's static IR drop with the bump sources (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Back-to-back modified TS1s A, B and C at 64 GT/s: B's decision replaces A's before A's
+       words reach the apply stage, so A leaves with B's or C's fields.
+     - high
+     - Each decision carries its ordered set's tag. The modifier keeps eight decisions by tag,
+       and each ordered set takes the one with its own tag.
+     - the ``fields`` run, three different ordered sets back to back
+   * - S2
+     - An arm that reaches the lanes while one EIEOS is arriving at them starts the early lanes
+       on it and the late ones on the next, many ordered sets later, so the early buffers
+       overflow.
+     - high
+     - Every masked lane must report its start within 12 core cycles of the first. Otherwise
+       the direction is armed again, which flushes every buffer.
+     - the ``arm`` run
+   * - S3
+     - A partner domain's reset, asserted asynchronously through a reset synchronizer, reaches
+       the D logic of running flops in their setup window and can corrupt the mask for the
+       other lanes.
+     - high
+     - A side of a crossing sees its partner's reset through a plain two-flop synchronizer, on
+       its own clock edge.
+     - the crossing check of the sign-off, and the receive reset run with the other lanes'
+       traffic checked
+   * - S4
+     - Release at center fill ignores the loop from the fill to the first read (about 5 to 6
+       ns), so the early lanes overflow and latency reaches about 33 ns.
+     - high
+     - The release threshold sits below center fill by the slots that arrive during the loop.
+     - ``FIGURE latency_ns`` with 4 ns of arrival skew
+   * - S5
+     - A recovered clock that stops with valid high freezes the lane's receive side, so the lane
+       stays in the mask and the core reads old slots as valid words.
+     - high
+     - A read that finds the buffer empty is an underflow, and the lane leaves the mask. The
+       core side also watches the receive clock through a divided copy and takes the lane as
+       not ready when it stops.
+     - the ``lock`` run, with a stopped clock
+   * - S6
+     - After ``hresetn`` alone, the core keeps or reloads its configuration depending on how
+       many writes came before.
+     - medium
+     - After ``hresetn`` the fabric always sends one transfer of the reset values, so the core
+       ends with the defaults.
+     - the ``reset`` runs, after an even and an odd number of writes

@@ -1,0 +1,117 @@
+# Layout flow of both levels, stage by stage, with a checkpoint under build/flow/LEVEL
+
+BUILD_FLOW = build/flow
+export FLOW = flow
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(PLATFORM_DIR)/lef
+FLAVORS = RVT LVT SLVT
+corner_libs = $(foreach flavor,$(FLAVORS),\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavor)_$(1)_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz)
+slow_libs = $(call corner_libs,SS)
+typical_libs = $(call corner_libs,TT)
+fast_libs = $(call corner_libs,FF)
+SRAM_LIB = $(KIT_LIB)/fakeram7_128x64.lib
+SRAM_LEF = $(KIT_LEF)/fakeram7_128x64.lef
+TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# RTL
+COMMON_RTL = rtl/rtmr_clock_gate.sv rtl/rtmr_clock_mux.sv rtl/rtmr_sync_bit.sv rtl/rtmr_reset_sync.sv
+LANE_RTL = rtl/rtmr_lane.sv rtl/rtmr_rx_port.sv rtl/rtmr_elastic_buffer.sv rtl/rtmr_os_parser.sv \
+	rtl/rtmr_os_modifier.sv rtl/rtmr_tx_fifo.sv rtl/rtmr_eq_tracker.sv $(COMMON_RTL)
+TOP_RTL = rtl/rtmr_top.sv rtl/rtmr_pacing.sv rtl/rtmr_negotiation.sv rtl/rtmr_trace.sv \
+	rtl/rtmr_core_status.sv rtl/rtmr_ahb_slave.sv rtl/rtmr_sram_128x64.sv rtl/rtmr_lane.sv $(COMMON_RTL)
+
+# Per level
+rtmr_lane_RTL = $(LANE_RTL)
+rtmr_lane_LIBS = $(slow_libs)
+rtmr_lane_LEFS = $(TECH_LEF) $(CELL_LEFS)
+rtmr_lane_BLACKBOX =
+
+LANE_VIEWS = $(BUILD_FLOW)/rtmr_lane/views
+rtmr_top_RTL = $(TOP_RTL)
+rtmr_top_LIBS = $(slow_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_slow.lib
+rtmr_top_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEWS)/rtmr_lane.lef
+rtmr_top_BLACKBOX = rtmr_lane
+
+# Content keys
+# A stage runs again when the hash of one of its inputs changes, whatever the files' dates say.
+# Its key file is rewritten only then, so make sees a new date only after a real change.
+define update_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+FORCE:
+
+# run_layout: script, level, input database or netlist, log name
+define run_layout
+	@mkdir -p $(BUILD_FLOW)/$(2)/logs
+	@echo "layout: $(2) $(4)"
+	@LEVEL=$(2) OUT=$(BUILD_FLOW)/$(2) SDC=constraints/$(2).func.sdc \
+	LEFS="$($(2)_LEFS)" LIBS="$($(2)_LIBS)" $(3) \
+	$(LAYOUT) $(1) > $(BUILD_FLOW)/$(2)/logs/$(4).log 2>&1 || { tail -20 $(BUILD_FLOW)/$(2)/logs/$(4).log; exit 1; }
+endef
+
+define level_rules
+# $(1): synthesis
+$(BUILD_FLOW)/$(1)/synth.key: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS) $$($(1)_BLACKBOX))
+
+$(BUILD_FLOW)/$(1)/1_synth.v: $(BUILD_FLOW)/$(1)/synth.key
+	@mkdir -p $(BUILD_FLOW)/$(1)/logs
+	@echo "synthesis: $(1)"
+	@$$(call synthesize,$(1),$(BUILD_FLOW)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOX),$$($(1)_RTL)) \
+		> $(BUILD_FLOW)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_FLOW)/$(1)/logs/1_synth.log; exit 1; }
+	@cp $(BUILD_FLOW)/$(1)/synth/synth.v $$@
+
+# $(1): floorplan
+$(BUILD_FLOW)/$(1)/floorplan.key: $(BUILD_FLOW)/$(1)/1_synth.v flow/open.tcl flow/$(1).tcl flow/$(1).floorplan.tcl flow/$(1).pdn.tcl constraints/$(1).func.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS))
+
+$(BUILD_FLOW)/$(1)/2_floorplan.odb: $(BUILD_FLOW)/$(1)/floorplan.key
+	$$(call run_layout,flow/$(1).floorplan.tcl,$(1),NETLIST=$(BUILD_FLOW)/$(1)/1_synth.v,2_floorplan)
+
+# $(1): later stages, each from the checkpoint before it
+$(call stage_rules,$(1),scan,scan_swap,2_floorplan,3_scan)
+$(call stage_rules,$(1),global,global_place,3_scan,4_global)
+$(call stage_rules,$(1),stitch,scan_stitch,4_global,5_stitch)
+$(call stage_rules,$(1),place,detail_place,5_stitch,6_place)
+$(call stage_rules,$(1),repair,repair_timing,6_place,7_repair)
+endef
+
+# stage_rules: level, key name, script, input checkpoint, output checkpoint
+define stage_rules
+$(BUILD_FLOW)/$(1)/$(2).key: $(BUILD_FLOW)/$(1)/$(4).odb flow/open.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).func.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS))
+
+$(BUILD_FLOW)/$(1)/$(5).odb: $(BUILD_FLOW)/$(1)/$(2).key
+	$$(call run_layout,flow/$(3).tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/$(4).odb,$(5))
+endef
+
+# Lane views for the top: the abstract and one timing view a corner, from an SDC without driving
+# cells, which the timing model would otherwise count into every arc
+$(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+
+$(BUILD_FLOW)/rtmr_lane/views.key: $(BUILD_FLOW)/rtmr_lane/7_repair.odb $(LANE_VIEWS)/views.sdc flow/open.tcl flow/rtmr_lane.tcl flow/views.tcl FORCE
+	$(call update_key,$(filter-out FORCE,$^),$(rtmr_lane_LEFS) $(slow_libs) $(typical_libs) $(fast_libs))
+
+$(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane.lef &: $(BUILD_FLOW)/rtmr_lane/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=slow,views_slow)
+$(LANE_VIEWS)/rtmr_lane_typical.lib: $(BUILD_FLOW)/rtmr_lane/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=typical LIBS="$(typical_libs)",views_typical)
+$(LANE_VIEWS)/rtmr_lane_fast.lib: $(BUILD_FLOW)/rtmr_lane/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=fast LIBS="$(fast_libs)",views_fast)
+
+$(eval $(call level_rules,rtmr_lane))
+$(eval $(call level_rules,rtmr_top))

@@ -1,0 +1,59 @@
+# rtmr_lane floorplan
+source $::env(FLOW)/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Size
+# Plain flops count at the area of their scan twin, because utilization is taken on the scan netlist.
+set scan_master [[ord::get_db] findMaster ${scan_flop}_R]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $plain_flops [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+    } else {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+set core_height [expr {$die_height - 2 * $core_margin}]
+set site_width [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getWidth] / double($dbu)}]
+set core_width [expr {ceil($cell_area / $utilization / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+puts [format "Floorplan: scan cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Pins
+# PHY ports sit on the edge of their PHY, receive ports west of transmit ports. The top interface,
+# clocks, resets and scan sit at mid-height on the east edge, which faces the column in R0.
+set north [get_ports $north_ports]
+set south [get_ports $south_ports]
+set east {}
+foreach port [get_ports *] {
+    if {[lsearch -exact $north $port] < 0 && [lsearch -exact $south $port] < 0} { lappend east $port }
+}
+set half [expr {$die_width / 2}]
+set_io_pin_constraint -region top:0-$half -pin_names [get_ports {us_rx_*}] -group -order
+set_io_pin_constraint -region top:$half-$die_width -pin_names [get_ports {us_tx_*}] -group -order
+set_io_pin_constraint -region bottom:0-$half -pin_names [get_ports {ds_rx_*}] -group -order
+set_io_pin_constraint -region bottom:$half-$die_width -pin_names [get_ports {ds_tx_*}] -group -order
+set side_low [expr {$die_height * (1 - $side_span) / 2}]
+set side_high [expr {$die_height * (1 + $side_span) / 2}]
+set_io_pin_constraint -region right:$side_low-$side_high -pin_names $east
+place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
+
+# Power grid
+source $::env(FLOW)/rtmr_lane.pdn.tcl
+
+write_db $out/2_floorplan.odb
+write_def $out/2_floorplan.def

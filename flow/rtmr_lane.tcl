@@ -1,0 +1,58 @@
+# rtmr_lane layout settings
+
+# Floorplan
+# The height fills the top's die between its 5 um edge channels. The width follows from the cell
+# area of the scan netlist at the planned utilization.
+set die_height 145.8
+set core_margin 0.54
+set utilization 0.58
+set utilization_tolerance 1.5
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set north_ports {us_*}
+set south_ports {ds_*}
+set edge_pin_layer M5
+set side_pin_layer M4
+set side_span 0.34
+set pin_sides {us_* top 0 1 ds_* bottom 0 1 * right 0.33 0.67}
+set pins_beside {}
+
+# Keep-outs and macros
+set keep_outs {}
+set macro_orientations {}
+set channel_pairs {}
+set channel_limit 12.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# Scan
+set plain_flops {DFFHQN*}
+set scan_flop SDFHx1_ASAP7_75t
+set scan_flops {SDFH*}
+set scan_chains 32
+set scan_port_offset 0
+set chain_limit 300
+set strip_width 4.32
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set reset_sync_flops {u_*_reset_sync.*}
+
+# Placement
+# The receive ports stay on their PHY's edge and the core logic in the middle third.
+set unit_thirds {u_dn_rx_port north u_up_rx_port south u_dn_parser middle u_up_parser middle
+    u_dn_modifier middle u_up_modifier middle u_eq_tracker middle}
+set fenced_thirds {middle}
+set placement_density 0.65
+set report_paths 20
+
+# Routing
+set bottom_layer M2
+set top_layer M5

@@ -1,0 +1,86 @@
+# rtmr_top layout settings
+
+# Floorplan
+set utilization ""
+# The lanes fill the die's height between 5 um edge channels, with 10 um channels between them
+# and beside the column. The notch at the south centre holds the PLL.
+set edge_channel 5.13
+set lane_channel 10.0
+set column_width 140.0
+set notch_width 40.0
+set notch_height 30.24
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set lanes {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7}
+set mirrored_lanes {u_lane_4 u_lane_5 u_lane_6 u_lane_7}
+set macro_grid 0.432
+set lane_halo 0.5
+
+# SRAM groups
+# Eight SRAMs a group, two wide and four high, in the column's upper part. Their pins face the
+# column's centre, with a 6 um pin channel on each pin side.
+set sram_pin_channel 6.0
+set sram_gap 1.08
+set sram_halo 1.0
+set west_srams [lmap index {0 1 2 3 4 5 6 7} { string cat u_sram_$index.u_macro }]
+set east_srams [lmap index {8 9 10 11 12 13 14 15} { string cat u_sram_$index.u_macro }]
+
+# Pins
+set edge_pin_layer M5
+set side_pin_layer M4
+set notch_ports {core_clk tx_clk core_rst_n tx_rst_n test_clk test_mode scan_en}
+set ahb_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hrdata* hreadyout hresp}
+set pin_sides {}
+foreach port $notch_ports { lappend pin_sides $port notch 0 1 }
+for {set bit 256} {$bit < 268} {incr bit} { lappend pin_sides "scan_out\\\[$bit\\\]" top 0 1 }
+lappend pin_sides us_* top 0 1 scan_in* top 0 1 ds_* bottom 0 1 scan_out* bottom 0 1 h* right 0.25 0.75
+set pins_beside {}
+foreach lane {0 1 2 3 4 5 6 7} {
+    lappend pins_beside us_*_$lane* u_lane_$lane ds_*_$lane* u_lane_$lane
+}
+
+# Keep-outs and macros
+# SRAMs keep a pin channel clear on both sides. The west group and the east lanes are mirrored,
+# and the channel check walks the partitions and SRAM columns from west to east.
+set keep_outs [list fakeram7_128x64 [list $sram_pin_channel $sram_halo] rtmr_lane [list $lane_halo $lane_halo]]
+set macro_orientations {}
+foreach name $lanes { lappend macro_orientations $name [expr {$name in $mirrored_lanes ? "MY" : "R0"}] }
+foreach name $west_srams { lappend macro_orientations $name MY }
+foreach name $east_srams { lappend macro_orientations $name R0 }
+set channel_pairs {die u_lane_0 u_lane_0 u_lane_1 u_lane_1 u_lane_2 u_lane_2 u_lane_3
+    u_lane_3 u_sram_0.u_macro u_sram_8.u_macro u_lane_4 u_lane_4 u_lane_5 u_lane_5 u_lane_6
+    u_lane_6 u_lane_7 u_lane_7 die}
+set channel_limit 12.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set macro_strap_width 0.12
+set macro_strap_pitch 2.976
+set column_strap_width 0.544
+set column_strap_pitch 10.8
+set mesh_strap_width 1.6
+set bump_pitch 40.0
+set supply_pin_layer M9
+
+# Scan
+set plain_flops {DFFHQN*}
+set scan_flop SDFHx1_ASAP7_75t
+set scan_flops {SDFH*}
+set scan_chains 12
+set scan_port_offset 256
+set chain_limit 300
+set strip_width 4.32
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set reset_sync_flops {u_*_reset_sync.*}
+
+# Placement
+set unit_thirds {}
+set fenced_thirds {}
+set placement_density 0.45
+set report_paths 20
+
+# Routing
+set bottom_layer M2
+set top_layer M7
