@@ -96,7 +96,7 @@ the lanes of a direction, once, in the column, and delivers it over equal regist
 that no lane moves on its own synchronizer.
 
 A lane is ready when its receive side is out of reset with valid words arriving (a valid word in
-each four receive cycles), its receive clock is running, its buffer's core side is out of reset,
+one of the last four receive cycles), its receive clock is running, its buffer's core side is out of reset,
 and its buffer shows no fault. A stopped recovered clock freezes every receive-side flop, valid
 included, so the core side watches the clock itself: the receive side toggles a flop on every
 edge, and the core side, through a two-flop synchronizer, takes the clock as stopped when that
@@ -177,8 +177,11 @@ word at either rate. A missing or early block start is a framing error, reported
 ``sts_DIR_frame_error``, and the parser then follows the block start bit it sees.
 
 After the last word of a TS1, TS2, modified TS1 or TS2, SKP or EIEOS, the parser's record
-register holds the field record for one cycle, with the direction's sequence tag. The tag counts
-records from 0 after each arm, so the masked lanes give one ordered set one tag, in one cycle.
+register holds the field record for one cycle, with the direction's sequence tag, and both are 0
+in other cycles. The tag restarts at 0 with the start word of each arm (the EIEOS that carries
+the start mark), not at the arm itself, because words from before the arm still pass through
+the pipeline. So the masked lanes give one ordered set one tag, in one cycle. The start word
+never counts as a framing error, since the parser can't know the block position before it.
 
 Negotiation and decision
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,22 +231,26 @@ Modifier
 The modifier delays every word by a fixed 9 core cycles after the parser, and then applies the
 rewrite in one more cycle. Decisions are kept in a table of eight entries, indexed by the low
 three bits of the tag and checked against the whole tag, so a decision waits for its own ordered
-set even when later ordered sets have already been decided. A modified TS1 or TS2 takes its
+set even when later ordered sets have already been decided. The second word of an ordered set
+spends the entry of its tag, so a later ordered set whose tag has wrapped to the same value never
+finds it. A modified TS1 or TS2 takes its
 usage, details and vendor fields from the decision with its own tag, and symbol 15 is
 recomputed. If no decision with its tag is present, the ordered set is forwarded unchanged and
 ``sts_DIR_decision_miss`` pulses.
 
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
-is sampled at the first word of each ordered set and holds for both its words. Other fields and
+is sampled when the first word of each ordered set reaches the apply stage and holds for both
+its words, so the TS1 that moves the phase to 2 is already rewritten. Other fields and
 other ordered sets are carried unchanged, and words stay in order.
 
 Equalization tracker
 ~~~~~~~~~~~~~~~~~~~~
 
 The tracker reads the lane's own records in both directions. The phase is the EC field of the
-last TS1 or modified TS1 seen in either direction. The lane is in execution while the phase is 2
-or 3, and forwards in phases 0 and 1. A record of another kind doesn't change the phase.
+last TS1 or modified TS1 seen in either direction, and when both directions report one in the
+same cycle, ``dn`` is taken. The lane is in execution while the phase is 2 or 3, and forwards in
+phases 0 and 1. A record of another kind doesn't change the phase.
 
 Transmit FIFO
 ~~~~~~~~~~~~~
