@@ -10,11 +10,13 @@ include flow/flow.mk
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
 
-.PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-views lane-image top top-synth \
-	check-floorplan check-floorplan-top early-lane early-top equivalence-lane clean-flow
+.PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-cts lane-views lane-image top top-synth \
+	check-floorplan check-floorplan-top early-lane early-top equivalence-lane clean-flow bump-sources \
+	ci-flow check-faults check-faults-top
 
 help:
 	@echo "make lane                 the lane partition through placement and placed timing"
+	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
 	@echo "make lane-views           the placed lane's abstract and timing views for the top"
 	@echo "make top                  the top through placement and placed timing"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
@@ -23,6 +25,10 @@ help:
 	@echo "make early-top            sign-off's early checks on the placed top, or its netlist"
 	@echo "make equivalence-lane     the last placed lane netlist against the RTL"
 	@echo "make lane-image           a picture of the placed lane"
+	@echo "make bump-sources         the top's bump sources in its sign-off configuration"
+	@echo "make ci-flow              the lane through global placement, equivalence, early checks, floorplan check"
+	@echo "make check-faults         the flow's own checks, each on a bad input that it must stop"
+	@echo "make check-faults-top     the same for the top's floorplan check"
 
 # Lane partition
 lane-synth: $(LANE)/1_synth.v
@@ -30,6 +36,7 @@ lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/6_place.odb
 lane-timing: $(LANE)/7_repair.odb
 lane: lane-timing
+lane-cts: $(LANE)/8_cts.odb
 lane-views: $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane_typical.lib \
 	$(LANE_VIEWS)/rtmr_lane_fast.lib
 
@@ -42,14 +49,21 @@ $(BUILD_FLOW)/rtmr_lane.png: $(LANE)/7_repair.odb
 top-synth: $(TOP)/1_synth.v
 top: $(TOP)/7_repair.odb
 
+# Power sources at the top's bumps, written into its sign-off configuration from the floorplan
+bump-sources: $(TOP)/2_floorplan.odb
+	@LEVEL=rtmr_top OUT=$(TOP) SDC=constraints/rtmr_top.func.sdc LEFS="$(rtmr_top_LEFS)" LIBS="$(rtmr_top_LIBS)" \
+		IN_DB=$< $(LAYOUT) flow/bump_sources.tcl > $(TOP)/logs/bump_sources.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/bump_sources.log; exit 1; }
+	@grep '^Bumps' $(TOP)/logs/bump_sources.log
+
 # Floorplan and scan targets of the placed levels
 check_floorplan = LEVEL=$(1) OUT=$(BUILD_FLOW)/$(1) SDC=constraints/$(1).func.sdc LEFS="$($(1)_LEFS)" \
-	LIBS="$($(1)_LIBS)" IN_DB=$(BUILD_FLOW)/$(1)/6_place.odb $(LAYOUT) flow/check_floorplan.tcl 2>&1 \
+	LIBS="$($(1)_LIBS)" IN_DB=$(BUILD_FLOW)/$(1)/$(2).odb $(LAYOUT) flow/check_floorplan.tcl 2>&1 \
 	| grep -E '^(PASS|FAIL|      |check_floorplan|Error)'; exit $${PIPESTATUS[0]}
 check-floorplan: $(LANE)/6_place.odb
-	@$(call check_floorplan,rtmr_lane)
+	@$(call check_floorplan,rtmr_lane,6_place)
 check-floorplan-top: $(TOP)/6_place.odb
-	@$(call check_floorplan,rtmr_top)
+	@$(call check_floorplan,rtmr_top,6_place)
 
 # Sign-off's early checks, on the placed DEF or else the synthesized netlist
 early-lane: $(LANE)/6_place.odb
@@ -60,6 +74,55 @@ early-top: $(TOP)/1_synth.v
 # Equivalence of the last placed lane netlist with the RTL
 equivalence-lane: $(LANE)/7_repair.odb
 	$(call prove_equal,rtmr_lane,$(LANE)/7_repair.v,$(LANE)/synth/stages,$(rtmr_lane_RTL),$(rtmr_lane_LIBS),core_clk tx_clk us_rx_clk ds_rx_clk test_clk)
+
+# Continuous integration
+# The lane goes through global placement and its scan stitch, where the flow's own checks stop it
+# on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply. Its netlist is then proved equal to the RTL, both levels get sign-off's
+# early checks (the top on its synthesized netlist, with views of this lane), and the placed lane
+# is held to its floorplan and scan targets.
+CI_VIEWS = $(LANE)/global_views
+ci-flow:
+	@$(MAKE) --no-print-directory $(LANE)/5_stitch.odb
+	$(call prove_equal,rtmr_lane,$(LANE)/5_stitch.v,$(LANE)/synth/stages,$(rtmr_lane_RTL),$(rtmr_lane_LIBS),core_clk tx_clk us_rx_clk ds_rx_clk test_clk)
+	@$(MAKE) --no-print-directory LANE_VIEWS=$(CI_VIEWS) LANE_VIEWS_FROM=5_stitch lane-views top-synth
+	signoff run signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
+	signoff run signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
+	@$(call check_floorplan,rtmr_lane,5_stitch)
+	@$(MAKE) --no-print-directory check-faults
+
+# Bad inputs of the flow's own checks, each of which must stop with its message. The same checks
+# on the clean floorplan come first, so that each failure is the bad input's own.
+FAULTS = $(LANE)/faults
+# expect_failure: name, script, checkpoint, variables, message
+define expect_failure
+	@mkdir -p $(FAULTS)
+	@if LEVEL=rtmr_lane OUT=$(FAULTS) SDC=constraints/rtmr_lane.func.sdc OTHER_SDC=constraints/rtmr_lane.shift.sdc \
+	    LEFS="$(rtmr_lane_LEFS)" LIBS="$(rtmr_lane_LIBS)" IN_DB=$(LANE)/$(3).odb $(4) \
+	    $(LAYOUT) $(2) > $(FAULTS)/$(1).log 2>&1; then \
+	    echo "check-faults: $(1) passed a bad input"; exit 1; \
+	elif ! grep -q '$(5)' $(FAULTS)/$(1).log; then \
+	    echo "check-faults: $(1) failed, but not with '$(5)'"; tail -5 $(FAULTS)/$(1).log; exit 1; \
+	else \
+	    echo "check-faults: $(1) stopped: $$(grep -m1 '$(5)' $(FAULTS)/$(1).log)"; \
+	fi
+endef
+check-faults: $(LANE)/2_floorplan.odb $(LANE)/5_stitch.odb
+	@mkdir -p $(FAULTS)
+	@LEVEL=rtmr_lane OUT=$(FAULTS) SDC=constraints/rtmr_lane.func.sdc OTHER_SDC=constraints/rtmr_lane.shift.sdc \
+	    LEFS="$(rtmr_lane_LEFS)" LIBS="$(rtmr_lane_LIBS)" IN_DB=$(LANE)/2_floorplan.odb \
+	    $(LAYOUT) flow/check_case.tcl > $(FAULTS)/clean.log 2>&1 || { echo "check-faults: the clean floorplan fails"; tail -5 $(FAULTS)/clean.log; exit 1; }
+	$(call expect_failure,missing_object,flow/check_case.tcl,2_floorplan,SDC=tests/cases/missing_object.sdc,constraints: .* name objects that the design does not have)
+	$(call expect_failure,unconstrained_output,flow/check_case.tcl,2_floorplan,SDC=tests/cases/unconstrained_output.sdc,endpoints: .* have no timing constraint)
+	$(call expect_failure,illegal_macro,flow/check_case.tcl,2_floorplan,CASE=tests/cases/illegal_macro.tcl,macros: u_stray_sram reaches outside the die)
+	$(call expect_failure,unconnected_supply,flow/check_case.tcl,2_floorplan,CASE=tests/cases/unconnected_supply.tcl,supplies: VDD is not in one piece)
+	$(call expect_failure,pin_off_side,flow/check_floorplan.tcl,5_stitch,CASE=tests/cases/pin_off_side.tcl,FAIL  pins on their sides)
+
+# The top's own bad input: bump sources left off their straps
+check-faults-top: $(TOP)/6_place.odb
+	$(call expect_failure,stray_source,flow/check_floorplan.tcl,6_place,LEVEL=rtmr_top SDC=constraints/rtmr_top.func.sdc \
+		OTHER_SDC=constraints/rtmr_top.shift.sdc LEFS="$(rtmr_top_LEFS)" LIBS="$(rtmr_top_LIBS)" IN_DB=$(TOP)/6_place.odb \
+		CASE=tests/cases/stray_source.tcl,FAIL  .* power sources on their straps)
 
 clean-flow:
 	rm -rf $(BUILD_FLOW)

@@ -29,6 +29,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # clock, the reset synchronizers are in the path and every scan flop captures its D input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The test clock is stopped in functional operation. The lanes' views time their scan ports on
+# it, so their test clock pins are held too.
+set_case_analysis 0 [get_ports test_clk]
 
 # Drive, load and derates
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -110,6 +110,38 @@ foreach net [$block getNets] {
 }
 verdict [expr {[dict keys $supply] eq [list $limit_supply_layer]}] "supply pins on [dict keys $supply], the limit is $limit_supply_layer"
 
+# Power sources
+# The bump sources of the sign-off configuration must still lie on their nets' straps, or they
+# are stale against this floorplan (make bump-sources writes them anew).
+set config_file [open signoff/$level.toml]
+set config [read $config_file]
+close $config_file
+set sources {}
+set net ""
+foreach line [split $config \n] {
+    if {[regexp {^(VDD|VSS) = \[$} $line -> net]} continue
+    if {[string match {\]*} $line]} { set net ""; continue }
+    if {$net eq ""} continue
+    foreach {point layer x y} [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $line] {
+        lappend sources $net $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+if {[llength $sources]} {
+    set astray {}
+    foreach {net layer x y} $sources {
+        set found 0
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set found 1; break }
+            }
+            if {$found} break
+        }
+        if {!$found} { lappend astray "$net $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]" }
+    }
+    verdict [expr {[llength $astray] == 0}] "[expr {[llength $sources] / 4}] power sources on their straps ([llength $astray] astray: [lrange $astray 0 2])"
+}
+
 # Keep-outs
 # No cell lies in a placement blockage or within the halo of a macro.
 set keep_out_boxes {}
@@ -227,14 +259,7 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
     }
     if {!$reached} { lappend chain_faults "chain $index does not reach scan_out\[$index\]" }
 
-    # A synchronizer's first stage takes D straight from a flop of another domain
-    set data_driver [[[$last findITerm D] getNet] getFirstOutput]
-    if {$data_driver ne "NULL" && [[$data_driver getMTerm] getName] eq "QN"} {
-        set source [$data_driver getInst]
-        if {[$source findITerm CLK] ne "NULL" && [clock_root $source] ne [clock_root $last]} {
-            lappend chain_faults "chain $index ends on the first stage [$last getName]"
-        }
-    }
+    if {[is_first_stage $last]} { lappend chain_faults "chain $index ends on the first stage [$last getName]" }
 }
 set left_out {}
 foreach inst [$block getInsts] {

@@ -3,6 +3,9 @@
 BUILD_FLOW = build/flow
 export FLOW = flow
 
+# A stage that fails leaves no checkpoint behind, even where its own checks come after writing it.
+.DELETE_ON_ERROR:
+
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
@@ -34,13 +37,22 @@ TOP_RTL = rtl/rtmr_top.sv rtl/rtmr_pacing.sv rtl/rtmr_negotiation.sv rtl/rtmr_tr
 rtmr_lane_RTL = $(LANE_RTL)
 rtmr_lane_LIBS = $(slow_libs)
 rtmr_lane_LEFS = $(TECH_LEF) $(CELL_LEFS)
+rtmr_lane_SYNTH_LIBS = $(rtmr_lane_LIBS)
+rtmr_lane_SYNTH_LEFS = $(rtmr_lane_LEFS)
 rtmr_lane_BLACKBOX =
 
-LANE_VIEWS = $(BUILD_FLOW)/rtmr_lane/views
+# The top is synthesized with the lane as a black box of its RTL ports, so that its netlist does
+# not wait for the lane's layout. Layout then reads the lane's views.
+LANE_VIEWS ?= $(BUILD_FLOW)/rtmr_lane/views
 rtmr_top_RTL = $(TOP_RTL)
 rtmr_top_LIBS = $(slow_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_slow.lib
 rtmr_top_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEWS)/rtmr_lane.lef
+rtmr_top_SYNTH_LIBS = $(slow_libs) $(SRAM_LIB)
+rtmr_top_SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 rtmr_top_BLACKBOX = rtmr_lane
+
+# Scripts that every layout stage reads
+STAGE_SCRIPTS = flow/open.tcl flow/checks.tcl flow/die.tcl
 
 # Content keys
 # A stage runs again when the hash of one of its inputs changes, whatever the files' dates say.
@@ -56,25 +68,26 @@ FORCE:
 define run_layout
 	@mkdir -p $(BUILD_FLOW)/$(2)/logs
 	@echo "layout: $(2) $(4)"
-	@LEVEL=$(2) OUT=$(BUILD_FLOW)/$(2) SDC=constraints/$(2).func.sdc \
+	@LEVEL=$(2) OUT=$(BUILD_FLOW)/$(2) SDC=constraints/$(2).func.sdc OTHER_SDC=constraints/$(2).shift.sdc \
 	LEFS="$($(2)_LEFS)" LIBS="$($(2)_LIBS)" $(3) \
 	$(LAYOUT) $(1) > $(BUILD_FLOW)/$(2)/logs/$(4).log 2>&1 || { tail -20 $(BUILD_FLOW)/$(2)/logs/$(4).log; exit 1; }
 endef
 
 define level_rules
 # $(1): synthesis
-$(BUILD_FLOW)/$(1)/synth.key: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
-	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS) $$($(1)_BLACKBOX))
+$(BUILD_FLOW)/$(1)/synth.key: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_SYNTH_LIBS) $$($(1)_SYNTH_LEFS) $$($(1)_BLACKBOX))
 
 $(BUILD_FLOW)/$(1)/1_synth.v: $(BUILD_FLOW)/$(1)/synth.key
 	@mkdir -p $(BUILD_FLOW)/$(1)/logs
 	@echo "synthesis: $(1)"
-	@$$(call synthesize,$(1),$(BUILD_FLOW)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOX),$$($(1)_RTL)) \
+	@$$(call synthesize,$(1),$(BUILD_FLOW)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_SYNTH_LIBS),$$($(1)_SYNTH_LEFS),$$($(1)_BLACKBOX),$$($(1)_RTL)) \
 		> $(BUILD_FLOW)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_FLOW)/$(1)/logs/1_synth.log; exit 1; }
 	@cp $(BUILD_FLOW)/$(1)/synth/synth.v $$@
 
 # $(1): floorplan
-$(BUILD_FLOW)/$(1)/floorplan.key: $(BUILD_FLOW)/$(1)/1_synth.v flow/open.tcl flow/$(1).tcl flow/$(1).floorplan.tcl flow/$(1).pdn.tcl constraints/$(1).func.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+$(BUILD_FLOW)/$(1)/floorplan.key: $(BUILD_FLOW)/$(1)/1_synth.v $(STAGE_SCRIPTS) flow/$(1).tcl flow/$(1).floorplan.tcl flow/$(1).pdn.tcl \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
 	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS))
 
 $(BUILD_FLOW)/$(1)/2_floorplan.odb: $(BUILD_FLOW)/$(1)/floorplan.key
@@ -90,28 +103,37 @@ endef
 
 # stage_rules: level, key name, script, input checkpoint, output checkpoint
 define stage_rules
-$(BUILD_FLOW)/$(1)/$(2).key: $(BUILD_FLOW)/$(1)/$(4).odb flow/open.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).func.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+$(BUILD_FLOW)/$(1)/$(2).key: $(BUILD_FLOW)/$(1)/$(4).odb $(STAGE_SCRIPTS) flow/$(1).tcl flow/$(3).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
 	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS))
 
 $(BUILD_FLOW)/$(1)/$(5).odb: $(BUILD_FLOW)/$(1)/$(2).key
 	$$(call run_layout,flow/$(3).tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/$(4).odb,$(5))
 endef
 
-# Lane views for the top: the abstract and one timing view a corner, from an SDC without driving
-# cells, which the timing model would otherwise count into every arc
-$(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc
+# Lane views for the top: the abstract and one timing view a corner, each from a session of its
+# own. The view's constraints hold both modes at once: the functional ones without their driving
+# cells, which the timing model would count into every arc, and without case analysis and the
+# scan ports' exceptions, then the test clock and the view's own additions.
+$(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc constraints/rtmr_lane.shift.sdc constraints/rtmr_lane.views.sdc
 	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d' $< > $@
+	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*/d' constraints/rtmr_lane.func.sdc; \
+	   sed -n '/^# Clocks/,/^$$/p' constraints/rtmr_lane.shift.sdc; cat constraints/rtmr_lane.views.sdc; } > $@
 
-$(BUILD_FLOW)/rtmr_lane/views.key: $(BUILD_FLOW)/rtmr_lane/7_repair.odb $(LANE_VIEWS)/views.sdc flow/open.tcl flow/rtmr_lane.tcl flow/views.tcl FORCE
+# The views come from the lane's last placed checkpoint, or from another by LANE_VIEWS_FROM.
+LANE_VIEWS_FROM ?= 7_repair
+views_db = IN_DB=$(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb SDC=$(LANE_VIEWS)/views.sdc
+$(LANE_VIEWS)/views.key: $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb $(LANE_VIEWS)/views.sdc $(STAGE_SCRIPTS) flow/rtmr_lane.tcl flow/views.tcl FORCE
 	$(call update_key,$(filter-out FORCE,$^),$(rtmr_lane_LEFS) $(slow_libs) $(typical_libs) $(fast_libs))
 
-$(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane.lef &: $(BUILD_FLOW)/rtmr_lane/views.key
-	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=slow,views_slow)
-$(LANE_VIEWS)/rtmr_lane_typical.lib: $(BUILD_FLOW)/rtmr_lane/views.key
-	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=typical LIBS="$(typical_libs)",views_typical)
-$(LANE_VIEWS)/rtmr_lane_fast.lib: $(BUILD_FLOW)/rtmr_lane/views.key
-	$(call run_layout,flow/views.tcl,rtmr_lane,IN_DB=$(BUILD_FLOW)/rtmr_lane/7_repair.odb SDC=$(LANE_VIEWS)/views.sdc CORNER=fast LIBS="$(fast_libs)",views_fast)
+$(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane.lef &: $(LANE_VIEWS)/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,$(views_db) VIEWS=$(LANE_VIEWS) CORNER=slow,views_slow)
+$(LANE_VIEWS)/rtmr_lane_typical.lib: $(LANE_VIEWS)/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,$(views_db) VIEWS=$(LANE_VIEWS) CORNER=typical LIBS="$(typical_libs)",views_typical)
+$(LANE_VIEWS)/rtmr_lane_fast.lib: $(LANE_VIEWS)/views.key
+	$(call run_layout,flow/views.tcl,rtmr_lane,$(views_db) VIEWS=$(LANE_VIEWS) CORNER=fast LIBS="$(fast_libs)",views_fast)
 
 $(eval $(call level_rules,rtmr_lane))
+
+# Clock trees of the lane, after its placed timing
+$(eval $(call stage_rules,rtmr_lane,cts,clock_tree,7_repair,8_cts))
 $(eval $(call level_rules,rtmr_top))

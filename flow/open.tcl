@@ -2,6 +2,7 @@
 set level $::env(LEVEL)
 set out $::env(OUT)
 source $::env(FLOW)/$level.tcl
+source $::env(FLOW)/checks.tcl
 
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -12,8 +13,14 @@ if {[info exists ::env(IN_DB)]} {
     read_verilog $::env(NETLIST)
     link_design $level
 }
-read_sdc $::env(SDC)
+read_checked_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives M8 and M9 no resistance, which the grid analysis refuses.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# A bad input of check-faults, planted after loading
+if {[info exists ::env(CASE)]} { source $::env(CASE) }
 
 # The clock root of a flop: the clock mux behind its clock pin, through any clock gates
 proc clock_root {inst} {
@@ -26,4 +33,23 @@ proc clock_root {inst} {
         set net [[$source findITerm CLK] getNet]
     }
     return none
+}
+
+# A synchronizer's first stage: its data comes, at most through buffers, from an input port or
+# from a flop of another domain. It must not end a scan chain, because the crossing check allows
+# it no load but the next stage.
+proc is_first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return 1 } }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set source [$driver getInst]
+        if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+            set net [[$source findITerm A] getNet]
+            continue
+        }
+        return [expr {[$source findITerm CLK] ne "NULL" && [clock_root $source] ne [clock_root $inst]}]
+    }
+    return 0
 }

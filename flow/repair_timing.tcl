@@ -7,6 +7,8 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
+check_supplies
 estimate_parasitics -placement
 
 set reports $out/reports

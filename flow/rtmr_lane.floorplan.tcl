@@ -18,12 +18,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_height [expr {$die_height - 2 * $core_margin}]
+set core_area [expr {$cell_area / $utilization}]
+
+# Height from the die's aspect. With lane core width w and height h (w h = core_area), the die is
+# lane_count (w + 2 margins) wide plus its channels and column, and h + 2 margins high plus its
+# edge channels. Setting the width to die_aspect times the height gives
+#   die_aspect h^2 + (die_aspect fixed_height - fixed_width) h - lane_count core_area = 0.
+set fixed_width [expr {2 * $lane_count * $core_margin + ($lane_count - 2) * $lane_channel + 2 * $column_channel + $column_width + 2 * $edge_channel}]
+set fixed_height [expr {2 * $core_margin + 2 * $edge_channel}]
+set linear [expr {$die_aspect * $fixed_height - $fixed_width}]
+set exact_height [expr {(sqrt($linear * $linear + 4 * $die_aspect * $lane_count * $core_area) - $linear) / (2 * $die_aspect)}]
+set core_height [expr {round($exact_height / $row_height) * $row_height}]
 set site_width [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getWidth] / double($dbu)}]
-set core_width [expr {ceil($cell_area / $utilization / $core_height / $site_width) * $site_width}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "Floorplan: scan cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set top_width [expr {$lane_count * $die_width + $fixed_width - 2 * $lane_count * $core_margin}]
+set top_height [expr {$die_height + 2 * $edge_channel}]
+puts [format "Floorplan: scan cell area %.1f um2, core area at %.0f%% %.1f um2" $cell_area [expr {100 * $utilization}] $core_area]
+puts [format "Floorplan: lane core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+    $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height]
+puts [format "Floorplan: top die about %.1f x %.1f um, aspect %.2f" $top_width $top_height [expr {$top_width / $top_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -55,5 +70,10 @@ place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
 # Power grid
 source $::env(FLOW)/rtmr_lane.pdn.tcl
 
+# Checks
+check_macros
+check_supplies -floorplanning
+
 write_db $out/2_floorplan.odb
 write_def $out/2_floorplan.def
+check_modes

@@ -1,10 +1,11 @@
 # rtmr_lane layout settings
 
 # Floorplan
-# The height fills the top's die between its 5 um edge channels. The width follows from the cell
-# area of the scan netlist at the planned utilization.
-set die_height 145.8
+# The core area holds the scan netlist at the planned utilization, and its height follows from
+# the die plan.
+source $::env(FLOW)/die.tcl
 set core_margin 0.54
+set row_height 0.27
 set utilization 0.58
 set utilization_tolerance 1.5
 set site asap7sc7p5t
@@ -56,3 +57,13 @@ set report_paths 20
 # Routing
 set bottom_layer M2
 set top_layer M5
+
+# Clock trees
+# Each domain is held to 80 ps of skew; insertion is judged against clock_insertion (ps) after
+# the tree, from the partition's clock pins.
+set clock_layer M5
+set clock_max_skew 80
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
+set hold_margin 5

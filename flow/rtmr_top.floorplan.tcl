@@ -7,21 +7,36 @@ set dbu [$block getDefUnits]
 proc snap {value step} { expr {round($value / $step) * $step} }
 
 # Size
-# The die follows from the lane's abstract: four lanes and three channels on each side of the
-# column, 10 um channels beside it and 5 um channels at the edges.
+# The die follows from the lane's abstract and the die plan. Lane origins sit on the pin grid, a
+# mirrored lane with its far edge on it, so that its pins stay on the top's tracks.
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set lane_master [$db findMaster rtmr_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
-set side_width [expr {4 * $lane_width + 3 * $lane_channel}]
-set die_width [snap [expr {2 * ($edge_channel + $side_width + $lane_channel) + $column_width}] $macro_grid]
-set die_height [expr {$lane_height + 2 * $edge_channel}]
-set column_left [expr {$edge_channel + $side_width + $lane_channel}]
-set column_right [expr {$column_left + $column_width}]
+set lane_y [snap_up $edge_channel $pin_grid]
+set lane_x {}
+set x $edge_channel
+foreach name $lanes {
+    if {$name eq [lindex $mirrored_lanes 0]} {
+        set column_left [expr {[lindex $lane_x end] + $lane_width + $column_channel}]
+        set x [expr {$column_left + $column_width + $column_channel}]
+    }
+    if {$name in $mirrored_lanes} {
+        set x [expr {[snap_up [expr {$x + $lane_width - $pin_grid / 2}] $pin_grid] - $lane_width + $pin_grid / 2}]
+    } else {
+        set x [snap_up $x $pin_grid]
+    }
+    lappend lane_x $x
+    set x [expr {$x + $lane_width + $lane_channel}]
+}
+set column_right [expr {[lindex $lane_x 4] - $column_channel}]
+set die_width [snap_up [expr {[lindex $lane_x end] + $lane_width + $edge_channel}] $macro_grid]
+set die_height [expr {$lane_height + 2 * $lane_y}]
 set centre [expr {$die_width / 2}]
 set notch_left [snap [expr {$centre - $notch_width / 2}] $macro_grid]
 set notch_right [snap [expr {$centre + $notch_width / 2}] $macro_grid]
-puts [format "Floorplan: lane %.3f x %.3f um, die %.3f x %.3f um, column %.3f to %.3f um" \
-    $lane_width $lane_height $die_width $die_height $column_left $column_right]
+puts [format "Floorplan: lane %.3f x %.3f um, die %.3f x %.3f um (aspect %.2f), column %.3f to %.3f um" \
+    $lane_width $lane_height $die_width $die_height [expr {$die_width / $die_height}] $column_left $column_right]
 
 # The core's notch is two rows deeper than the die's, so that the rails above it lie inside the
 # die and reach the column's straps.
@@ -33,19 +48,19 @@ initialize_floorplan -site $site -die_area [outline $notch_height] -core_area [o
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SRAM groups
-# Each group is two columns of four, at the column's outer edges and flush with its top. The west
-# group is mirrored, so the pins of both groups face the column's centre.
+# Each group is two columns of four, at the column's outer edges and flush with the lanes' top.
+# The west group is mirrored, so the pins of both groups face the column's centre.
 set sram_master [$db findMaster fakeram7_128x64]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set group_top [expr {$die_height - $edge_channel}]
+set group_top [expr {$lane_y + $lane_height}]
 foreach {group orientation outer inner} [list \
         $west_srams MY $column_left [expr {$column_left + $sram_width + $sram_pin_channel}] \
         $east_srams R0 [expr {$column_right - $sram_width}] [expr {$column_right - 2 * $sram_width - $sram_pin_channel}]] {
     foreach name $group index {0 1 2 3 4 5 6 7} {
         set x [expr {$index < 4 ? $outer : $inner}]
         set y [expr {$group_top - ($index % 4 + 1) * $sram_height - ($index % 4) * $sram_gap}]
-        place_macro -macro_name $name -location [list [snap $x $macro_grid] [snap $y 0.27]] -orientation $orientation
+        place_macro -macro_name $name -location [list [snap $x $macro_grid] [snap $y $pin_grid]] -orientation $orientation -exact
     }
 }
 
@@ -55,12 +70,9 @@ cut_rows -halo_width_x $sram_pin_channel -halo_width_y $sram_halo
 # Lanes
 # Lanes 0 to 3 sit west of the column in R0, lanes 4 to 7 east of it mirrored, so that every
 # lane's top interface faces the column.
-set x $edge_channel
-foreach name $lanes {
-    if {$name eq [lindex $mirrored_lanes 0]} { set x [expr {$column_right + $lane_channel}] }
+foreach name $lanes x $lane_x {
     set orientation [expr {$name in $mirrored_lanes ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list [snap $x $macro_grid] $edge_channel] -orientation $orientation
-    set x [expr {$x + $lane_width + $lane_channel}]
+    place_macro -macro_name $name -location [list $x $lane_y] -orientation $orientation -exact
 }
 
 # Rows and taps
@@ -103,5 +115,10 @@ place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
 # Power grid
 source $::env(FLOW)/rtmr_top.pdn.tcl
 
+# Checks
+check_macros
+check_supplies -floorplanning
+
 write_db $out/2_floorplan.odb
 write_def $out/2_floorplan.def
+check_modes

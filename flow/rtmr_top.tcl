@@ -1,12 +1,10 @@
 # rtmr_top layout settings
 
 # Floorplan
+# The lanes fill the die's height between the edge channels, with channels between them and
+# beside the column. The notch at the south centre holds the PLL.
+source $::env(FLOW)/die.tcl
 set utilization ""
-# The lanes fill the die's height between 5 um edge channels, with 10 um channels between them
-# and beside the column. The notch at the south centre holds the PLL.
-set edge_channel 5.13
-set lane_channel 10.0
-set column_width 140.0
 set notch_width 40.0
 set notch_height 30.24
 set site asap7sc7p5t
@@ -54,6 +52,8 @@ set channel_pairs {die u_lane_0 u_lane_0 u_lane_1 u_lane_1 u_lane_2 u_lane_2 u_l
 set channel_limit 12.0
 
 # Power grid
+# The M8/M9 mesh runs at 40 um a rail, each VSS strap 10 um from its VDD strap, and doubles to
+# 20 um a rail over the SRAM groups. Bumps sit on the M9 straps at the same pitches.
 set rail_width 0.018
 set rail_pitch 0.54
 set macro_strap_width 0.12
@@ -62,6 +62,9 @@ set column_strap_width 0.544
 set column_strap_pitch 10.8
 set mesh_strap_width 1.6
 set bump_pitch 40.0
+set dense_bump_pitch 20.0
+set mesh_offset 5.0
+set pad_share 0.4
 set supply_pin_layer M9
 
 # Scan

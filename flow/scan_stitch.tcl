@@ -6,23 +6,15 @@ set dbu [$block getDefUnits]
 
 # Flops by domain
 set domains {}
-set flop_of_net {}
 foreach inst [$block getInsts] {
     if {![string match $scan_flops [[$inst getMaster] getName]]} continue
     dict lappend domains [clock_root $inst] $inst
-    dict set flop_of_net [[$inst findITerm QN] getNet] $inst
 }
 
-# A synchronizer's first stage takes its D straight from a flop of another domain. It must not
-# end a chain, because the crossing check allows it no load but the next stage.
+# First stages of synchronizers, which no chain may end on
 set first_stages {}
 dict for {root flops} $domains {
-    foreach inst $flops {
-        set data [[$inst findITerm D] getNet]
-        if {[dict exists $flop_of_net $data] && [clock_root [dict get $flop_of_net $data]] ne $root} {
-            dict set first_stages $inst 1
-        }
-    }
+    foreach inst $flops { if {[is_first_stage $inst]} { dict set first_stages $inst 1 } }
 }
 
 # Chains per domain, in proportion to its flops and at most chain_limit long
@@ -166,5 +158,12 @@ foreach inst [$block getInsts] {
     if {$loads == 0} { odb::dbInst_destroy $inst }
 }
 puts "Scan stitch: [llength $chains] chains over [dict size $domains] domains"
+global_connect
+check_supplies -floorplanning
 
 write_db $out/5_stitch.odb
+write_def $out/5_stitch.def
+write_verilog $out/5_stitch.v
+
+# Every endpoint is timed now that the scan inputs are wired.
+check_modes

@@ -26,5 +26,6 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Scan swap: $swapped flops"
+global_connect
 
 write_db $out/3_scan.odb

@@ -1,7 +1,7 @@
 # Abstract and timing view of a placed partition, one corner a session
 source $::env(FLOW)/open.tcl
 
-set views $out/views
+set views $::env(VIEWS)
 file mkdir $views
 set corner $::env(CORNER)
 

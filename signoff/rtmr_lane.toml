@@ -2,9 +2,13 @@
 include = "signoff/rtmr_lane.limits.toml"
 design = "designs/rtmr_lane.json"
 
+# The layout that is judged: the routed lane, or an earlier checkpoint by -D layout=...
+[vars]
+layout = "build/flow/rtmr_lane/final"
+
 [files]
 synth = "build/flow/rtmr_lane/1_synth.v"
-def = "build/flow/rtmr_lane/final.def"
+def = "$layout.def"
 gds = "build/flow/rtmr_lane/final.gds"
 
 [[mode]]
@@ -59,17 +63,49 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Resets assert at once and are released through rtmr_reset_sync in each domain.
+# Crossings
+# Resets assert at once and are released through rtmr_reset_sync in each domain. The partner
+# resets, which hold both sides of a crossing FIFO in reset, take the raw reset of the other
+# domain through rtmr_sync_bit, which the same scheme accepts.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "us_rx_rst_n", "ds_rx_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released by a two-flop rtmr_reset_sync in every domain they reach"
+reason = "asynchronous reset inputs, released by a two-flop rtmr_reset_sync in their own domain and passed to the partner domains of the crossing FIFOs through a two-flop rtmr_sync_bit"
 
-# Scan inputs are bounded like asynchronous ports in functional mode, where scan_en holds every
-# scan flop on its D input.
+# Pointers of the elastic buffers (receive to core and back) and of the tx FIFOs (core to
+# transmit and back)
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
+scheme = "synchroniser"
+from = ["u_dn_buffer.write_gray", "u_up_buffer.write_gray", "u_dn_buffer.read_gray", "u_up_buffer.read_gray",
+        "u_dn_tx_fifo.write_gray", "u_up_tx_fifo.write_gray", "u_dn_tx_fifo.read_gray", "u_up_tx_fifo.read_gray"]
 modes = ["func"]
-reason = "scan data is shifted only in shift mode; in functional mode scan_en is 0 and no flop takes SI"
+reason = "Gray-coded pointers, one rtmr_sync_bit a bit; each bit's delay is bounded at 800 ps and the bus skew is taken from the Gray-bus report"
+
+# Toggles and held flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_buffer.epoch", "u_up_buffer.epoch", "u_dn_tx_fifo.underflow_toggle", "u_up_tx_fifo.underflow_toggle",
+        "u_dn_buffer.overflow", "u_up_buffer.overflow"]
+modes = ["func"]
+reason = "the arm epoch and the underflow event cross as toggles, and the overflow flag as a level held until reset, each through one rtmr_sync_bit"
+
+# Receive clock activity monitor
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_rx_port.active", "u_up_rx_port.active", "u_dn_rx_port.clock_toggle", "u_up_rx_port.clock_toggle"]
+modes = ["func"]
+reason = "the receive side's activity level and its divided clock, which the core side watches through one rtmr_sync_bit each to see that the recovered clock still runs"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_buffer.g_slot[*].stored", "u_up_buffer.g_slot[*].stored"]
+modes = ["func"]
+reason = "buffer slots, written on the recovered clock and read on the core clock only behind the synchronized write pointer, so a slot is stable while it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_tx_fifo.g_entry[*].stored", "u_up_tx_fifo.g_entry[*].stored"]
+modes = ["func"]
+reason = "tx FIFO words, written on the core clock and read on the transmit clock only behind the synchronized write pointer"
