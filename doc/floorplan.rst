@@ -1,0 +1,133 @@
+Floorplan, clocks and power
+===========================
+
+The die is a strip about four times as wide as it is high. The eight lane partitions stand
+upright across it, four on each side of a central column, so each lane meets its upstream PHY on
+the north edge and its downstream PHY on the south edge. The column holds the top's own logic and
+the sixteen trace SRAMs, and the PLL sits in a notch at the centre of the south edge, where the
+core and transmit clocks enter. The sizes below are those of run R02 (lane) and R03 (top) in
+runs/, and the floorplan scripts compute them from the synthesized netlist, so they follow the
+RTL.
+
+Lane partition
+--------------
+
+The lane is sized from its placed scan netlist, as the plan defines utilization: every plain flop
+counts at the area of ``SDFHx1``, the flop that replaces it after the floorplan, and the core is
+that area over 58%. In R02 the scan netlist holds 3,253 um2 of cells, so the core is 5,609 um2.
+
+The lane's height then follows from the 4:1 rule of the die. With lane core width ``w`` and height
+``h``, the die is ``8 w`` plus the fixed widths (six 10 um channels between lanes, two 10 um
+channels beside the column, the 140 um column, two 5 um edge channels and the lanes' 0.54 um core
+margins), and ``h`` plus the edge channels and margins high. Setting the width to four times the
+height and ``w h`` to the core area gives a quadratic in ``h``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure (R02)
+     - value
+   * - scan cell area
+     - 3,253.3 um2
+   * - core area at 58%
+     - 5,609.1 um2
+   * - lane core
+     - 42.228 x 132.840 um (492 rows)
+   * - lane die
+     - 43.308 x 133.920 um
+   * - placed utilization
+     - 58.03%
+
+The plan's 53 x 145 um lane was sized for 24,000 cells. The lane holds about 14,700 (run R01 gives
+the reason), so it is smaller, and the die with it.
+
+Inside the lane the data flows vertically. The north third holds the ``dn`` receive port, the
+``dn`` buffer's write side and the ``up`` transmit side, and the south third mirrors it for the
+downstream PHY. The middle third holds the core-domain logic of both directions and the
+equalization tracker, in a placement region of its own. Receive pins sit west of transmit pins
+on each PHY edge. The top interface, the core, transmit and test clocks, the resets and the scan
+ports sit in the middle of the east edge, which faces the column in R0. The lane routes on M1 to
+M5 only.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - R03
+   * - die
+     - 576.72 x 144.00 um, aspect 4.00
+   * - notch
+     - 40 x 30.24 um at the centre of the south edge, kept free of cells and wires
+   * - lanes
+     - 0 to 3 west of the column in R0, 4 to 7 east of it in MY, 10 um channels between them
+       and beside the column, 5.04 um at the die's edges
+   * - central column
+     - 140 um wide, from x = 218.33 to 358.36 um
+   * - SRAM groups
+     - two groups of eight, two wide and four high, in the column's upper part at its outer
+       edges, pins facing the column's centre (west group MY, east group R0), 6 um pin channel
+   * - column logic
+     - record registers, comparison, pacing and trace between the groups, the AHB slave on the
+       east side, clock muxes and reset synchronizers above the notch
+   * - layers
+     - signals to M7 over the lanes; M8 and M9 carry power
+
+Edges and lane origins are rounded to the 48 nm grid of the M4 and M5 tracks, so the lanes' pins,
+mirrored or not, meet the top's tracks. The SRAM groups take 91 um of the column with their pin
+channels. The strip between them receives the sixteen record buses, and the top's own cells fill
+about a quarter of the column's free area.
+
+Clocks
+------
+
+``core_clk`` and ``tx_clk`` enter at the notch and run up the column to a trunk along the die's
+mid-height, scripted as an H-tree whose leaves are the lanes' clock pins, with buffers only in
+the channels and the column. The trunk is padded so that every lane pin sees the same arrival,
+and every lane adds the same internal tree. The insertion budget from the notch pin is 600 ps,
+shared as at most 300 ps for the trunk and 250 ps for a lane's tree, and the skew across lanes
+may be at most 100 ps. Each recovered clock has its own tree inside its lane, at most 350 ps from
+the lane pin with at most 80 ps of skew. SRAM clock pins hang on the column's register tree, not
+on a separate macro tree, so the SRAMs and the trace registers that feed them see one clock.
+
+The lane's trees of run R02, at SS with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - insertion (ps)
+     - skew (ps)
+     - limit (ps)
+   * - ``core_clk``
+     - 170 to 234
+     - 64
+     - 250 / 80
+   * - ``tx_clk``
+     - 123 to 145
+     - 22
+     - 250 / 80
+   * - ``us_rx_clk``
+     - 149 to 183
+     - 35
+     - 350 / 80
+   * - ``ds_rx_clk``
+     - 147 to 179
+     - 33
+     - 350 / 80
+
+Power
+-----
+
+Inside a lane the grid is M1 rails, M2 followers and M5 straps, and the lane's supply pins are its
+M5 straps. The top adds M6 and M7 straps in the column and the channels, an M5 macro grid across
+the SRAMs' M4 supply stripes, and an M8/M9 mesh over the whole die at 40 um per rail, densified
+to 20 um over the two SRAM groups, where eight SRAMs at 4 mW each make about 8 W/mm2. The mesh is
+fed from one bump per mesh crossing per rail, given to the sign-off as sources shaped like the
+bump pads. The static drop limit of 3% is split into 1% inside a lane and 2% for the top, since
+the drops of the two levels add.
