@@ -13,6 +13,9 @@ SIMULATOR = poppy
 synthesize = THREADS=$(THREADS) $(SYNTHESIS) $(1) $(2) $(3) $(addprefix LIBERTY=,$(4)) \
 	$(addprefix LEF=,$(5)) $(addprefix BLACKBOX=,$(6)) $(7)
 
+# Four-state simulation of a file list, from X: file list, top
+simulate_four_state = $(SIMULATOR) sim $(1) $(addprefix --top ,$(2)) --timescale 1ns/1ps
+
 # Equivalence of a placed netlist with the RTL: level, netlist, synthesis stages, RTL, libraries,
 # clocks. The checker refuses paths through a link and inputs in its own folder, so it runs in
 # the real build folder with its inputs one folder below. Scan outputs come off both sides, and
