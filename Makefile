@@ -6,25 +6,33 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
 
-.PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-cts lane-views lane-image top top-synth \
+.PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-cts lane-route lane-gds lane-views lane-image \
+	top top-synth top-cts top-route top-gds top-image \
 	check-floorplan check-floorplan-top early-lane early-top equivalence-lane clean-flow bump-sources \
 	ci-flow check-faults check-faults-top
 
 help:
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
-	@echo "make lane-views           the placed lane's abstract and timing views for the top"
+	@echo "make lane-route           the lane routed, checked for antennas and filled, with its final timing"
+	@echo "make lane-gds             the routed lane's GDS, with the kit's cells merged"
+	@echo "make lane-views           the routed lane's abstract and timing views for the top"
 	@echo "make top                  the top through placement and placed timing"
+	@echo "make top-cts              the top's clock trunks to the lanes and the column's trees"
+	@echo "make top-route            the top routed, checked for antennas and filled, with its final timing"
+	@echo "make top-gds              the routed top's GDS, with the lanes and the kit's cells merged"
+	@echo "make top-image            a picture of the routed top"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
 	@echo "make check-floorplan-top  the placed top against its floorplan and scan targets"
 	@echo "make early-lane           sign-off's early checks on the placed lane"
 	@echo "make early-top            sign-off's early checks on the placed top, or its netlist"
 	@echo "make equivalence-lane     the last placed lane netlist against the RTL"
-	@echo "make lane-image           a picture of the placed lane"
+	@echo "make lane-image           a picture of the routed lane"
 	@echo "make bump-sources         the top's bump sources in its sign-off configuration"
 	@echo "make ci-flow              the lane through global placement, equivalence, early checks, floorplan check"
 	@echo "make check-faults         the flow's own checks, each on a bad input that it must stop"
@@ -37,17 +45,27 @@ lane-place: $(LANE)/6_place.odb
 lane-timing: $(LANE)/7_repair.odb
 lane: lane-timing
 lane-cts: $(LANE)/8_cts.odb
+lane-route: $(LANE)/final.odb
+lane-gds: $(LANE)/final.gds
 lane-views: $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane_typical.lib \
 	$(LANE_VIEWS)/rtmr_lane_fast.lib
 
 lane-image: $(BUILD_FLOW)/rtmr_lane.png
-$(BUILD_FLOW)/rtmr_lane.png: $(LANE)/7_repair.odb
-	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_lane_LEFS)" IN_DEF=$(LANE)/7_repair.def RESOLUTION=0.05 IMAGE=$@ \
+$(BUILD_FLOW)/rtmr_lane.png: $(LANE)/final.odb
+	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_lane_LEFS)" IN_DEF=$(LANE)/final.def RESOLUTION=0.1 IMAGE=$@ \
 		openroad -no_splash -exit flow/image.tcl > $(LANE)/logs/image.log 2>&1
 
 # Top
 top-synth: $(TOP)/1_synth.v
 top: $(TOP)/7_repair.odb
+top-cts: $(TOP)/8_cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+top-image: $(BUILD_FLOW)/rtmr_top.png
+$(BUILD_FLOW)/rtmr_top.png: $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_top_LEFS)" IN_DEF=$(TOP)/final.def RESOLUTION=0.5 IMAGE=$@ \
+		openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
 
 # Power sources at the top's bumps, written into its sign-off configuration from the floorplan
 bump-sources: $(TOP)/2_floorplan.odb
