@@ -27,8 +27,9 @@ First review
      - ``rtmr_pacing`` makes one read enable, one SKP command and one transmit strobe per
        direction, delivered over equal register stages. Records carry a sequence tag and a
        mismatch is counted.
-     - the ``workload`` run (``lane_skew_ns``) and the assertion in ``rtmr_negotiation`` that
-       every masked lane presents its record in one cycle
+     - the ``workload`` run (``lane_skew_ns``) and two assertions in ``rtmr_negotiation``, in
+       every run: masked lanes that present records in one cycle carry one tag, and no tag
+       comes again in the next cycle, so a lane one cycle late fails
    * - R2
      - A TS1's first word leaves the hold before the ordered set's decision arrives, so it goes
        out with the previous decision while its second word is rewritten for the new one.
@@ -152,3 +153,46 @@ Second review
      - After ``hresetn`` the fabric always sends one transfer of the reset values, so the core
        ends with the defaults.
      - the ``reset`` runs, after an even and an odd number of writes
+
+Findings of the design's own runs
+---------------------------------
+
+The first simulations of the whole design showed faults that neither review had found. They
+changed the architecture, so they are kept here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At 64 GT/s each side of the tx FIFO sees the other's pointer about 2.5 words late, so an
+       8-word FIFO runs without a false full or empty only while it holds 3 to 5.5 words, less
+       than the pacing loop's swing. Every 64 GT/s run overflowed lane 0's FIFO.
+     - high
+     - The tx FIFO holds 16 words.
+     - the ``workload`` and ``txslow`` runs, with the FIFO assertions
+   * - D2
+     - The buffer's write side kept writing slots while it waited for the EIEOS after an arm, so
+       the core side drained them at only 0.125 slots per ns and the start slot landed behind the
+       old fill. After a re-arm the buffer overflowed.
+     - high
+     - The write side writes nothing while it waits.
+     - the ``armskew`` run
+   * - D3
+     - A tag that counts records drifts for good once one lane misses a record, so every later
+       comparison of the direction mismatches and no ordered set is rewritten until a re-arm.
+     - high
+     - The tag counts block starts from the start word, which every aligned lane counts alike.
+     - the ``equalize`` run, with a record missing on one lane
+   * - D4
+     - The core sees a buffer's fill about 3 slots low through its pointer synchronizer, so SKP
+       control and release aimed at center fill held the latest lane 3 slots above it and put
+       latency at 32 to 41 ns.
+     - high
+     - Release and SKP control aim at the fill as seen, center fill less the synchronizer's lag.
+     - ``FIGURE latency_ns`` and ``FIGURE latency_32g_ns``

@@ -458,8 +458,8 @@ after the parser has seen its last word. For SKP and EIEOS, bits 43 to 0 are 0.
      - vendor field
      - symbol 12 (modified TS), else 0
 
-The sequence tag counts records of the direction from 0 after each arm, modulo 64, in every
-lane, so the lanes of a direction give one ordered set the same tag.
+The sequence tag is the count of block starts, modulo 64, from the start word of the last arm
+to the ordered set's first word, so the lanes of a direction give one ordered set the same tag.
 
 Decision
 ~~~~~~~~
@@ -502,8 +502,13 @@ Addresses are byte offsets, decoded from ``haddr[11:2]``. "Fabric" registers liv
 ``hclk`` domain and are always accessible. "Config" registers are fabric registers that are
 copied to the core, "trace" registers serve trace reads, and "core" registers are read from
 the core domain. While the core is in reset, every access to a config, trace or core register
-answers ERROR and changes nothing. An address
-not listed answers ERROR. Fields not listed read 0 and ignore writes.
+answers ERROR and changes nothing. Whether the core is in reset is judged on the
+synchronized status that ``RESET_STATUS`` shows, so a write accepted in the cycles before that
+status changes completes OKAY and reaches the core when the configuration is sent again after
+the reset. An address not listed answers ERROR. Fields not listed read 0 and ignore writes, and a
+write to a read-only register answers OKAY and changes nothing. Fabric and config registers
+answer with no wait state, except a config write during a transfer. Core and trace reads wait
+for the core's answer, a few ``hclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +525,8 @@ not listed answers ERROR. Fields not listed read 0 and ignore writes.
    * - ``0x004``
      - ``RESET_STATUS``
      - fabric, RO
-     - 0 core in reset, 1 a configuration transfer is in flight
+     - 0 core in reset, 1 a configuration transfer is in flight, waiting to be sent again after a
+       reset, or starting in this cycle
    * - ``0x008``
      - ``CTRL``
      - config
@@ -575,7 +581,8 @@ not listed answers ERROR. Fields not listed read 0 and ignore writes.
    * - ``0x048``
      - ``TRACE_DATA_HI``
      - trace, RO
-     - 63:32 of the entry that the last ``TRACE_DATA_LO`` read fetched
+     - 63:32 of the entry that the last ``TRACE_DATA_LO`` read fetched, held in the fabric
+       domain (no wait state), 0 after ``hresetn``
    * - ``0x080`` + 4S
      - ``TRACE_PTR`` S
      - core, RO

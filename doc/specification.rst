@@ -42,7 +42,7 @@ mirrored (MY). The top ``rtmr_top`` holds the column's own logic and the sixteen
      - holds the stream 9 cycles, then overrides fields and recomputes their checks
    * - ``rtmr_tx_fifo``
      - core to transmit
-     - 8 words with Gray pointers, read by the common transmit strobe, drives the transmit
+     - 16 words with Gray pointers, read by the common transmit strobe, drives the transmit
        register
    * - ``rtmr_eq_tracker``
      - core
@@ -78,9 +78,14 @@ slot always stands for one receive clock period, and center fill (8 of 16 slots)
 either rate.
 
 The write side is idle after reset. An arm from the core side (a toggle through a two-flop
-synchronizer) makes it write every slot with the start mark clear until the first valid word
-that begins an EIEOS, which it writes with the start mark set and the arm epoch of that arm. It
-then writes every slot until the next arm or reset. The write pointer never jumps: it moves by
+synchronizer) makes it wait, writing nothing, for the first valid word that begins an EIEOS and
+finds the buffer empty as the write side sees it, and writes that word with the start mark set
+and the arm epoch of that arm. It then writes every slot
+until the next arm or reset. Writing nothing while it waits lets the core side drain the old
+slots at the full core rate, and requiring an empty buffer keeps the start slot from landing
+behind old slots that the core has not yet discarded. An EIEOS that arrives during the drain is
+passed over, and a lane that passes over one EIEOS while the others take it misses the start
+window below, which arms the direction again. The write pointer never jumps: it moves by
 one slot at a time in Gray code, so the core side can follow it through a two-flop synchronizer.
 
 The write side also watches for overflow. If a write would reach the slot that the core side
@@ -107,7 +112,12 @@ copy has not changed for 8 core cycles. A direction is armed:
 - by software, with ``CTRL.DN_ARM`` or ``UP_ARM``, whenever it is enabled and a lane is ready;
 - again by itself, when the lanes of an arm don't start together (below).
 
-At an arm, the mask becomes the set of ready lanes, and each of them gets the arm pulse. A
+At an arm, the mask becomes the set of lanes that are ready or show a fault, and each of them
+gets the arm pulse. The arm clears a lane's fault, so a lane that overflowed outside the mask can
+rejoin, and it leaves again if the fault comes back. Started flags count from 5 cycles after an
+arm, and a lane leaves the mask for a fault or lost readiness only from 16 cycles after it, when
+the lanes' flags no longer show the previous arm. A rate change arms the direction again, and
+clearing its enable sends it to idle. A
 lane's core side then reads and discards every slot until it finds the start mark of the current
 epoch, stops there and reports ``ebs_started``. Because each lane starts at its first EIEOS after
 the arm, the buffers hold streams aligned on content, and the block removes the arrival skew
@@ -121,13 +131,12 @@ far shorter than the gap between two EIEOSs (at least 64 words). If a lane misse
 pacing counts a late start and arms the direction again, which flushes every buffer.
 
 Release waits until the lowest fill among the masked lanes, as seen in the column, reaches
-the release threshold. The fill reaches the column late: it passes the pointer
-synchronizer, the lane's output register and the column's input register, and the read enable
-goes back through the column's output register and the lane's input register before the first
-read. Meanwhile each buffer keeps filling at the receive rate. The threshold is therefore set
-below center fill by the slots that arrive during that loop, so that the latest lane holds
-center fill when the first read happens. The threshold is a constant of ``rtmr_pacing``, derived
-in :ref:`release-threshold`.
+the release threshold. The core sees a buffer's fill about 3 slots low, since the write pointer
+reaches it through two synchronizer flops and one register, and the write side sees it about
+2.5 slots high for the same reason. Every fill threshold of pacing is therefore set on the seen
+fill, so that the real fill of the latest lane sits at center fill. The threshold and its
+derivation are in :ref:`release-threshold`. The first read goes out in the cycle of the
+release.
 
 Common read and pacing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +149,11 @@ which raises the fault, so the lane leaves the mask and never sends a slot twice
 Pacing issues a read enable while the words in flight, between the read stage and the transmit
 register, stay below the set point of the current rate. It counts words entering the pipeline
 from the ``ebs_word`` of the lowest-numbered masked lane, which stands for every masked lane
-because their streams are aligned. It counts words leaving the tx FIFOs in the transmit domain
+because their streams are aligned. The previous mask stays counted for one read loop after an
+arm and while the direction is idle, since reads already sent still bring words out of its
+lanes. The read enables of the last 7 cycles, whose words have not yet been counted, are added
+to the words in flight, or the loop would swing by about 8 words. At 32 GT/s the count is kept in
+half-words, a read slot counting as half a word, so that the set point can be set finely. It counts words leaving the tx FIFOs in the transmit domain
 of the column, and brings that count to the core through a Gray counter and a two-flop
 synchronizer. The set points are constants of ``rtmr_pacing``, one per rate.
 
@@ -148,8 +161,9 @@ The transmit side of pacing moves every tx FIFO of the direction with one strobe
 ``ebc_DIR_tx_read``, delivered over equal register stages. It starts strobing when the words
 written into the FIFOs (the entering count delayed by the fixed pipeline latency, seen in the
 transmit domain through a Gray counter) exceed the words read by the start threshold, and stops
-when none are left. At 64 GT/s it strobes on every transmit cycle and at 32 GT/s on every other
-one, which rebuilds the 32 GT/s valid pattern at the PHY.
+only when a strobe is due and no word is left, so that a word still in the synchronizers
+doesn't cost a gap. At 64 GT/s it strobes on every transmit cycle and at 32 GT/s on every other
+one (a free-running phase), which rebuilds the 32 GT/s valid pattern at the PHY.
 
 SKP add and drop
 ~~~~~~~~~~~~~~~~
@@ -159,9 +173,10 @@ gains or loses one slot in about 178 words. The far transmitter sends a SKP orde
 every 37 blocks at 32 GT/s and after every 4 flits (128 words) at 64 GT/s, and the drift between
 two SKP ordered sets stays under one slot.
 
-Pacing watches the fill of the lowest-fill masked lane and holds the SKP command at drop while
-that fill is at least center plus 2, at add while it is at most center minus 2, and at none
-otherwise. In every masked lane, the read stage applies the command to the first ``AA`` word of
+Pacing watches the lowest seen fill among the masked lanes and holds the SKP command at drop
+while that fill is at least the seen center plus 1, at add while it is at most the seen center
+minus 1, and at none otherwise. The seen center is ``EB_DEPTH/2 - 3``, 6 slots for 18. One slot
+each way is enough, since the drift between SKP ordered sets is under one slot. In every masked lane, the read stage applies the command to the first ``AA`` word of
 the next SKP ordered set. A drop reads that word's slot and passes nothing on. An add passes the
 word on twice while reading its slot once. Block start goes with the first word that is passed
 on. A SKP ordered set without ``AA`` words is left as it is, and the command waits for the next
@@ -178,9 +193,12 @@ word at either rate. A missing or early block start is a framing error, reported
 
 After the last word of a TS1, TS2, modified TS1 or TS2, SKP or EIEOS, the parser's record
 register holds the field record for one cycle, with the direction's sequence tag, and both are 0
-in other cycles. The tag restarts at 0 with the start word of each arm (the EIEOS that carries
-the start mark), not at the arm itself, because words from before the arm still pass through
-the pipeline. So the masked lanes give one ordered set one tag, in one cycle. The start word
+in other cycles. The tag is the count of block starts, modulo 64, from the start word of the arm
+(the EIEOS that carries the start mark) to the ordered set's first word. It restarts at the start
+word, not at the arm itself, because words from before the arm still pass through the pipeline.
+Every aligned lane counts the same blocks whatever their contents, so the masked lanes give one
+ordered set one tag, in one cycle, and a lane that misses one record (a corrupted ordered set)
+still agrees on every later tag. A count of records would drift for good after one miss. The start word
 never counts as a framing error, since the parser can't know the block position before it.
 
 Negotiation and decision
@@ -222,6 +240,8 @@ of them are valid and carry one tag, the decision is valid with that tag and:
 - vendor is ``VENDOR`` bits 7:0 when the override is enabled, else that of the lowest-numbered
   masked lane.
 
+Every field of the decision bus is 0 in a cycle without a decision.
+
 When some masked lanes give a record and others don't, or their tags differ, no decision is made
 and the direction's tag mismatch count goes up. Records of unmasked lanes are not compared.
 
@@ -255,11 +275,16 @@ phases 0 and 1. A record of another kind doesn't change the phase.
 Transmit FIFO
 ~~~~~~~~~~~~~
 
-The modifier writes every valid word into the tx FIFO of 8 words. On each strobe the transmit
+The modifier writes every valid word into the tx FIFO of 16 words. Each side sees the other's
+pointer about 2.5 words late at 64 GT/s, so the FIFO must hold about 3 words ahead of every
+strobe and leave room for the 2.5 words that the core side doesn't yet see read. With 8 words
+that leaves a window of 3 to 5.5 resident words, narrower than the jitter of the pacing loop,
+and the first simulation of the whole design overflowed it. 16 words widen it to 3 to 13. On each strobe the transmit
 side moves the oldest word into the transmit register, which drives the PHY pins. Without a
 strobe, or with an empty FIFO, the transmit register holds valid 0 with all other outputs 0. A
-strobe into an empty FIFO and a write into a full one raise ``sts_DIR_tx_fault`` until the next
-arm. Neither happens in a masked lane in normal operation. The FIFO's own Gray pointers serve
+write into a full FIFO, and a strobe into an empty FIFO that has been written since the last arm,
+raise ``sts_DIR_tx_fault`` until the next arm. A lane that joins at an arm has an empty FIFO
+while the old members drain theirs, and the strobes it sees then are not faults. Neither happens in a masked lane in normal operation. The FIFO's own Gray pointers serve
 only these checks.
 
 Trace
@@ -274,8 +299,10 @@ the last one written to that SRAM.
 
 A trigger freezes every SRAM at once: ``TRACE_CTRL.TRIGGER``, or with the event trigger enabled,
 a record of any lane-direction whose kind equals the trigger kind and, for kinds 0 to 3, whose EC
-equals the trigger EC. The record that triggers is still written. Capture stops from the next
-cycle, and the trace stays frozen until the next arm.
+equals the trigger EC. A trigger acts only while the trace is capturing. The record that triggers
+is still written. Capture stops from the next cycle, and the trace stays frozen until the next
+arm. Records that reach the column in the cycle of the arm are not captured, and the arm also
+clears the repeat filter's last record.
 
 A trace read fetches the entry that ``TRACE_ADDR`` selects when ``TRACE_DATA_LO`` is read. The
 core side waits for a cycle in which that SRAM is not written, reads the whole 64-bit entry and
@@ -294,7 +321,8 @@ once at the load. A write to a config register during a transfer waits.
 
 Reads of core registers go through a request and acknowledge handshake with held data, so the
 data phase of such a read takes a few ``hclk`` cycles. The fabric sees the core's reset through
-a two-flop synchronizer (``RESET_STATUS`` bit 0).
+a two-flop synchronizer (``RESET_STATUS`` bit 0). While it sees the core in reset it puts its
+request toggles back to 0, since the core's acknowledges are reset too.
 
 Clocks, resets and modes
 ------------------------
@@ -462,17 +490,20 @@ Each buffer slot above 16 adds 0.5 ns at center fill, so latency caps ``EB_DEPTH
 Release threshold
 ~~~~~~~~~~~~~~~~~
 
-Between a buffer reaching the release threshold and its first read, the fill passes the
-two-flop pointer synchronizer (1 to 2 core cycles), the lane's ``ebs`` register, the column's
-input register, pacing's release register, the column's ``ebc`` register and the lane's input
-register, about 6 core cycles or 5.3 ns, in which about 5 slots arrive. Once reading starts,
-pacing reads at the core rate until the pipeline holds its set point, which takes back about 2
-slots. The threshold of 5 slots therefore puts the latest lane at about center fill in steady
-state.
+The release threshold is a seen fill of 1 slot, the seen center (6) less 5. Between a buffer
+reaching it and its first read, the fill passes the pointer synchronizer and its register (3
+core cycles), the lane's ``ebs`` register, the column's input register and pacing's release
+register, and the read enable goes back through the column's ``ebc`` register and the lane's
+input register, about 7 core cycles in which about 6 slots arrive. Until the first strobe the
+pipeline and the tx FIFOs hold more words than the set point keeps there in steady state, and
+the buffers keep the difference. In the runs of the testbench the latest lane settles at 9 to 10
+real slots at 64 GT/s and 8 to 9 at 32 GT/s.
 
 Buffer depth
 ~~~~~~~~~~~~
 
 The buffer absorbs up to 4 ns of arrival skew between lanes, the SRIS drift between SKP
-ordered sets (under one slot), the SKP hysteresis of two slots each way and the synchronizer's
-uncertainty. With 16 slots and the latest lane at 8, the earliest lane holds about 12.
+ordered sets (under one slot), one slot of SKP hysteresis and the synchronizers' lag. In the write
+side's view the earliest lane holds the center (9), the skew (4), the hysteresis (1) and the lag
+(3), 17 of 18 slots, which is the most that any run of the testbench showed. An elaboration check
+in ``rtmr_pacing`` stops a build whose depth leaves no room for that sum.

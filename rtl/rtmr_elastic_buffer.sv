@@ -1,8 +1,8 @@
 // Elastic buffer of one lane-direction, from the recovered clock to the core clock.
-// The write side stores every receive slot, valid or not, and after an arm marks the first
-// EIEOS with the arm's epoch. The core side flushes up to that mark, parks there and then reads
-// one slot per common read enable. Reads pass through a SKP alignment stage that adds or drops
-// the first AA word of a SKP ordered set on the held command.
+// The write side stores every receive slot, valid or not, from the first EIEOS after an arm that
+// finds the buffer empty, which it marks with the arm's epoch. The core side flushes up to that
+// mark, parks there and then reads one slot per common read enable. Reads pass through a SKP
+// alignment stage that adds or drops the first AA word of a SKP ordered set on the held command.
 module rtmr_elastic_buffer #(
     parameter int EB_DEPTH = 16
 ) (
@@ -27,7 +27,6 @@ module rtmr_elastic_buffer #(
     output logic        ready,
     output logic        started,
     output logic        fault,
-    output logic        underflow,
 
     output logic        word_valid,
     output logic [63:0] word_data,
@@ -93,6 +92,7 @@ module rtmr_elastic_buffer #(
     logic                 arm_change;
     logic                 seeking;
     logic                 writing;
+    logic                 drained;
     logic                 full;
     logic                 eieos;
     logic                 write_enable;
@@ -117,16 +117,20 @@ module rtmr_elastic_buffer #(
         );
     end
 
+    // Nothing is written while seeking, and the start slot waits for an EIEOS that finds the
+    // buffer empty. An EIEOS that comes while the core side still flushes the old slots is
+    // skipped, because the new stream would pile up behind them and overflow the early lanes.
     assign arm_change = arm_sync != arm_seen;
     assign seeking = arm_change || write_mode == WRITE_SEEK;
-    assign writing = arm_change || write_mode != WRITE_IDLE;
+    assign writing = start_mark || (write_mode == WRITE_RUN && !arm_change);
+    assign drained = write_gray == read_gray_sync;
 
     // The trail pointer runs EB_DEPTH slots behind the write pointer, so a Gray compare with the
     // synchronized read pointer finds a full buffer at any depth.
     assign full = to_gray(trail_binary) == read_gray_sync;
     assign eieos = rx_valid && rx_block_start && rx_sync_header == 2'b01 && rx_data[7:0] == 8'h00;
     assign write_enable = writing && !full;
-    assign start_mark = seeking && eieos;
+    assign start_mark = seeking && drained && eieos;
     assign write_binary_next = write_binary + 1'b1;
     assign write_word = {rx_data, rx_sync_header, rx_block_start, rx_valid, start_mark, arm_sync};
 
@@ -197,6 +201,7 @@ module rtmr_elastic_buffer #(
     logic                 toggle_seen;
     logic [2:0]           quiet_cycles;
     logic                 clock_running;
+    logic                 underflow;
     logic                 empty;
     slot_t                head;
     logic                 head_is_start;

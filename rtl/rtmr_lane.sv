@@ -307,7 +307,6 @@ module rtmr_lane #(
     logic        dn_rx_valid;
     logic        dn_rx_active;
     logic        dn_rx_clock_toggle;
-    logic        dn_underflow;
     logic [63:0] dn_word_data;
     logic [1:0]  dn_word_sync_header;
     logic        dn_word_block_start;
@@ -364,7 +363,6 @@ module rtmr_lane #(
         .ready(ebs_dn_ready),
         .started(ebs_dn_started),
         .fault(ebs_dn_fault),
-        .underflow(dn_underflow),
         .word_valid(ebs_dn_word),
         .word_data(dn_word_data),
         .word_sync_header(dn_word_sync_header),
@@ -443,7 +441,6 @@ module rtmr_lane #(
     logic        up_rx_valid;
     logic        up_rx_active;
     logic        up_rx_clock_toggle;
-    logic        up_underflow;
     logic [63:0] up_word_data;
     logic [1:0]  up_word_sync_header;
     logic        up_word_block_start;
@@ -500,7 +497,6 @@ module rtmr_lane #(
         .ready(ebs_up_ready),
         .started(ebs_up_started),
         .fault(ebs_up_fault),
-        .underflow(up_underflow),
         .word_valid(ebs_up_word),
         .word_data(up_word_data),
         .word_sync_header(up_word_sync_header),
@@ -579,14 +575,6 @@ module rtmr_lane #(
             up_tx_fault_check: assert (!(sts_up_tx_fault && !$past(sts_up_tx_fault) && up_member));
             dn_latency_check: assert (!(dn_fifo_write && !$past(ebs_dn_word, WORD_TO_FIFO_CYCLES)));
             up_latency_check: assert (!(up_fifo_write && !$past(ebs_up_word, WORD_TO_FIFO_CYCLES)));
-        end
-        if (!dn_read_reset && !$past(dn_read_reset)) begin
-            dn_underflow_check: assert (!(dn_underflow && !$past(dn_underflow)
-                && $past(dn_member) && $past(ebs_dn_started)));
-        end
-        if (!up_read_reset && !$past(up_read_reset)) begin
-            up_underflow_check: assert (!(up_underflow && !$past(up_underflow)
-                && $past(up_member) && $past(ebs_up_started)));
         end
     end
 

@@ -88,13 +88,44 @@ module rtmr_negotiation (
         end
     end
 
-    // Every masked lane of a running direction reports each ordered set in the same cycle
+    // Alignment of a running direction. Masked lanes that present records together carry one
+    // tag, and no tag comes back in the next cycle, which catches a lane one cycle late. A lane
+    // that misses a corrupted ordered set only costs a mismatch.
+    logic [1:0]      presented_equal;
+    logic [1:0][5:0] presented_tag;
+
+    always_comb begin
+        for (int direction = 0; direction < 2; direction++) begin
+            presented_tag[direction] = '0;
+            for (int lane = 7; lane >= 0; lane--) begin
+                if (mask[direction][lane] && record[direction][lane][47]) begin
+                    presented_tag[direction] = tag[direction][lane];
+                end
+            end
+
+            presented_equal[direction] = 1'b1;
+            for (int lane = 0; lane < 8; lane++) begin
+                if (mask[direction][lane] && record[direction][lane][47]) begin
+                    presented_equal[direction] &= tag[direction][lane] == presented_tag[direction];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst_n && running[0]) begin
-            dn_alignment_check: assert (!present[0] || agree[0]);
+            dn_tag_check: assert (presented_equal[0]);
         end
         if (rst_n && running[1]) begin
-            up_alignment_check: assert (!present[1] || agree[1]);
+            up_tag_check: assert (presented_equal[1]);
+        end
+        if (rst_n && $past(rst_n) && running[0] && $past(running[0])) begin
+            dn_cycle_check: assert (!(present[0] && $past(present[0])
+                && presented_tag[0] == $past(presented_tag[0])));
+        end
+        if (rst_n && $past(rst_n) && running[1] && $past(running[1])) begin
+            up_cycle_check: assert (!(present[1] && $past(present[1])
+                && presented_tag[1] == $past(presented_tag[1])));
         end
     end
 

@@ -97,15 +97,16 @@ module rtmr_os_modifier (
     assign entry = decision_table[current.tag[2:0]];
     assign decided = entry.valid && entry.tag == current.tag;
 
-    // An entry is spent by the second word of its ordered set, so it can't be taken again by a
-    // later ordered set whose tag has wrapped round to the same value.
+    // An entry is spent by the second word of its own ordered set, so it can't be taken again by
+    // a later ordered set whose tag has wrapped round to the same value. A decision waits at most
+    // four cycles for its ordered set, while the next one on its entry is eight blocks away.
     always_ff @(posedge clk) begin
         if (rst) begin
             for (int i = 0; i < 8; i++) begin
                 decision_table[i].valid <= 1'b0;
             end
         end else begin
-            if (second_now) begin
+            if (second_now && decided) begin
                 decision_table[current.tag[2:0]].valid <= 1'b0;
             end
             if (decision_in.valid) begin

@@ -1,8 +1,8 @@
 // Ordered-set parser of one lane-direction.
 // It follows block starts, checks the framing of the current rate and marks the words of each
 // TS1 and TS2 for the modifier. After the last word of a TS1, TS2, SKP or EIEOS the record
-// register holds the field record and its sequence tag for one cycle. The tag restarts at 0 with
-// the first word read after an arm, which carries the buffer's start mark.
+// register holds the field record for one cycle, tagged with the number of block starts from the
+// first word read after an arm (the buffer's start mark) to the ordered set's first word.
 module rtmr_os_parser (
     input  logic        clk,
     input  logic        rst,
@@ -50,7 +50,7 @@ module rtmr_os_parser (
     logic        block_modified;
     logic [2:0]  block_kind;
     logic [15:0] first_fields;
-    logic [5:0]  tag_count;
+    logic [5:0]  block_count;
 
     logic ordered_set;
     logic is_ts1;
@@ -63,7 +63,8 @@ module rtmr_os_parser (
     logic block_due;
     logic skp_record;
     logic second_word;
-    logic record_now;
+
+    logic [5:0] word_tag;
 
     assign ordered_set = in_block_start && in_sync_header == 2'b01;
     assign is_ts1 = symbol[0] == 8'h1E;
@@ -79,7 +80,10 @@ module rtmr_os_parser (
     assign skp_record = in_valid && is_skp_end && (in_block_start ? ordered_set : in_skp);
     assign second_word = in_valid && !in_block_start && !in_skp && remaining == 5'd1
         && block_recorded;
-    assign record_now = skp_record || second_word;
+
+    // Block starts count alike in every aligned lane whatever the blocks hold, so a corrupted
+    // ordered set in one lane costs one decision and no more.
+    assign word_tag = in_start ? 6'd0 : block_count + 6'(in_block_start);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -91,7 +95,7 @@ module rtmr_os_parser (
             block_modified <= 1'b0;
             block_kind <= 3'd0;
             first_fields <= 16'd0;
-            tag_count <= 6'd0;
+            block_count <= 6'd0;
         end else if (in_valid) begin
             if (in_block_start) begin
                 in_skp <= skp_start && !is_skp_end;
@@ -119,12 +123,7 @@ module rtmr_os_parser (
                 remaining <= remaining - 1'b1;
             end
 
-            // Tags restart at the stream's first word, an EIEOS that never ends a record
-            if (in_start) begin
-                tag_count <= 6'd0;
-            end else if (record_now) begin
-                tag_count <= tag_count + 1'b1;
-            end
+            block_count <= word_tag;
         end
     end
 
@@ -135,14 +134,14 @@ module rtmr_os_parser (
             record_tag <= 6'd0;
         end else if (skp_record) begin
             record <= {1'b1, KIND_SKP, 44'd0};
-            record_tag <= tag_count;
+            record_tag <= word_tag;
         end else if (second_word) begin
             record[47] <= 1'b1;
             record[46:44] <= block_kind;
             record[43:28] <= first_fields;
             record[27:16] <= block_training ? {symbol[0][5:0], symbol[1][5:0]} : 12'd0;
             record[15:0] <= block_modified ? {symbol[2][2:0], symbol[2][7:3], symbol[4]} : 16'd0;
-            record_tag <= tag_count;
+            record_tag <= word_tag;
         end else begin
             record <= 48'd0;
             record_tag <= 6'd0;
@@ -176,7 +175,7 @@ module rtmr_os_parser (
         out_second <= second_word && block_training;
         out_equalization <= in_block_start ? training_start && is_ts1 : block_equalization;
         out_modified <= in_block_start ? training_start && modified_start : block_modified;
-        out_tag <= in_start ? 6'd0 : tag_count;
+        out_tag <= word_tag;
     end
 
 endmodule

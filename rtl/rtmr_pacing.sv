@@ -52,13 +52,27 @@ module rtmr_pacing #(
     // Covers 4 ns of arrival skew and the synchronizer's cycle, far below the gap between EIEOSs
     localparam int START_WINDOW = 12;
 
-    // About 6 cycles from the fill to the first read let 5 slots in, and the first run of
-    // reads takes about 2 back, so 5 leaves the latest lane near center fill
-    localparam int RELEASE_FILL = 5;
+    // The core side sees a buffer's fill about 3 slots low (two synchronizer flops and one
+    // register on the write pointer). SKP steps hold the lowest fill within a slot of center,
+    // because the drift between two SKP ordered sets stays under one slot.
+    localparam int SEEN_LAG = 3;
+    localparam int CENTER_FILL = EB_DEPTH / 2 - SEEN_LAG;
+    localparam int DROP_FILL = CENTER_FILL + 1;
+    localparam int ADD_FILL = CENTER_FILL - 1;
 
-    localparam int CENTER_FILL = EB_DEPTH / 2;
-    localparam int DROP_FILL = CENTER_FILL + 2;
-    localparam int ADD_FILL = CENTER_FILL - 2;
+    // From the fill register to the first read about 6 cycles let 5 slots in. The first run of
+    // reads takes back about as many slots as arrive before the first strobe, so a release at
+    // 1 seen (4 real) leaves the latest lane at center.
+    localparam int LOOP_SLOTS = 5;
+    localparam int RELEASE_FILL = CENTER_FILL - LOOP_SLOTS;
+
+    // The write side sees the fill about 2.5 slots high. The earliest lane, 4 slots ahead of the
+    // latest and one more before a drop, must still look below EB_DEPTH there.
+    localparam int EARLIEST_VIEW = EB_DEPTH / 2 + 4 + 1 + 3;
+
+    if (EARLIEST_VIEW >= EB_DEPTH) begin : g_depth_check
+        $error("EB_DEPTH leaves no room for the arrival skew");
+    end
 
     // A read enable reaches the count of entered words after the pacing and column output
     // registers, the lane (READ_LATENCY) and the column input and count registers. Reads of
@@ -73,16 +87,17 @@ module rtmr_pacing #(
 
     // Words in flight at 64 GT/s, from the read enable to the transmit register: about 6 in
     // the read loop, 6 between the entered and write counts, 3 of read count delay, and about
-    // 7 in the tx FIFO. The FIFO needs that many because the strobe only runs while the write
-    // count, 3 tx cycles late through its synchronizers, shows words left, and strobes take 3
-    // more cycles to reach the lanes. At 32 GT/s the loops hold half as many words, but the
-    // crossings take as many cycles.
-    localparam int SET_POINT_64G = 22;
-    localparam int SET_POINT_32G = 13;
+    // 6 in the tx FIFO. The FIFO needs that many because the write count reaches the transmit
+    // side 3 cycles late, strobes take 3 more to reach the lanes, and one word more covers the
+    // synchronizers' uncertainty. At 32 GT/s the loop takes about as long and holds 11.5
+    // words, so that set point is counted in half words.
+    localparam int SET_POINT_64G = 21;
+    localparam int SET_POINT_32G = 23;
 
-    // Words kept before the first strobe, so the FIFO holds some ahead of the reads
-    localparam int START_64G = 3;
-    localparam int START_32G = 2;
+    // Words seen before the first strobe: one for the strobe and, at 64 GT/s, one more for the
+    // synchronizers' uncertainty. At 32 GT/s the strobe after the first is two cycles away.
+    localparam int START_64G = 2;
+    localparam int START_32G = 1;
 
     localparam int COUNT_BITS = 6;
 
@@ -317,9 +332,8 @@ module rtmr_pacing #(
     logic [COUNT_BITS-1:0]      backlog;
     logic [READ_LOOP-2:0]       read_history;
     logic [LOOP_BITS-1:0]       outstanding;
-    logic [LOOP_BITS-1:0]       outstanding_words;
-    logic [COUNT_BITS-1:0]      in_flight;
-    logic [COUNT_BITS-1:0]      set_point;
+    logic [COUNT_BITS:0]        in_flight;
+    logic [COUNT_BITS:0]        set_point;
     logic                       reading;
     logic                       read_decision;
 
@@ -335,10 +349,10 @@ module rtmr_pacing #(
     assign entered_next = entered + COUNT_BITS'(word_entered);
     assign written_next = written + COUNT_BITS'(write_delay[WRITE_DELAY-1]);
 
-    // At 32 GT/s every other slot holds a word
-    assign outstanding_words = rate ? outstanding : outstanding >> 1;
-    assign in_flight = backlog + COUNT_BITS'(outstanding_words);
-    assign set_point = rate ? COUNT_BITS'(SET_POINT_64G) : COUNT_BITS'(SET_POINT_32G);
+    // At 32 GT/s every other slot holds a word, so a read slot counts as half a word there
+    assign in_flight = rate ? {1'b0, backlog} + (COUNT_BITS + 1)'(outstanding)
+        : {backlog, 1'b0} + (COUNT_BITS + 1)'(outstanding);
+    assign set_point = rate ? (COUNT_BITS + 1)'(SET_POINT_64G) : (COUNT_BITS + 1)'(SET_POINT_32G);
 
     // The first read goes out with the release, which keeps the release loop short
     assign reading = state == RUNNING || (state == FILLING && release_ready);
@@ -382,6 +396,7 @@ module rtmr_pacing #(
     logic [COUNT_BITS-1:0] available;
     logic [COUNT_BITS-1:0] start_threshold;
     logic                  strobing;
+    logic                  strobe_due;
     logic                  phase;
     logic                  strobe_next;
 
@@ -401,7 +416,8 @@ module rtmr_pacing #(
 
     assign available = written_seen - read_count;
     assign start_threshold = rate_tx ? COUNT_BITS'(START_64G) : COUNT_BITS'(START_32G);
-    assign strobe_next = strobing && available != '0 && (rate_tx || phase);
+    assign strobe_due = rate_tx || phase;
+    assign strobe_next = strobing && strobe_due && available != '0;
     assign read_next = read_count + COUNT_BITS'(strobe_next);
 
     always_ff @(posedge tx_clk) begin
@@ -418,8 +434,11 @@ module rtmr_pacing #(
             read_gray <= binary_to_gray(read_next);
             phase <= !phase;
             tx_strobe <= strobe_next;
+
+            // Strobing ends only at a due strobe that finds no word. Ending on the last word seen
+            // would leave a gap whenever the next one is still in the synchronizers.
             if (strobing) begin
-                strobing <= available > COUNT_BITS'(strobe_next);
+                strobing <= !(strobe_due && available == '0);
             end else begin
                 strobing <= available >= start_threshold;
             end

@@ -1,8 +1,11 @@
 // Transmit FIFO of one lane-direction, from the core clock to the transmit register.
-// The core side writes every word of the modifier into one of eight entries, and the transmit
-// side moves the oldest entry into the transmit register on each common strobe. A write into a
-// full FIFO or a strobe into an empty one raises the core-side fault until the next arm.
-module rtmr_tx_fifo (
+// The core side writes every word of the modifier into one of FIFO_DEPTH entries, and the
+// transmit side moves the oldest entry into the transmit register on each common strobe. A write
+// into a full FIFO, or a strobe into an empty one after the first write since the arm, raises the
+// core-side fault until the next arm.
+module rtmr_tx_fifo #(
+    parameter int FIFO_DEPTH = 16
+) (
     input  logic        core_clk,
     input  logic        core_rst,
     input  logic        scan_en,
@@ -22,24 +25,28 @@ module rtmr_tx_fifo (
     output logic        tx_valid
 );
 
+    localparam int INDEX_BITS = $clog2(FIFO_DEPTH);
+    localparam int PTR_BITS = INDEX_BITS + 1;
+
     // Crossing registers
-    logic [3:0] write_gray;
-    logic [3:0] read_gray;
-    logic       underflow_toggle;
+    logic [PTR_BITS-1:0] write_gray;
+    logic [PTR_BITS-1:0] read_gray;
+    logic                underflow_toggle;
 
     // Core side
-    logic [3:0]  write_binary;
-    logic [3:0]  write_binary_next;
-    logic [3:0]  read_gray_sync;
-    logic        underflow_sync;
-    logic        underflow_delayed;
-    logic        underflow_seen;
-    logic        full;
-    logic        write_now;
-    logic [7:0]  entry_clock;
-    logic [66:0] entries [8];
+    logic [PTR_BITS-1:0]   write_binary;
+    logic [PTR_BITS-1:0]   write_binary_next;
+    logic [PTR_BITS-1:0]   read_gray_sync;
+    logic                  underflow_sync;
+    logic                  underflow_delayed;
+    logic                  underflow_seen;
+    logic                  written_since_arm;
+    logic                  full;
+    logic                  write_now;
+    logic [FIFO_DEPTH-1:0] entry_clock;
+    logic [66:0]           entries [FIFO_DEPTH];
 
-    for (genvar i = 0; i < 4; i++) begin : g_read_pointer_sync
+    for (genvar i = 0; i < PTR_BITS; i++) begin : g_read_pointer_sync
         rtmr_sync_bit u_sync (
             .clk(core_clk),
             .d(read_gray[i]),
@@ -53,18 +60,22 @@ module rtmr_tx_fifo (
         .q(underflow_sync)
     );
 
-    assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+    assign full = write_gray
+        == {~read_gray_sync[PTR_BITS-1:PTR_BITS-2], read_gray_sync[PTR_BITS-3:0]};
     assign write_now = write_valid && !full;
     assign write_binary_next = write_binary + 1'b1;
 
     // The toggle gets one register more than the transmit reset that crosses beside it, so a
-    // transmit reset alone never shows here as an underflow.
+    // transmit reset alone never shows here as an underflow. A strobe into an empty FIFO counts
+    // only once a word has been written since the arm, because a lane that joins at an arm also
+    // sees the strobes that drain the old members' FIFOs.
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
-            write_binary <= 4'd0;
-            write_gray <= 4'd0;
+            write_binary <= '0;
+            write_gray <= '0;
             underflow_delayed <= 1'b0;
             underflow_seen <= 1'b0;
+            written_since_arm <= 1'b0;
             fault <= 1'b0;
         end else begin
             if (write_now) begin
@@ -76,20 +87,27 @@ module rtmr_tx_fifo (
             underflow_seen <= underflow_delayed;
 
             if (arm) begin
+                written_since_arm <= 1'b0;
+            end else if (write_now) begin
+                written_since_arm <= 1'b1;
+            end
+
+            if (arm) begin
                 fault <= 1'b0;
-            end else if ((write_valid && full) || underflow_delayed != underflow_seen) begin
+            end else if ((write_valid && full)
+                || (written_since_arm && underflow_delayed != underflow_seen)) begin
                 fault <= 1'b1;
             end
         end
     end
 
     // Entry storage
-    for (genvar i = 0; i < 8; i++) begin : g_entry
+    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
         logic [66:0] stored;
 
         rtmr_clock_gate u_gate (
             .clk(core_clk),
-            .enable(write_now && write_binary[2:0] == 3'(i)),
+            .enable(write_now && write_binary[INDEX_BITS-1:0] == INDEX_BITS'(i)),
             .scan_en(scan_en),
             .gated_clk(entry_clock[i])
         );
@@ -102,13 +120,13 @@ module rtmr_tx_fifo (
     end
 
     // Transmit side
-    logic [3:0] read_binary;
-    logic [3:0] read_binary_next;
-    logic [3:0] write_gray_sync;
-    logic       empty;
-    logic       read_now;
+    logic [PTR_BITS-1:0] read_binary;
+    logic [PTR_BITS-1:0] read_binary_next;
+    logic [PTR_BITS-1:0] write_gray_sync;
+    logic                empty;
+    logic                read_now;
 
-    for (genvar i = 0; i < 4; i++) begin : g_write_pointer_sync
+    for (genvar i = 0; i < PTR_BITS; i++) begin : g_write_pointer_sync
         rtmr_sync_bit u_sync (
             .clk(tx_clk),
             .d(write_gray[i]),
@@ -122,8 +140,8 @@ module rtmr_tx_fifo (
 
     always_ff @(posedge tx_clk) begin
         if (tx_rst) begin
-            read_binary <= 4'd0;
-            read_gray <= 4'd0;
+            read_binary <= '0;
+            read_gray <= '0;
             underflow_toggle <= 1'b0;
             tx_data <= 64'd0;
             tx_sync_header <= 2'd0;
@@ -133,7 +151,7 @@ module rtmr_tx_fifo (
             if (read_now) begin
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
-                {tx_data, tx_sync_header, tx_block_start} <= entries[read_binary[2:0]];
+                {tx_data, tx_sync_header, tx_block_start} <= entries[read_binary[INDEX_BITS-1:0]];
                 tx_valid <= 1'b1;
             end else begin
                 tx_data <= 64'd0;
