@@ -231,7 +231,19 @@
     "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=rate32",
+      "+test=txslow",
+      "+test=resets",
+      "+test=fabric",
+      "+test=lanes",
+      "+test=armskew",
+      "+test=trace",
+      "+test=equalize",
+      "+test=tags"
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -82,8 +82,20 @@
     "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": [],
-    "instance": "dut.u_lane_0"
+    "plusargs": [
+      "+test=workload",
+      "+test=rate32",
+      "+test=txslow",
+      "+test=resets",
+      "+test=fabric",
+      "+test=lanes",
+      "+test=armskew",
+      "+test=trace",
+      "+test=equalize",
+      "+test=tags"
+    ],
+    "instance": "dut.u_lane_0",
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
   "model": null,

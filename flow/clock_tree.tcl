@@ -43,15 +43,9 @@ report_clock_latency -digits 1 > $reports/tree_latency.txt
 set table [open $reports/tree_clocks.txt w]
 puts $table "clock\tregisters\tinsertion_min_ps\tinsertion_max_ps\tskew_ps\tinsertion_limit_ps\tskew_limit_ps\tmet"
 foreach {name limit} $clock_insertion {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $name] -rise_clock [get_clocks $name] -clock_pins] {
-        lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
-    }
-    if {![llength $arrivals]} { error "clock tree: $name reaches no register" }
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
+    lassign [register_arrivals $name] count low mean high
     set skew [expr {$high - $low}]
-    puts $table [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%g\t%g\t%s" $name [llength [all_registers -clock [get_clocks $name]]] $low $high $skew \
+    puts $table [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%g\t%g\t%s" $name $count $low $high $skew \
         $limit $clock_max_skew [expr {$high <= $limit && $skew <= $clock_max_skew ? "yes" : "no"}]]
 }
 close $table

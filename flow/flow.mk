@@ -101,14 +101,23 @@ $(call stage_rules,$(1),place,detail_place,5_stitch,6_place)
 $(call stage_rules,$(1),repair,repair_timing,6_place,7_repair)
 endef
 
-# stage_rules: level, key name, script, input checkpoint, output checkpoint
+# stage_rules: level, key name, script, input checkpoint, output checkpoint, more variables
 define stage_rules
 $(BUILD_FLOW)/$(1)/$(2).key: $(BUILD_FLOW)/$(1)/$(4).odb $(STAGE_SCRIPTS) flow/$(1).tcl flow/$(3).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
-	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS))
+	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS) $(6))
 
 $(BUILD_FLOW)/$(1)/$(5).odb: $(BUILD_FLOW)/$(1)/$(2).key
-	$$(call run_layout,flow/$(3).tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/$(4).odb,$(5))
+	$$(call run_layout,flow/$(3).tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/$(4).odb $(6),$(5))
 endef
+
+# Stages that repair hold after the trees read the fast corner too. The tree stages balance
+# arrivals, which stay those of the slow corner alone.
+rtmr_lane_FAST_LIBS = $(fast_libs)
+rtmr_top_FAST_LIBS = $(fast_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_fast.lib
+with_fast = FAST_LIBS="$($(1)_FAST_LIBS)"
+
+# The shift stage opens with the shift constraints, since a session times one mode at a time.
+in_shift = $(call with_fast,$(1)) SDC=constraints/$(1).shift.sdc OTHER_SDC=constraints/$(1).func.sdc
 
 # Lane views for the top: the abstract and one timing view a corner, each from a session of its
 # own. The view's constraints hold both modes at once: the functional ones without their driving
@@ -119,10 +128,12 @@ $(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc constraints/rtmr_lane.sh
 	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*/d' constraints/rtmr_lane.func.sdc; \
 	   sed -n '/^# Clocks/,/^$$/p' constraints/rtmr_lane.shift.sdc; cat constraints/rtmr_lane.views.sdc; } > $@
 
-# The views come from the lane's last placed checkpoint, or from another by LANE_VIEWS_FROM.
-LANE_VIEWS_FROM ?= 7_repair
+# The views come from the routed lane and its extracted parasitics, or from an earlier
+# checkpoint by LANE_VIEWS_FROM, which is then timed on estimated wires with ideal clocks.
+LANE_VIEWS_FROM ?= final
 views_db = IN_DB=$(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb SDC=$(LANE_VIEWS)/views.sdc
-$(LANE_VIEWS)/views.key: $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb $(LANE_VIEWS)/views.sdc $(STAGE_SCRIPTS) flow/rtmr_lane.tcl flow/views.tcl FORCE
+$(LANE_VIEWS)/views.key: $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb $(wildcard $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).spef) \
+	$(LANE_VIEWS)/views.sdc $(STAGE_SCRIPTS) flow/rtmr_lane.tcl flow/views.tcl FORCE
 	$(call update_key,$(filter-out FORCE,$^),$(rtmr_lane_LEFS) $(slow_libs) $(typical_libs) $(fast_libs))
 
 $(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane.lef &: $(LANE_VIEWS)/views.key
@@ -134,6 +145,42 @@ $(LANE_VIEWS)/rtmr_lane_fast.lib: $(LANE_VIEWS)/views.key
 
 $(eval $(call level_rules,rtmr_lane))
 
-# Clock trees of the lane, after its placed timing
+# Clock trees of the lane, after its placed timing, then routing, antenna check and fill
 $(eval $(call stage_rules,rtmr_lane,cts,clock_tree,7_repair,8_cts))
+$(eval $(call stage_rules,rtmr_lane,shift,shift,8_cts,9_shift,$(call in_shift,rtmr_lane)))
+$(BUILD_FLOW)/rtmr_lane/shift.key: flow/clock_trunks.tcl
+$(eval $(call stage_rules,rtmr_lane,groute,global_route,9_shift,10_groute,$(call with_fast,rtmr_lane)))
+$(eval $(call stage_rules,rtmr_lane,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_lane)))
+$(eval $(call stage_rules,rtmr_lane,route,detail_route,11_shift_hold,12_route))
+$(eval $(call stage_rules,rtmr_lane,final,finish,12_route,final))
+
+# GDS of a routed level, from its DEF with the kit's cell layouts and any hardened blocks merged
+# (stream_gds LEVEL,LEFS,LAYOUTS,ABSTRACTS)
+CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+define stream_gds
+	@echo "gds: $(1)"
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD_FLOW)/$(1)/final.def -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(2)" -rd layouts="$(3)" -rd abstracts="$(4)" -rd out=$@ > $(BUILD_FLOW)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD_FLOW)/$(1)/logs/gds.log; exit 1; }
+endef
+$(BUILD_FLOW)/rtmr_lane/final.gds: $(BUILD_FLOW)/rtmr_lane/final.odb flow/gds.py
+	$(call stream_gds,rtmr_lane,$(rtmr_lane_LEFS),$(CELL_GDS),)
 $(eval $(call level_rules,rtmr_top))
+
+# Clock trunks and trees of the top, balanced against the routed lane's own insertion, then
+# routing and fill
+export LANE_CLOCKS = $(BUILD_FLOW)/rtmr_lane/reports/final_clocks.txt
+$(eval $(call stage_rules,rtmr_top,cts,rtmr_top.clock_tree,7_repair,8_cts))
+$(BUILD_FLOW)/rtmr_top/cts.key: $(LANE_CLOCKS) flow/clock_trunks.tcl
+$(eval $(call stage_rules,rtmr_top,shift,shift,8_cts,9_shift,$(call in_shift,rtmr_top)))
+$(BUILD_FLOW)/rtmr_top/shift.key: $(LANE_CLOCKS) flow/clock_trunks.tcl $(LANE_VIEWS)/rtmr_lane_fast.lib
+$(eval $(call stage_rules,rtmr_top,groute,global_route,9_shift,10_groute,$(call with_fast,rtmr_top)))
+$(BUILD_FLOW)/rtmr_top/groute.key $(BUILD_FLOW)/rtmr_top/shift_hold.key: $(LANE_VIEWS)/rtmr_lane_fast.lib
+$(eval $(call stage_rules,rtmr_top,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_top)))
+$(eval $(call stage_rules,rtmr_top,route,detail_route,11_shift_hold,12_route))
+$(eval $(call stage_rules,rtmr_top,final,finish,12_route,final))
+
+# The top's GDS takes the routed lane's, and the SRAMs stay abstracts, since the kit has no
+# layout of them.
+$(BUILD_FLOW)/rtmr_top/final.gds: $(BUILD_FLOW)/rtmr_top/final.odb $(BUILD_FLOW)/rtmr_lane/final.gds flow/gds.py
+	$(call stream_gds,rtmr_top,$(rtmr_top_LEFS),$(CELL_GDS) $(BUILD_FLOW)/rtmr_lane/final.gds,fakeram7_128x64)

@@ -16,9 +16,38 @@ foreach {third index} $thirds {
     odb::dbBox_create $region [$die xMin] [expr {[$die yMin] + $index * [$die dy] / 3}] \
         [$die xMax] [expr {[$die yMin] + ($index + 1) * [$die dy] / 3}]
     set group [odb::dbGroup_create $region $third]
+    set members {}
     foreach inst [$block getInsts] {
-        if {[lsearch -glob $units [lindex [split [$inst getName] .] 0]] >= 0} { $group addInst $inst }
+        if {[lsearch -glob $units [lindex [split [$inst getName] .] 0]] >= 0} { dict set members $inst 1 }
     }
+
+    # Synthesis leaves the units' gates without their names. A gate joins the region when most of
+    # the cells on its nets are in it, so that the region does not shut out its own logic.
+    for {set pass 0} {$pass < $join_passes} {incr pass} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || [string first . [$inst getName]] >= 0} continue
+            if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+            set inside 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $join_fanout} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst} continue
+                    if {[dict exists $members $cell]} { incr inside } else { incr outside }
+                }
+            }
+            if {$inside > $outside} {
+                dict set members $inst 1
+                incr joined
+            }
+        }
+        if {$joined == 0} break
+    }
+    foreach inst [dict keys $members] { $group addInst $inst }
+    puts "Thirds: [dict size $members] cells fenced in the $third third"
 }
 
 set_routing_layers -signal $bottom_layer-$top_layer

@@ -5,7 +5,15 @@ source $::env(FLOW)/$level.tcl
 source $::env(FLOW)/checks.tcl
 
 foreach lef $::env(LEFS) { read_lef $lef }
-foreach lib $::env(LIBS) { read_liberty $lib }
+
+# Stages that repair hold read the fast corner too.
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(LIBS) { read_liberty $lib }
+}
 
 if {[info exists ::env(IN_DB)]} {
     read_db $::env(IN_DB)
@@ -52,4 +60,21 @@ proc is_first_stage {inst} {
         return [expr {[$source findITerm CLK] ne "NULL" && [clock_root $source] ne [clock_root $inst]}]
     }
     return 0
+}
+
+# Clock arrivals (ps) at the rising-edge registers of a clock: {count min mean max}
+proc register_arrivals {name} {
+    set clock [get_clocks $name]
+    set arrivals {}
+    set lows {}
+    set highs {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        lappend lows [get_property $pin arrival_min_rise]
+        lappend highs [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} { error "clock arrivals: $name reaches no register" }
+    list [llength $arrivals] [tcl::mathfunc::min {*}$lows] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$highs]
 }

@@ -3,6 +3,10 @@ source $::env(FLOW)/open.tcl
 
 set_routing_layers -signal $bottom_layer-$top_layer
 estimate_parasitics -placement
+
+# Every switching port meets a buffer, not logic or a block's pin, so that its load and drive
+# stay those of the budget. Clock ports get theirs with the tree.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement

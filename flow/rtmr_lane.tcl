@@ -47,16 +47,27 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set reset_sync_flops {u_*_reset_sync.*}
 
 # Placement
-# The receive ports stay on their PHY's edge and the core logic in the middle third.
+# The receive ports stay on their PHY's edge and the core logic in the middle third. The fence
+# takes the units' registers and the gates that mostly meet them (join_passes rounds, nets of at
+# most join_fanout pins), since a fence of registers alone shut their logic out and left the
+# third's edges 70% over the vertical tracks at global route.
 set unit_thirds {u_dn_rx_port north u_up_rx_port south u_dn_parser middle u_up_parser middle
     u_dn_modifier middle u_up_modifier middle u_eq_tracker middle}
 set fenced_thirds {middle}
+set join_passes 6
+set join_fanout 32
 set placement_density 0.65
 set report_paths 20
 
 # Routing
+# Cell pins are on M1, which signal wires reach only by vias. Clock wires stay on M4 and M5.
 set bottom_layer M2
 set top_layer M5
+set clock_bottom_layer M4
+set routing_adjustment 0.25
+set constant_ports {scan_en test_mode}
+# Fillers come in every threshold flavour, so that each gap can match the implant beside it.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Clock trees
 # Each domain is held to 80 ps of skew; insertion is judged against clock_insertion (ps) after
@@ -66,4 +77,8 @@ set clock_max_skew 80
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
+set test_trunk ""
+set test_pad_buffer BUFx4_ASAP7_75t_SL
+set shift_buffer_percent 40
+set shift_hold_margin 8
 set hold_margin 5

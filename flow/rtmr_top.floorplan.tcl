@@ -79,6 +79,10 @@ foreach name $lanes x $lane_x {
 cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# Power grid
+# The grid comes before the pins, so that no pin lands on one of its M5 straps at the die edge.
+source $::env(FLOW)/rtmr_top.pdn.tcl
+
 # Pins
 # Each lane's PHY ports sit on the die edge beside it, the upstream ones north and the
 # downstream ones south, with its scan inputs north and its scan outputs south. The column's scan
@@ -105,15 +109,15 @@ for {set bit $scan_port_offset} {$bit < $scan_port_offset + $scan_chains} {incr 
 set_io_pin_constraint -region top:$column_left-$column_right -pin_names $column_scan
 set_io_pin_constraint -region right:[expr {$die_height / 4}]-[expr {3 * $die_height / 4}] -pin_names [get_ports $ahb_ports]
 
+# The router takes the notch for an obstruction, so its pins sit on the M5 tracks and an
+# end-of-line space above its edge.
 set step [expr {$notch_width / ([llength $notch_ports] + 1)}]
 foreach name $notch_ports index [lsearch -all $notch_ports *] {
+    set x [expr {[snap [expr {$notch_left + ($index + 1) * $step - $notch_track_offset}] 0.048] + $notch_track_offset}]
     place_pin -pin_name $name -layer $edge_pin_layer -pin_size {0.024 0.288} \
-        -location [list [snap [expr {$notch_left + ($index + 1) * $step}] 0.048] [expr {$notch_height + 0.144}]]
+        -location [list $x [expr {$notch_height + $notch_pin_lift + 0.144}]]
 }
 place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
-
-# Power grid
-source $::env(FLOW)/rtmr_top.pdn.tcl
 
 # Checks
 check_macros

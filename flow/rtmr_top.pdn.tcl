@@ -63,8 +63,10 @@ foreach obstruction $held { odb::dbObstruction_destroy $obstruction }
 # Lanes, from the mesh down to their M5 straps, once the obstructions are gone
 pdngen -reset
 define_pdn_grid -existing
+# The stack from M8 down to a lane's M5 straps leaves a pad on M6, which may be at most 0.64 um
+# high, so its via arrays stop at six rows, at the column's cut pitch.
 define_pdn_grid -name lanes -macro -cells rtmr_lane -voltage_domains CORE
-add_pdn_connect -grid lanes -layers {M5 M8}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 pdngen
 
 # The second pass makes one pin of every wire that the first pass drew. Only the mesh's top

@@ -28,6 +28,8 @@ set east_srams [lmap index {8 9 10 11 12 13 14 15} { string cat u_sram_$index.u_
 set edge_pin_layer M5
 set side_pin_layer M4
 set notch_ports {core_clk tx_clk core_rst_n tx_rst_n test_clk test_mode scan_en}
+set notch_track_offset 0.012
+set notch_pin_lift 0.144
 set ahb_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hrdata* hreadyout hresp}
 set pin_sides {}
 foreach port $notch_ports { lappend pin_sides $port notch 0 1 }
@@ -85,5 +87,43 @@ set placement_density 0.45
 set report_paths 20
 
 # Routing
+# Signal wires cross the lanes on M6 and M7; M8 and M9 carry only the mesh.
 set bottom_layer M2
 set top_layer M7
+set clock_bottom_layer M4
+set routing_adjustment 0.25
+set constant_ports {scan_en test_mode}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Clock trunks
+# core_clk, tx_clk and test_clk run from the notch up the column's centre to the trunk's centre
+# at the lanes' pin height, then west and east along it. A spine buffer stands in the channel at
+# each lane's pin, and every lane's branch is padded to the same count of buffers, so that all
+# lane pins see one arrival. The column's own registers hang on a tap at the centre, padded to
+# meet the lanes' registers.
+set trunks {core_clk tx_clk test_clk}
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx4_ASAP7_75t_SL
+set pad_sizes {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set trunk_balance 3
+set trunk_limit 300
+set column_roots {core_clk u_core_clock_mux.u_select tx_clk u_tx_clock_mux.u_select}
+set test_trunk test_clk_trunk_centre_y
+set test_pad_buffer BUFx4_ASAP7_75t_SL
+set shift_buffer_percent 40
+set shift_hold_margin 8
+
+# Clock trees
+# The column's trees and the fabric clock's start at the clock muxes. The SRAMs' clock pins are
+# taken off before the tree and hung on its leaves after, so that they share the registers'
+# arrival.
+set clock_layer M6
+set clock_max_skew 80
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_muxes {u_core_clock_mux.u_select u_tx_clock_mux.u_select u_hclk_clock_mux.u_select}
+set fabric_clock hclk
+set fabric_clock_mux u_hclk_clock_mux.u_select
+set lane_skew_limit 100
+set insertion_limit 600
+set hold_margin 5

@@ -2,10 +2,12 @@
 include = "signoff/rtmr_top.limits.toml"
 design = "design.json"
 
-# The layout that is judged, and the lane's views: the routed ones, or earlier ones by -D
+# The layout that is judged, the lane's views and the lane's sign-off run: the routed ones, or
+# others by -D
 [vars]
 layout = "build/flow/rtmr_top/final"
 lane_views = "build/flow/rtmr_lane/views"
+lane_report = "build/signoff-lane-layout/report.json"
 
 [files]
 synth = "build/flow/rtmr_top/1_synth.v"
@@ -25,12 +27,26 @@ sdc = ["constraints/rtmr_top.shift.sdc"]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
-# The lane partition, hardened once and placed eight times
+# The lane partition, hardened once and placed eight times. Its drc and lvs are those of the
+# lane's own run on the same GDS.
 [[macro]]
 name = "rtmr_lane"
 lef = "$lane_views/rtmr_lane.lef"
 gds = "build/flow/rtmr_lane/final.gds"
+report = "$lane_report"
 lib = { slow = "$lane_views/rtmr_lane_slow.lib", typical = "$lane_views/rtmr_lane_typical.lib", fast = "$lane_views/rtmr_lane_fast.lib" }
+
+# AHB-Lite inputs that the slave does not decode: the byte offset and the address bits above its
+# 4 KiB window, which hsel already selects, the burst and protection attributes, htrans[0], since
+# only an active transfer matters, and the write data above the widest register, 22 bits.
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+         "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]",
+         "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hprot", "htrans[0]",
+         "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+         "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite inputs outside what the slave decodes: byte offset, address above its 4 KiB window, burst, protection, htrans[0] and write data above its widest register"
 
 # Scan chains are stitched after placement, so the RTL has only their ports, tied off.
 [[inserted]]
@@ -95,6 +111,7 @@ modes = ["func"]
 reason = "scan data is shifted only in shift mode; in functional mode scan_en is 0 and no flop takes SI"
 
 
+
 # Power sources at the bumps, written by flow/bump_sources.tcl from the floorplan's mesh and bump
 # pitches (make bump-sources). Each line is one bump, fed at points on the M9 strap under its pad.
 [power.sources]
@@ -117,13 +134,7 @@ VDD = [
     ["M9", 215.000, 17.800], ["M9", 215.000, 19.400], ["M9", 215.000, 21.000], ["M9", 215.000, 22.600], ["M9", 215.000, 24.200], ["M9", 215.000, 25.800], ["M9", 215.000, 27.400], ["M9", 215.000, 29.000], ["M9", 215.000, 30.600], ["M9", 215.000, 32.200],  # bump at 215.0, 25.0
     ["M9", 215.000, 57.800], ["M9", 215.000, 59.400], ["M9", 215.000, 61.000], ["M9", 215.000, 62.600], ["M9", 215.000, 64.200], ["M9", 215.000, 65.800], ["M9", 215.000, 67.400], ["M9", 215.000, 69.000], ["M9", 215.000, 70.600], ["M9", 215.000, 72.200],  # bump at 215.0, 65.0
     ["M9", 215.000, 97.800], ["M9", 215.000, 99.400], ["M9", 215.000, 101.000], ["M9", 215.000, 102.600], ["M9", 215.000, 104.200], ["M9", 215.000, 105.800], ["M9", 215.000, 107.400], ["M9", 215.000, 109.000], ["M9", 215.000, 110.600], ["M9", 215.000, 112.200],  # bump at 215.0, 105.0
-    ["M9", 235.000, 51.800], ["M9", 235.000, 53.400], ["M9", 235.000, 55.000], ["M9", 235.000, 56.600], ["M9", 235.000, 58.200],  # bump at 235.0, 55.0
-    ["M9", 235.000, 71.800], ["M9", 235.000, 73.400], ["M9", 235.000, 75.000], ["M9", 235.000, 76.600], ["M9", 235.000, 78.200],  # bump at 235.0, 75.0
-    ["M9", 235.000, 91.800], ["M9", 235.000, 93.400], ["M9", 235.000, 95.000], ["M9", 235.000, 96.600], ["M9", 235.000, 98.200],  # bump at 235.0, 95.0
-    ["M9", 235.000, 111.800], ["M9", 235.000, 113.400], ["M9", 235.000, 115.000], ["M9", 235.000, 116.600], ["M9", 235.000, 118.200],  # bump at 235.0, 115.0
-    ["M9", 235.000, 131.800], ["M9", 235.000, 133.400], ["M9", 235.000, 135.000], ["M9", 235.000, 136.600], ["M9", 235.000, 138.200],  # bump at 235.0, 135.0
     ["M9", 255.000, 17.800], ["M9", 255.000, 19.400], ["M9", 255.000, 21.000], ["M9", 255.000, 22.600], ["M9", 255.000, 24.200], ["M9", 255.000, 25.800], ["M9", 255.000, 27.400], ["M9", 255.000, 29.000], ["M9", 255.000, 30.600], ["M9", 255.000, 32.200],  # bump at 255.0, 25.0
-    ["M9", 255.000, 51.800], ["M9", 255.000, 53.400], ["M9", 255.000, 55.000], ["M9", 255.000, 56.600], ["M9", 255.000, 58.200],  # bump at 255.0, 55.0
     ["M9", 255.000, 71.800], ["M9", 255.000, 73.400], ["M9", 255.000, 75.000], ["M9", 255.000, 76.600], ["M9", 255.000, 78.200],  # bump at 255.0, 75.0
     ["M9", 255.000, 91.800], ["M9", 255.000, 93.400], ["M9", 255.000, 95.000], ["M9", 255.000, 96.600], ["M9", 255.000, 98.200],  # bump at 255.0, 95.0
     ["M9", 255.000, 111.800], ["M9", 255.000, 113.400], ["M9", 255.000, 115.000], ["M9", 255.000, 116.600], ["M9", 255.000, 118.200],  # bump at 255.0, 115.0
@@ -132,12 +143,10 @@ VDD = [
     ["M9", 295.000, 57.800], ["M9", 295.000, 59.400], ["M9", 295.000, 61.000], ["M9", 295.000, 62.600], ["M9", 295.000, 64.200], ["M9", 295.000, 65.800], ["M9", 295.000, 67.400], ["M9", 295.000, 69.000], ["M9", 295.000, 70.600], ["M9", 295.000, 72.200],  # bump at 295.0, 65.0
     ["M9", 295.000, 97.800], ["M9", 295.000, 99.400], ["M9", 295.000, 101.000], ["M9", 295.000, 102.600], ["M9", 295.000, 104.200], ["M9", 295.000, 105.800], ["M9", 295.000, 107.400], ["M9", 295.000, 109.000], ["M9", 295.000, 110.600], ["M9", 295.000, 112.200],  # bump at 295.0, 105.0
     ["M9", 335.000, 17.800], ["M9", 335.000, 19.400], ["M9", 335.000, 21.000], ["M9", 335.000, 22.600], ["M9", 335.000, 24.200], ["M9", 335.000, 25.800], ["M9", 335.000, 27.400], ["M9", 335.000, 29.000], ["M9", 335.000, 30.600], ["M9", 335.000, 32.200],  # bump at 335.0, 25.0
-    ["M9", 335.000, 51.800], ["M9", 335.000, 53.400], ["M9", 335.000, 55.000], ["M9", 335.000, 56.600], ["M9", 335.000, 58.200],  # bump at 335.0, 55.0
     ["M9", 335.000, 71.800], ["M9", 335.000, 73.400], ["M9", 335.000, 75.000], ["M9", 335.000, 76.600], ["M9", 335.000, 78.200],  # bump at 335.0, 75.0
     ["M9", 335.000, 91.800], ["M9", 335.000, 93.400], ["M9", 335.000, 95.000], ["M9", 335.000, 96.600], ["M9", 335.000, 98.200],  # bump at 335.0, 95.0
     ["M9", 335.000, 111.800], ["M9", 335.000, 113.400], ["M9", 335.000, 115.000], ["M9", 335.000, 116.600], ["M9", 335.000, 118.200],  # bump at 335.0, 115.0
     ["M9", 335.000, 131.800], ["M9", 335.000, 133.400], ["M9", 335.000, 135.000], ["M9", 335.000, 136.600], ["M9", 335.000, 138.200],  # bump at 335.0, 135.0
-    ["M9", 355.000, 51.800], ["M9", 355.000, 53.400], ["M9", 355.000, 55.000], ["M9", 355.000, 56.600], ["M9", 355.000, 58.200],  # bump at 355.0, 55.0
     ["M9", 355.000, 71.800], ["M9", 355.000, 73.400], ["M9", 355.000, 75.000], ["M9", 355.000, 76.600], ["M9", 355.000, 78.200],  # bump at 355.0, 75.0
     ["M9", 355.000, 91.800], ["M9", 355.000, 93.400], ["M9", 355.000, 95.000], ["M9", 355.000, 96.600], ["M9", 355.000, 98.200],  # bump at 355.0, 95.0
     ["M9", 355.000, 111.800], ["M9", 355.000, 113.400], ["M9", 355.000, 115.000], ["M9", 355.000, 116.600], ["M9", 355.000, 118.200],  # bump at 355.0, 115.0
@@ -180,30 +189,34 @@ VSS = [
     ["M9", 205.000, 37.800], ["M9", 205.000, 39.400], ["M9", 205.000, 41.000], ["M9", 205.000, 42.600], ["M9", 205.000, 44.200], ["M9", 205.000, 45.800], ["M9", 205.000, 47.400], ["M9", 205.000, 49.000], ["M9", 205.000, 50.600], ["M9", 205.000, 52.200],  # bump at 205.0, 45.0
     ["M9", 205.000, 77.800], ["M9", 205.000, 79.400], ["M9", 205.000, 81.000], ["M9", 205.000, 82.600], ["M9", 205.000, 84.200], ["M9", 205.000, 85.800], ["M9", 205.000, 87.400], ["M9", 205.000, 89.000], ["M9", 205.000, 90.600], ["M9", 205.000, 92.200],  # bump at 205.0, 85.0
     ["M9", 205.000, 117.800], ["M9", 205.000, 119.400], ["M9", 205.000, 121.000], ["M9", 205.000, 122.600], ["M9", 205.000, 124.200], ["M9", 205.000, 125.800], ["M9", 205.000, 127.400], ["M9", 205.000, 129.000], ["M9", 205.000, 130.600], ["M9", 205.000, 132.200],  # bump at 205.0, 125.0
-    ["M9", 225.000, 61.800], ["M9", 225.000, 63.400], ["M9", 225.000, 65.000], ["M9", 225.000, 66.600], ["M9", 225.000, 68.200],  # bump at 225.0, 65.0
-    ["M9", 225.000, 81.800], ["M9", 225.000, 83.400], ["M9", 225.000, 85.000], ["M9", 225.000, 86.600], ["M9", 225.000, 88.200],  # bump at 225.0, 85.0
-    ["M9", 225.000, 101.800], ["M9", 225.000, 103.400], ["M9", 225.000, 105.000], ["M9", 225.000, 106.600], ["M9", 225.000, 108.200],  # bump at 225.0, 105.0
-    ["M9", 225.000, 121.800], ["M9", 225.000, 123.400], ["M9", 225.000, 125.000], ["M9", 225.000, 126.600], ["M9", 225.000, 128.200],  # bump at 225.0, 125.0
     ["M9", 245.000, 37.800], ["M9", 245.000, 39.400], ["M9", 245.000, 41.000], ["M9", 245.000, 42.600], ["M9", 245.000, 44.200], ["M9", 245.000, 45.800], ["M9", 245.000, 47.400], ["M9", 245.000, 49.000], ["M9", 245.000, 50.600], ["M9", 245.000, 52.200],  # bump at 245.0, 45.0
     ["M9", 245.000, 61.800], ["M9", 245.000, 63.400], ["M9", 245.000, 65.000], ["M9", 245.000, 66.600], ["M9", 245.000, 68.200],  # bump at 245.0, 65.0
     ["M9", 245.000, 81.800], ["M9", 245.000, 83.400], ["M9", 245.000, 85.000], ["M9", 245.000, 86.600], ["M9", 245.000, 88.200],  # bump at 245.0, 85.0
     ["M9", 245.000, 101.800], ["M9", 245.000, 103.400], ["M9", 245.000, 105.000], ["M9", 245.000, 106.600], ["M9", 245.000, 108.200],  # bump at 245.0, 105.0
     ["M9", 245.000, 121.800], ["M9", 245.000, 123.400], ["M9", 245.000, 125.000], ["M9", 245.000, 126.600], ["M9", 245.000, 128.200],  # bump at 245.0, 125.0
+    ["M9", 245.000, 141.800], ["M9", 245.000, 143.400], ["M9", 245.000, 145.000], ["M9", 245.000, 146.600], ["M9", 245.000, 148.200],  # bump at 245.0, 145.0
+    ["M9", 265.000, 61.800], ["M9", 265.000, 63.400], ["M9", 265.000, 65.000], ["M9", 265.000, 66.600], ["M9", 265.000, 68.200],  # bump at 265.0, 65.0
+    ["M9", 265.000, 81.800], ["M9", 265.000, 83.400], ["M9", 265.000, 85.000], ["M9", 265.000, 86.600], ["M9", 265.000, 88.200],  # bump at 265.0, 85.0
+    ["M9", 265.000, 101.800], ["M9", 265.000, 103.400], ["M9", 265.000, 105.000], ["M9", 265.000, 106.600], ["M9", 265.000, 108.200],  # bump at 265.0, 105.0
+    ["M9", 265.000, 121.800], ["M9", 265.000, 123.400], ["M9", 265.000, 125.000], ["M9", 265.000, 126.600], ["M9", 265.000, 128.200],  # bump at 265.0, 125.0
+    ["M9", 265.000, 141.800], ["M9", 265.000, 143.400], ["M9", 265.000, 145.000], ["M9", 265.000, 146.600], ["M9", 265.000, 148.200],  # bump at 265.0, 145.0
     ["M9", 285.000, 37.800], ["M9", 285.000, 39.400], ["M9", 285.000, 41.000], ["M9", 285.000, 42.600], ["M9", 285.000, 44.200], ["M9", 285.000, 45.800], ["M9", 285.000, 47.400], ["M9", 285.000, 49.000], ["M9", 285.000, 50.600], ["M9", 285.000, 52.200],  # bump at 285.0, 45.0
     ["M9", 285.000, 77.800], ["M9", 285.000, 79.400], ["M9", 285.000, 81.000], ["M9", 285.000, 82.600], ["M9", 285.000, 84.200], ["M9", 285.000, 85.800], ["M9", 285.000, 87.400], ["M9", 285.000, 89.000], ["M9", 285.000, 90.600], ["M9", 285.000, 92.200],  # bump at 285.0, 85.0
     ["M9", 285.000, 117.800], ["M9", 285.000, 119.400], ["M9", 285.000, 121.000], ["M9", 285.000, 122.600], ["M9", 285.000, 124.200], ["M9", 285.000, 125.800], ["M9", 285.000, 127.400], ["M9", 285.000, 129.000], ["M9", 285.000, 130.600], ["M9", 285.000, 132.200],  # bump at 285.0, 125.0
     ["M9", 325.000, 37.800], ["M9", 325.000, 39.400], ["M9", 325.000, 41.000], ["M9", 325.000, 42.600], ["M9", 325.000, 44.200], ["M9", 325.000, 45.800], ["M9", 325.000, 47.400], ["M9", 325.000, 49.000], ["M9", 325.000, 50.600], ["M9", 325.000, 52.200],  # bump at 325.0, 45.0
-    ["M9", 325.000, 61.800], ["M9", 325.000, 63.400], ["M9", 325.000, 65.000], ["M9", 325.000, 66.600], ["M9", 325.000, 68.200],  # bump at 325.0, 65.0
-    ["M9", 325.000, 81.800], ["M9", 325.000, 83.400], ["M9", 325.000, 85.000], ["M9", 325.000, 86.600], ["M9", 325.000, 88.200],  # bump at 325.0, 85.0
-    ["M9", 325.000, 101.800], ["M9", 325.000, 103.400], ["M9", 325.000, 105.000], ["M9", 325.000, 106.600], ["M9", 325.000, 108.200],  # bump at 325.0, 105.0
-    ["M9", 325.000, 121.800], ["M9", 325.000, 123.400], ["M9", 325.000, 125.000], ["M9", 325.000, 126.600], ["M9", 325.000, 128.200],  # bump at 325.0, 125.0
+    ["M9", 325.000, 77.800], ["M9", 325.000, 79.400], ["M9", 325.000, 81.000], ["M9", 325.000, 82.600], ["M9", 325.000, 84.200], ["M9", 325.000, 85.800], ["M9", 325.000, 87.400], ["M9", 325.000, 89.000], ["M9", 325.000, 90.600], ["M9", 325.000, 92.200],  # bump at 325.0, 85.0
+    ["M9", 325.000, 117.800], ["M9", 325.000, 119.400], ["M9", 325.000, 121.000], ["M9", 325.000, 122.600], ["M9", 325.000, 124.200], ["M9", 325.000, 125.800], ["M9", 325.000, 127.400], ["M9", 325.000, 129.000], ["M9", 325.000, 130.600], ["M9", 325.000, 132.200],  # bump at 325.0, 125.0
     ["M9", 345.000, 61.800], ["M9", 345.000, 63.400], ["M9", 345.000, 65.000], ["M9", 345.000, 66.600], ["M9", 345.000, 68.200],  # bump at 345.0, 65.0
     ["M9", 345.000, 81.800], ["M9", 345.000, 83.400], ["M9", 345.000, 85.000], ["M9", 345.000, 86.600], ["M9", 345.000, 88.200],  # bump at 345.0, 85.0
     ["M9", 345.000, 101.800], ["M9", 345.000, 103.400], ["M9", 345.000, 105.000], ["M9", 345.000, 106.600], ["M9", 345.000, 108.200],  # bump at 345.0, 105.0
     ["M9", 345.000, 121.800], ["M9", 345.000, 123.400], ["M9", 345.000, 125.000], ["M9", 345.000, 126.600], ["M9", 345.000, 128.200],  # bump at 345.0, 125.0
+    ["M9", 345.000, 141.800], ["M9", 345.000, 143.400], ["M9", 345.000, 145.000], ["M9", 345.000, 146.600], ["M9", 345.000, 148.200],  # bump at 345.0, 145.0
     ["M9", 365.000, 37.800], ["M9", 365.000, 39.400], ["M9", 365.000, 41.000], ["M9", 365.000, 42.600], ["M9", 365.000, 44.200], ["M9", 365.000, 45.800], ["M9", 365.000, 47.400], ["M9", 365.000, 49.000], ["M9", 365.000, 50.600], ["M9", 365.000, 52.200],  # bump at 365.0, 45.0
-    ["M9", 365.000, 77.800], ["M9", 365.000, 79.400], ["M9", 365.000, 81.000], ["M9", 365.000, 82.600], ["M9", 365.000, 84.200], ["M9", 365.000, 85.800], ["M9", 365.000, 87.400], ["M9", 365.000, 89.000], ["M9", 365.000, 90.600], ["M9", 365.000, 92.200],  # bump at 365.0, 85.0
-    ["M9", 365.000, 117.800], ["M9", 365.000, 119.400], ["M9", 365.000, 121.000], ["M9", 365.000, 122.600], ["M9", 365.000, 124.200], ["M9", 365.000, 125.800], ["M9", 365.000, 127.400], ["M9", 365.000, 129.000], ["M9", 365.000, 130.600], ["M9", 365.000, 132.200],  # bump at 365.0, 125.0
+    ["M9", 365.000, 61.800], ["M9", 365.000, 63.400], ["M9", 365.000, 65.000], ["M9", 365.000, 66.600], ["M9", 365.000, 68.200],  # bump at 365.0, 65.0
+    ["M9", 365.000, 81.800], ["M9", 365.000, 83.400], ["M9", 365.000, 85.000], ["M9", 365.000, 86.600], ["M9", 365.000, 88.200],  # bump at 365.0, 85.0
+    ["M9", 365.000, 101.800], ["M9", 365.000, 103.400], ["M9", 365.000, 105.000], ["M9", 365.000, 106.600], ["M9", 365.000, 108.200],  # bump at 365.0, 105.0
+    ["M9", 365.000, 121.800], ["M9", 365.000, 123.400], ["M9", 365.000, 125.000], ["M9", 365.000, 126.600], ["M9", 365.000, 128.200],  # bump at 365.0, 125.0
+    ["M9", 365.000, 141.800], ["M9", 365.000, 143.400], ["M9", 365.000, 145.000], ["M9", 365.000, 146.600], ["M9", 365.000, 148.200],  # bump at 365.0, 145.0
     ["M9", 405.000, 37.800], ["M9", 405.000, 39.400], ["M9", 405.000, 41.000], ["M9", 405.000, 42.600], ["M9", 405.000, 44.200], ["M9", 405.000, 45.800], ["M9", 405.000, 47.400], ["M9", 405.000, 49.000], ["M9", 405.000, 50.600], ["M9", 405.000, 52.200],  # bump at 405.0, 45.0
     ["M9", 405.000, 77.800], ["M9", 405.000, 79.400], ["M9", 405.000, 81.000], ["M9", 405.000, 82.600], ["M9", 405.000, 84.200], ["M9", 405.000, 85.800], ["M9", 405.000, 87.400], ["M9", 405.000, 89.000], ["M9", 405.000, 90.600], ["M9", 405.000, 92.200],  # bump at 405.0, 85.0
     ["M9", 405.000, 117.800], ["M9", 405.000, 119.400], ["M9", 405.000, 121.000], ["M9", 405.000, 122.600], ["M9", 405.000, 124.200], ["M9", 405.000, 125.800], ["M9", 405.000, 127.400], ["M9", 405.000, 129.000], ["M9", 405.000, 130.600], ["M9", 405.000, 132.200],  # bump at 405.0, 125.0
@@ -219,4 +232,7 @@ VSS = [
     ["M9", 565.000, 37.800], ["M9", 565.000, 39.400], ["M9", 565.000, 41.000], ["M9", 565.000, 42.600], ["M9", 565.000, 44.200], ["M9", 565.000, 45.800], ["M9", 565.000, 47.400], ["M9", 565.000, 49.000], ["M9", 565.000, 50.600], ["M9", 565.000, 52.200],  # bump at 565.0, 45.0
     ["M9", 565.000, 77.800], ["M9", 565.000, 79.400], ["M9", 565.000, 81.000], ["M9", 565.000, 82.600], ["M9", 565.000, 84.200], ["M9", 565.000, 85.800], ["M9", 565.000, 87.400], ["M9", 565.000, 89.000], ["M9", 565.000, 90.600], ["M9", 565.000, 92.200],  # bump at 565.0, 85.0
     ["M9", 565.000, 117.800], ["M9", 565.000, 119.400], ["M9", 565.000, 121.000], ["M9", 565.000, 122.600], ["M9", 565.000, 124.200], ["M9", 565.000, 125.800], ["M9", 565.000, 127.400], ["M9", 565.000, 129.000], ["M9", 565.000, 130.600], ["M9", 565.000, 132.200],  # bump at 565.0, 125.0
+    ["M9", 605.000, 37.800], ["M9", 605.000, 39.400], ["M9", 605.000, 41.000], ["M9", 605.000, 42.600], ["M9", 605.000, 44.200], ["M9", 605.000, 45.800], ["M9", 605.000, 47.400], ["M9", 605.000, 49.000], ["M9", 605.000, 50.600], ["M9", 605.000, 52.200],  # bump at 605.0, 45.0
+    ["M9", 605.000, 77.800], ["M9", 605.000, 79.400], ["M9", 605.000, 81.000], ["M9", 605.000, 82.600], ["M9", 605.000, 84.200], ["M9", 605.000, 85.800], ["M9", 605.000, 87.400], ["M9", 605.000, 89.000], ["M9", 605.000, 90.600], ["M9", 605.000, 92.200],  # bump at 605.0, 85.0
+    ["M9", 605.000, 117.800], ["M9", 605.000, 119.400], ["M9", 605.000, 121.000], ["M9", 605.000, 122.600], ["M9", 605.000, 124.200], ["M9", 605.000, 125.800], ["M9", 605.000, 127.400], ["M9", 605.000, 129.000], ["M9", 605.000, 130.600], ["M9", 605.000, 132.200],  # bump at 605.0, 125.0
 ]
