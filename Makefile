@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include tb/bench.mk
 
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
@@ -14,9 +15,12 @@ TOP = $(BUILD_FLOW)/rtmr_top
 .PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-cts lane-route lane-gds lane-views lane-image \
 	top top-synth top-cts top-route top-gds top-image \
 	check-floorplan check-floorplan-top early-lane early-top equivalence-lane clean-flow bump-sources \
-	ci-flow check-faults check-faults-top
+	ci-flow check-faults check-faults-top ci signoff bench
 
 help:
+	@echo "make ci                   the test command: function checks with mutants, the lane's flow checks"
+	@echo "make signoff              both levels to GDS, the whole sign-off and the own scripts"
+	@echo "make bench                the testbench's runs on the RTL"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
 	@echo "make lane-route           the lane routed, checked for antennas and filled, with its final timing"
@@ -144,3 +148,16 @@ check-faults-top: $(TOP)/6_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_FLOW)
+
+# Continuous integration: the sign-off's function checks with mutants at both levels, then the
+# lane's flow through global placement with its own checks, equivalence and early sign-off
+ci:
+	signoff run signoff/rtmr_lane.toml --only lock,design,bench,mutants --out build/ci/rtmr_lane
+	signoff run signoff/rtmr_top.toml --only lock,design,bench,mutants --out build/ci/rtmr_top
+	$(MAKE) --no-print-directory ci-flow
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, then the own scripts
+signoff: lane-gds lane-views top-gds
+	signoff run signoff/rtmr_lane.toml
+	signoff run signoff/rtmr_top.toml
+	$(MAKE) --no-print-directory checks
