@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Slacks are the worst over the modes and
+corners that the stage timed: at placement, the slow corner with ideal clocks, 5% OCV and the
+specification's uncertainties; after routing, the sign-off's own extraction and every corner.
+The records beside this file give the report lines and the reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 8 8 8 10 8 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - lane
+     - synthesis, 16 slots
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,630 um2 cells
+   * - P01
+     - lane
+     - detailed placement, 16 slots, 8-word FIFO
+     - +92
+     - 0
+     - +24
+     - n/a
+     - n/a
+     - 5,384 um2 core
+   * - P01
+     - top
+     - detailed placement
+     - +6
+     - 0
+     - +26
+     - n/a
+     - n/a
+     - 536.5 x 156.1 um die
+   * - P02
+     - lane
+     - clock trees, 18 slots, 8-word FIFO
+     - +25
+     - 0
+     - +8
+     - n/a
+     - n/a
+     - 5,609 um2 core
+   * - R02
+     - lane
+     - GDS, 16-word FIFO
+     - +26
+     - 0
+     - +3
+     - 0
+     - 0
+     - 47.25 x 141.75 um die
+   * - R03
+     - top
+     - GDS
+     - +25
+     - 0
+     - +1
+     - 0
+     - 0
+     - 608.3 x 151.8 um die
+
+R04 is a simulation record and has no row.
