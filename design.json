@@ -246,7 +246,7 @@
     "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/rtmr_model_pkg.sv",
   "macros": [
     "fakeram7_128x64",
     "rtmr_lane"

@@ -98,7 +98,7 @@
     "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/rtmr_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -18,6 +18,7 @@ module rtmr_elastic_buffer #(
 
     input  logic        core_clk,
     input  logic        read_rst,
+    input  logic        core_rst_n_pin,
     input  logic        pipeline_rst,
     input  logic        arm,
     input  logic        member,
@@ -409,10 +410,10 @@ module rtmr_elastic_buffer #(
 
     // Checks
     always_ff @(posedge core_clk) begin
-        if (!read_rst) begin
+        if (core_rst_n_pin && !read_rst) begin
             fill_bound_check: assert (fill_slots <= DEPTH);
         end
-        if (!pipeline_rst) begin
+        if (core_rst_n_pin && !pipeline_rst) begin
             queue_bound_check: assert (!(queue_count == 2'd2 && incoming_count == 2'd2));
         end
     end

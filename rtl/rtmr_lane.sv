@@ -354,6 +354,7 @@ module rtmr_lane #(
         .rx_clock_toggle(dn_rx_clock_toggle),
         .core_clk(core_clock),
         .read_rst(dn_read_reset),
+        .core_rst_n_pin(core_rst_n),
         .pipeline_rst(pipeline_reset),
         .arm(dn_arm),
         .member(dn_member),
@@ -418,6 +419,7 @@ module rtmr_lane #(
     rtmr_tx_fifo u_dn_tx_fifo (
         .core_clk(core_clock),
         .core_rst(pipeline_reset),
+        .core_rst_n_pin(core_rst_n),
         .scan_en(scan_en),
         .arm(dn_arm),
         .write_valid(dn_fifo_write),
@@ -488,6 +490,7 @@ module rtmr_lane #(
         .rx_clock_toggle(up_rx_clock_toggle),
         .core_clk(core_clock),
         .read_rst(up_read_reset),
+        .core_rst_n_pin(core_rst_n),
         .pipeline_rst(pipeline_reset),
         .arm(up_arm),
         .member(up_member),
@@ -552,6 +555,7 @@ module rtmr_lane #(
     rtmr_tx_fifo u_up_tx_fifo (
         .core_clk(core_clock),
         .core_rst(pipeline_reset),
+        .core_rst_n_pin(core_rst_n),
         .scan_en(scan_en),
         .arm(up_arm),
         .write_valid(up_fifo_write),
@@ -568,9 +572,9 @@ module rtmr_lane #(
         .tx_valid(us_tx_valid)
     );
 
-    // Checks
+    // Checks, off until the reset pins have cleared the state, whatever it starts in
     always_ff @(posedge core_clock) begin
-        if (!pipeline_reset && !$past(pipeline_reset)) begin
+        if (core_rst_n && tx_rst_n && !pipeline_reset && !$past(pipeline_reset)) begin
             dn_tx_fault_check: assert (!(sts_dn_tx_fault && !$past(sts_dn_tx_fault) && dn_member));
             up_tx_fault_check: assert (!(sts_up_tx_fault && !$past(sts_up_tx_fault) && up_member));
             dn_latency_check: assert (!(dn_fifo_write && !$past(ebs_dn_word, WORD_TO_FIFO_CYCLES)));

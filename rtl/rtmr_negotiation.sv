@@ -6,6 +6,7 @@
 module rtmr_negotiation (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 rst_n_pin,
 
     input  logic [1:0][7:0][47:0] record,
     input  logic [1:0][7:0][5:0]  tag,
@@ -113,17 +114,17 @@ module rtmr_negotiation (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && running[0]) begin
+        if (rst_n_pin && rst_n && running[0]) begin
             dn_tag_check: assert (presented_equal[0]);
         end
-        if (rst_n && running[1]) begin
+        if (rst_n_pin && rst_n && running[1]) begin
             up_tag_check: assert (presented_equal[1]);
         end
-        if (rst_n && $past(rst_n) && running[0] && $past(running[0])) begin
+        if (rst_n_pin && rst_n && $past(rst_n) && running[0] && $past(running[0])) begin
             dn_cycle_check: assert (!(present[0] && $past(present[0])
                 && presented_tag[0] == $past(presented_tag[0])));
         end
-        if (rst_n && $past(rst_n) && running[1] && $past(running[1])) begin
+        if (rst_n_pin && rst_n && $past(rst_n) && running[1] && $past(running[1])) begin
             up_cycle_check: assert (!(present[1] && $past(present[1])
                 && presented_tag[1] == $past(presented_tag[1])));
         end

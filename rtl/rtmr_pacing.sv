@@ -445,9 +445,10 @@ module rtmr_pacing #(
         end
     end
 
-    // Six-bit counts alias beyond 31 words in flight
+    // Six-bit counts alias beyond 31 words in flight. The raw reset pin keeps the check off until
+    // a reset has cleared the counts, whatever state the flops start in.
     always_ff @(posedge core_clk) begin
-        if (!core_reset) begin
+        if (core_rst_n_async && !core_reset) begin
             count_range_check: assert (backlog < COUNT_BITS'(32));
         end
     end

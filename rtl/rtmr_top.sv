@@ -436,6 +436,7 @@ module rtmr_top (
     rtmr_negotiation u_negotiation (
         .clk(core_clock),
         .rst_n(core_reset_n),
+        .rst_n_pin(core_rst_n),
         .record(column_record),
         .tag(column_tag),
         .mask(pacing_member),

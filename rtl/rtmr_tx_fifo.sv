@@ -8,6 +8,7 @@ module rtmr_tx_fifo #(
 ) (
     input  logic        core_clk,
     input  logic        core_rst,
+    input  logic        core_rst_n_pin,
     input  logic        scan_en,
     input  logic        arm,
     input  logic        write_valid,
@@ -166,9 +167,9 @@ module rtmr_tx_fifo #(
         end
     end
 
-    // Checks
+    // Checks, off until the reset pin has cleared the pointers
     always_ff @(posedge core_clk) begin
-        if (!core_rst) begin
+        if (core_rst_n_pin && !core_rst) begin
             overflow_check: assert (!(write_valid && full));
         end
     end
