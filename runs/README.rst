@@ -74,4 +74,24 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 608.3 x 151.8 um die
 
-R04 is a simulation record and has no row.
+   * - R05
+     - lane
+     - whole sign-off
+     - +26
+     - 0
+     - +3
+     - 0
+     - 0
+     - 47.25 x 141.75 um die
+   * - R05
+     - top
+     - whole sign-off
+     - +25
+     - 0
+     - +1
+     - 0
+     - 0
+     - 608.3 x 151.8 um die
+
+R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
+whole sign-off of each level, which the sign-off's record check compares with later runs.

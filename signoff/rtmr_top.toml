@@ -7,7 +7,7 @@ design = "design.json"
 [vars]
 layout = "build/flow/rtmr_top/final"
 lane_views = "build/flow/rtmr_lane/views"
-lane_report = "build/signoff-lane-layout/report.json"
+lane_report = "build/signoff/rtmr_lane/report.json"
 
 [files]
 synth = "build/flow/rtmr_top/1_synth.v"
