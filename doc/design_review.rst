@@ -37,7 +37,7 @@ First review
      - The record follows the last word, the modifier holds the stream a fixed 9 cycles, and
        the rewritten fields and their checks are all in the second word or follow the lane's
        mode sampled at the first.
-     - the ``fields`` and ``rate32`` runs, checked word by word on every lane
+     - the ``equalize`` and ``rate32`` runs, checked word by word on every lane
    * - R3
      - With valid words only in the buffer, center fill at 32 GT/s is 16 ns and latency 34.7 ns.
        One pacing set point either overflows the tx FIFO at 32 GT/s or underflows it at
@@ -51,7 +51,7 @@ First review
      - high
      - Both sides of every crossing reset when either domain's reset asserts, and valid stays
        low until both are released. The lane-direction leaves the mask.
-     - the reset runs, one domain at a time in mid-traffic, every port checked
+     - the ``resets`` run, one domain at a time in mid-traffic, every port checked
    * - R5
      - After a rate change the receivers lock at different times; a lane valid 9 ns late leaves
        the early lane at 17 words. A lane that loses lock stalls the common read or drives the
@@ -59,7 +59,7 @@ First review
      - high
      - A lane mask per direction, an arm, a start at each lane's first EIEOS after it, and a
        lane that loses lock, valid or a reset leaves the mask until the next arm.
-     - the ``lock`` run
+     - the ``lanes`` run
    * - R6
      - Through a two-flop synchronizer the AHB slave stays in reset two cycles after
        ``hresetn`` rises and drops a write that it answers OKAY. A trace read during a core
@@ -67,14 +67,14 @@ First review
      - high
      - ``hresetn`` is taken directly as a synchronous reset. Config, trace and core accesses
        answer ERROR while the core is in reset, and the configuration is resent after it.
-     - the reset runs, with accesses in the first cycle after each reset
+     - the ``resets`` and ``fabric`` runs, with accesses in the first cycle after each reset
    * - R7
      - No ASAP7 scan flop has a reset pin, so every flop with an asynchronous reset would stay
        out of the chains.
      - high
      - Only the reset synchronizers have an asynchronous reset. Every other flop resets
        synchronously.
-     - the scan check and the scan shift simulation (open)
+     - the floorplan and scan check, and the scan shift simulation through all 300 chains (R05)
    * - R8
      - Back-to-back TS1s wrap an SRAM every 256 ns while one AHB beat takes 16 to 20 ns, so an
        SRAM is rewritten about 20 times during its own read.
@@ -87,14 +87,15 @@ First review
        or 64%.
      - medium
      - Utilization is measured on the placed scan netlist, and the lane is sized from it.
-     - the floorplan check on the placed scan netlist
+     - the floorplan check and the utilization script on the placed scan netlist, 58.24% (R05)
    * - R10
      - Eight SRAMs at 4 mW on about 3,900 um2 make 8.2 W/mm2. With 40 um bumps the drop over a
        group reads 4 to 9%, against the top's 2%.
      - medium
      - Bumps at 20 um over the groups with pad-shaped sources, and an M5 macro grid across the
        SRAMs' M4 supply stripes.
-     - the top's static IR drop with the bump sources (open)
+     - the top's static IR drop with the bump sources and its drop map, run R05: 3.73% against
+       2%, open
 
 Second review
 -------------
@@ -114,7 +115,7 @@ Second review
      - high
      - Each decision carries its ordered set's tag. The modifier keeps eight decisions by tag,
        and each ordered set takes the one with its own tag.
-     - the ``fields`` run, three different ordered sets back to back
+     - the ``txslow`` run, three different ordered sets back to back, six times
    * - S2
      - An arm that reaches the lanes while one EIEOS is arriving at them starts the early lanes
        on it and the late ones on the next, many ordered sets later, so the early buffers
@@ -122,7 +123,7 @@ Second review
      - high
      - Every masked lane must report its start within 12 core cycles of the first. Otherwise
        the direction is armed again, which flushes every buffer.
-     - the ``arm`` run
+     - the ``armskew`` run
    * - S3
      - A partner domain's reset, asserted asynchronously through a reset synchronizer, reaches
        the D logic of running flops in their setup window and can corrupt the mask for the
@@ -130,8 +131,8 @@ Second review
      - high
      - A side of a crossing sees its partner's reset through a plain two-flop synchronizer, on
        its own clock edge.
-     - the crossing check of the sign-off, and the receive reset run with the other lanes'
-       traffic checked
+     - the crossing check of the sign-off, and the ``resets`` run with the other lanes' traffic
+       checked
    * - S4
      - Release at center fill ignores the loop from the fill to the first read (about 5 to 6
        ns), so the early lanes overflow and latency reaches about 33 ns.
@@ -145,14 +146,14 @@ Second review
      - A read that finds the buffer empty is an underflow, and the lane leaves the mask. The
        core side also watches the receive clock through a divided copy and takes the lane as
        not ready when it stops.
-     - the ``lock`` run, with a stopped clock
+     - the ``lanes`` run, with three stopped clocks
    * - S6
      - After ``hresetn`` alone, the core keeps or reloads its configuration depending on how
        many writes came before.
      - medium
      - After ``hresetn`` the fabric always sends one transfer of the reset values, so the core
        ends with the defaults.
-     - the ``reset`` runs, after an even and an odd number of writes
+     - the ``fabric`` run, after an even and an odd number of writes
 
 Findings of the design's own runs
 ---------------------------------
@@ -188,7 +189,7 @@ changed the architecture, so they are kept here with the same columns.
        comparison of the direction mismatches and no ordered set is rewritten until a re-arm.
      - high
      - The tag counts block starts from the start word, which every aligned lane counts alike.
-     - the ``equalize`` run, with a record missing on one lane
+     - the ``tags`` run, with a record missing on one lane
    * - D4
      - The core sees a buffer's fill about 3 slots low through its pointer synchronizer, so SKP
        control and release aimed at center fill held the latest lane 3 slots above it and put

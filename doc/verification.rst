@@ -38,8 +38,9 @@ Runs
      - R2, R3
    * - ``txslow``
      - the transmit clock at -2,800 ppm, so the upstream side sees the full 5,600 ppm; SKP drops
-       must outnumber adds
-     - R3
+       must outnumber adds; three back-to-back modified TS1s with different fields, six times;
+       sixteen framing errors
+     - R3, S1
    * - ``resets``
      - each domain's reset alone in mid-traffic (one upstream receive, one downstream receive,
        transmit, core), accesses during the core reset and in its first cycle after, a read cut
@@ -64,9 +65,9 @@ Runs
        an event trigger, arm and trigger in one write
      - R8
    * - ``equalize``
-     - equalization into and out of execution, disagreeing records across lanes, three
-       back-to-back modified TS1s with different fields, each checked word by word on every lane
-     - R2, S1
+     - equalization into and out of execution in both directions, disagreeing records across
+       lanes and the vendor override, each checked word by word on every lane
+     - R2
    * - ``tags``
      - a corrupted ordered set on one lane: only that ordered set goes without a decision
      - D3

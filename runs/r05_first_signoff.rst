@@ -45,6 +45,14 @@ the worst list, but the column's own cells read about 3% as well (a clock leaf b
 so the shortfall is in the column's path from the M8/M9 mesh to its rails, not only in the
 SRAMs' M5 macro grid. Review row R10 stays open. The lane's own drop is 0.45% against its 1%.
 
+.. image:: r05_top_vdd_drop.png
+   :width: 640
+   :alt: VDD drop map of the top
+
+The map shows the worst drop over each square micrometre of the top's own rails, from
+``ir/VDD.voltage.csv`` of this run (the lanes' inner rails are judged in the lane's own run and
+are not drawn). The column's rails between and west of the SRAM groups are the lowest.
+
 Sign-off, lane (``signoff run signoff/rtmr_lane.toml``): every check passes but ``mutants``
 (24 of 30 caught, 26 needed), with setup +26.4 ps and hold +2.7 ps over all modes and corners,
 0.45% static drop, 9.7 mW at the workload, no router or deck violations.

@@ -1,4 +1,21 @@
 name,figure,value
+rtmr_lane,bench_lane_skew_ns,0
+rtmr_lane,bench_latency_32g_ns,28.62
+rtmr_lane,bench_latency_ns,27.69
+rtmr_lane,bench_tx_word_rate_pct,100
+rtmr_lane,cell_area_um2,4154.28
+rtmr_lane,core_area_um2,6494.73
+rtmr_lane,die_area_um2,6697.69
+rtmr_lane,excepted_endpoints,908
+rtmr_lane,exceptions,20
+rtmr_lane,hold_slack_ns,0.002688
+rtmr_lane,max_delays_ns,0.8
+rtmr_lane,period_ns,0.8888
+rtmr_lane,power_mw,9.70209
+rtmr_lane,setup_slack_ns,0.026393
+rtmr_lane,synth_cells,15759
+rtmr_lane,timed_endpoints,33390
+rtmr_lane,wire_length_um,125601
 rtmr_top,bench_lane_skew_ns,0
 rtmr_top,bench_latency_32g_ns,28.62
 rtmr_top,bench_latency_ns,27.69
