@@ -37,7 +37,7 @@ Sign-off, top (``signoff run signoff/rtmr_top.toml --record``):
             fail drop/VSS: 2.9964 % (at most 2), 21 mV at u_sram_2.u_macro (242.504, 90.24)
     FAIL  mutants      1 of 2
             fail all: 83.333 % (at least 85), 25 of 30 caught
-    FAIL  levels       0 of 1      (the lane is not signed off)
+    FAIL  levels       0 of 1      (the lane was not yet signed off; passes since, see below)
     SIGNOFF FAIL rtmr_top (not signed off): 26 passed; failed: mutants, ir, levels
 
 The drop is worst at the top row of the west SRAM group, 3.2 to 3.7% over all nine SRAMs of
@@ -53,9 +53,22 @@ The map shows the worst drop over each square micrometre of the top's own rails,
 ``ir/VDD.voltage.csv`` of this run (the lanes' inner rails are judged in the lane's own run and
 are not drawn). The column's rails between and west of the SRAM groups are the lowest.
 
-Sign-off, lane (``signoff run signoff/rtmr_lane.toml``): every check passes but ``mutants``
-(24 of 30 caught, 26 needed), with setup +26.4 ps and hold +2.7 ps over all modes and corners,
-0.45% static drop, 9.7 mW at the workload, no router or deck violations.
+Sign-off, lane (``signoff run signoff/rtmr_lane.toml``): the first whole run passed every check
+but ``mutants`` (24 of 30 caught, 26 needed). The bench then stopped recovered clocks at both
+phases of the clock monitor's divided copy and brought SKP adds on back-to-back SKP ordered sets,
+which caught the monitor's and the skid queue's survivors, and the next whole run, on commit
+``6f0ca74``'s bench, passed:
+
+::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed      (0.45%, at most 1%)
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults
+
+Setup +26.4 ps and hold +2.7 ps over all modes and corners, 9.7 mW at the workload, no router or
+deck violations. With the lane signed off, the top's ``levels`` check passes as well.
 
 Own scripts (``make checks``), all passing:
 
