@@ -197,3 +197,12 @@ changed the architecture, so they are kept here with the same columns.
      - high
      - Release and SKP control aim at the fill as seen, center fill less the synchronizer's lag.
      - ``FIGURE latency_ns`` and ``FIGURE latency_32g_ns``
+   * - D5
+     - While the bench was being extended, one ordering of the ``lanes`` run left the up tx FIFOs
+       of three lanes holding one word each when the whole direction lost lock and went idle.
+       At the next start those words went out ahead of the EIEOS, and the three lanes stayed one
+       word behind for the rest of the run. The transmit strobes follow the word count of the
+       lowest masked lane alone, which is the likely cause.
+     - high
+     - open: not yet fixed or reproduced in a committed run
+     - none yet; listed in ``signoff/pending``

@@ -53,12 +53,15 @@ Runs
      - R6, S6
    * - ``lanes``
      - two lanes locking 12 ns late, the pacing lane losing lock, three recovered clocks
-       stopping with valid high, rejoining at the next arm, a whole direction losing lock and
-       arming itself again
+       stopping with valid high, a whole direction losing lock and arming itself again, then one
+       recovered clock per side stopped after an even and one after an odd number of edges (both
+       phases of the clock monitor's divided copy), kept stopped through an arm, and every lane
+       rejoining at the next arm
      - R5, S5
    * - ``armskew``
-     - arms timed to land while one EIEOS is arriving across the skew range; every lane must
-       start on one EIEOS, a late start must re-arm, and every lane must end up forwarding
+     - arms timed to land while one EIEOS is arriving across the skew range, and two arms back to
+       back with the second just ahead of an EIEOS; every lane must start on one EIEOS, a late
+       start must re-arm, and every lane must end up forwarding
      - S2
    * - ``trace``
      - arm, software trigger, one whole SRAM read and the newest entry of every other, filters,
@@ -69,10 +72,14 @@ Runs
        lanes and the vendor override, each checked word by word on every lane
      - R2
    * - ``tags``
-     - a corrupted ordered set on one lane: only that ordered set goes without a decision
+     - a corrupted ordered set on one lane: only that ordered set goes without a decision; the
+       transmit clock at +2,800 ppm with back-to-back SKP ordered sets, so that adds come on
+       consecutive ones; decisions left in every table entry before a transmit reset must not be
+       taken by the ordered sets after it
      - D3
 
-Results on the RTL of commit ``c23e565`` and later, from ``make bench``: all ten runs pass, with
+The ten runs take about 18 s together. Results on the RTL of commit ``09f7f34`` with the bench of
+``6f0ca74``, from ``make bench``: all ten runs pass, with
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
 

@@ -68,7 +68,12 @@ which caught the monitor's and the skid queue's survivors, and the next whole ru
     levels, goals, faults
 
 Setup +26.4 ps and hold +2.7 ps over all modes and corners, 9.7 mW at the workload, no router or
-deck violations. With the lane signed off, the top's ``levels`` check passes as well.
+deck violations. With the lane signed off, the top's ``levels`` check passes as well. The same
+bench catches 26 of 30 drawn mutants at the top and 18 of 20 in its control logic
+(``--only bench,mutants``), so the top's mutant bar is met too. The top's survivors that remain
+(pacing's idle-on-empty-mask condition, a tx FIFO's underflow register reset value, the reset
+synchronizer's test bypass and a buffer's underflow flag) were judged unobservable at the ports
+within the specification, each for a stated reason in the bench's notes; none was removed.
 
 Own scripts (``make checks``), all passing:
 
