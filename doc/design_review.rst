@@ -77,7 +77,7 @@ First review
      - the floorplan and scan check, and the scan shift simulation through all 300 chains (R05)
    * - R8
      - Back-to-back TS1s wrap an SRAM every 256 ns while one AHB beat takes 16 to 20 ns, so an
-       SRAM is rewritten about 20 times during its own read.
+       SRAM is rewritten about 20 times during its own read (estimate: abstract SRAM model).
      - medium
      - Arm and freeze by a trigger, a readable write pointer, SKP and repeat filters, and each
        entry read once and held for both beats.
@@ -90,12 +90,12 @@ First review
      - the floorplan check and the utilization script on the placed scan netlist, 58.24% (R05)
    * - R10
      - Eight SRAMs at 4 mW on about 3,900 um2 make 8.2 W/mm2. With 40 um bumps the drop over a
-       group reads 4 to 9%, against the top's 2%.
+       group reads 4 to 9%, against the top's 2% (estimates: abstract SRAM model).
      - medium
      - Bumps at 20 um over the groups with pad-shaped sources, and an M5 macro grid across the
        SRAMs' M4 supply stripes.
      - the top's static IR drop with the bump sources and its drop map, run R05: 3.73% against
-       2%, open
+       2% (estimate: abstract SRAM model), open
 
 Second review
 -------------

@@ -127,7 +127,7 @@ Power
 Inside a lane the grid is M1 rails, M2 followers and M5 straps, and the lane's supply pins are its
 M5 straps. The top adds M6 and M7 straps in the column and the channels, an M5 macro grid across
 the SRAMs' M4 supply stripes, and an M8/M9 mesh over the whole die at 40 um per rail, densified
-to 20 um over the two SRAM groups, where eight SRAMs at 4 mW each make about 8 W/mm2. The mesh is
-fed from one bump per mesh crossing per rail, given to the sign-off as sources shaped like the
-bump pads. The static drop limit of 3% is split into 1% inside a lane and 2% for the top, since
-the drops of the two levels add.
+to 20 um over the two SRAM groups, where eight SRAMs at 4 mW each make about 8 W/mm2 (estimate:
+abstract SRAM model). The mesh is fed from one bump per mesh crossing per rail, given to the
+sign-off as sources shaped like the bump pads. The static drop limit of 3% is split into 1%
+inside a lane and 2% for the top, since the drops of the two levels add.

@@ -44,6 +44,8 @@ The drop is worst at the top row of the west SRAM group, 3.2 to 3.7% over all ni
 the worst list, but the column's own cells read about 3% as well (a clock leaf buffer at 2.96%),
 so the shortfall is in the column's path from the M8/M9 mesh to its rails, not only in the
 SRAMs' M5 macro grid. Review row R10 stays open. The lane's own drop is 0.45% against its 1%.
+The top's drops take each SRAM at 4 mW on top of its abstract model's own figure, so they are
+estimates that rest on the abstract SRAM model.
 
 .. image:: r05_top_vdd_drop.png
    :width: 640

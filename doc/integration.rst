@@ -1,0 +1,528 @@
+Integration notes
+=================
+
+odivelas-RTMR reaches the chip as one hard block, ``rtmr_top``, with the eight lane partitions
+and the sixteen trace SRAMs merged into its GDS. It sits between the upstream PHYs on its north
+edge and the downstream PHYs on its south edge, takes the core and transmit clocks from the PLL
+in a notch at the centre of its south edge, and talks to the management processor over AHB-Lite
+on its east edge. This page gives what the chip needs to place, connect, power and time the
+block. The behaviour behind the ports is in :doc:`specification` and every port and register is
+in :doc:`interface`.
+
+Figures marked R05 come from the first whole sign-off of both levels, recorded in ``runs/``. The
+top is not yet signed off, and what is still open is listed at the end of this page.
+
+Outline
+-------
+
+The block is a strip four times as wide as it is high, with a notch cut out of the middle of its
+south edge for the PLL. The notch lies outside the block's outline, and the block's clock, reset
+and test pins sit on its upper edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item (R05)
+     - value
+   * - die, bounding box
+     - 608.256 x 151.830 um, 92,352 um2
+   * - die without the notch
+     - 91,150 um2
+   * - notch
+     - 39.744 x 30.24 um, from x = 284.256 to 324.000 um on the south edge
+   * - lanes 0 to 3 (R0)
+     - 47.25 x 141.75 um each, at y = 5.04 um, from x = 5.04 um in steps of 57.264 um
+   * - lanes 4 to 7 (mirrored, MY)
+     - the same, from x = 384.102 um in steps of 57.264 um
+   * - central column
+     - x = 234.082 to 374.102 um, above and beside the notch
+
+Lane N's PHY pins lie within the lane's own x range on the north and south edges, so each PHY
+lane is placed across the die edge from its lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - lane
+     - x range (um)
+   * - 0
+     - 5.040 to 52.290
+   * - 1
+     - 62.304 to 109.554
+   * - 2
+     - 119.568 to 166.818
+   * - 3
+     - 176.832 to 224.082
+   * - 4
+     - 384.102 to 431.352
+   * - 5
+     - 441.366 to 488.616
+   * - 6
+     - 498.630 to 545.880
+   * - 7
+     - 555.894 to 603.144
+
+Pins
+----
+
+Every pin of the block is on one of four edges. The west edge has none. Exact pin positions are
+those of the top's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - edge
+     - layer
+     - ports
+     - budget
+   * - north, above lane N
+     - M5
+     - ``us_rx_clk_N``, ``us_rx_rst_n_N``, ``us_rx_data_N[63:0]``, ``us_rx_sync_header_N[1:0]``,
+       ``us_rx_block_start_N``, ``us_rx_valid_N``
+     - data changes 400 ps after ``us_rx_clk_N`` at the pin (minimum and maximum)
+   * - north, above lane N
+     - M5
+     - ``us_tx_data_N[63:0]``, ``us_tx_sync_header_N[1:0]``, ``us_tx_block_start_N``,
+       ``us_tx_valid_N``
+     - output delay 450 ps on ``tx_clk``, minimum 0
+   * - north, above lane N
+     - M5
+     - ``scan_in[32N+31:32N]``
+     - shift only
+   * - north, above the column
+     - M5
+     - ``scan_in[267:256]``, ``scan_out[267:256]``
+     - shift only
+   * - south, below lane N
+     - M5
+     - ``ds_rx_*`` and ``ds_tx_*``, as on the north edge
+     - as on the north edge, with ``ds_rx_clk_N``
+   * - south, below lane N
+     - M5
+     - ``scan_out[32N+31:32N]``
+     - shift only
+   * - east, y = 37.96 to 113.87 um
+     - M4
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - input and output delay 2.2 ns on ``hclk``, minimum 0
+   * - notch, upper edge
+     - M5
+     - ``core_clk``, ``tx_clk``, ``core_rst_n``, ``tx_rst_n``, ``test_clk``, ``test_mode``,
+       ``scan_en``, in this order from west to east, about 5 um apart
+     - clocks, asynchronous resets and static test controls
+
+Each lane has 170 pins on each PHY edge (138 PHY pins and 32 scan pins) within its 47.25 um. The
+north edge carries 1,384 pins, the south edge 1,360, the east edge 115 and the notch 7.
+
+The notch pins are 0.024 x 0.288 um shapes on M5. They start 0.144 um above the notch's edge, an
+end-of-line space, because the router takes the notch for an obstruction. A chip wire reaches
+them on M5 from the notch.
+
+Both the transmit and the AHB budgets count from the mean clock arrival at the block's own
+registers, not from the clock pin. The neighbour's copy of ``tx_clk`` or ``hclk`` must therefore
+be aligned with that arrival (see the insertion delays below), or the difference taken from its
+share. The receive budget counts from the recovered clock at the die pin, so the block's own
+insertion is part of the block's share.
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, so a driver at the chip level, the PLL
+included, should be at least that strong. Outputs are timed into 4 fF, except the AHB outputs
+(``hrdata``, ``hreadyout``, ``hresp``) at 10 fF.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. The block holds every crossing inside itself, each
+through a two-flop synchronizer with Gray-coded or held data, so the chip needs no phase
+relation between any two clocks. The setup uncertainty of the block's constraints is 3% of each
+period and the hold uncertainty 8 ps, which must cover the jitter of every clock source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 14 34
+
+   * - clock
+     - source
+     - pin
+     - period
+     - notes
+   * - ``core_clk``
+     - PLL post-divider, 1.125 GHz
+     - notch
+     - 0.8888 ns
+     - 12.5% above the word rate, so that the buffers have read headroom over the fastest
+       recovered clock
+   * - ``tx_clk``
+     - PLL post-divider, 1.0 GHz
+     - notch
+     - 1.000 ns
+     - transmit word clock of every PHY transmit port
+   * - ``us_rx_clk_N``, ``ds_rx_clk_N``
+     - PHY recovered clock
+     - north, south
+     - 0.997 ns
+     - 1.0 GHz +/-2,800 ppm, timed at its fastest
+   * - ``hclk``
+     - fabric
+     - east
+     - 4.000 ns
+     - 250 MHz
+   * - ``test_clk``
+     - tester
+     - notch
+     - 10.00 ns
+     - 100 MHz, scan shift only
+
+PLL clocks
+~~~~~~~~~~
+
+The PLL drives ``core_clk`` and ``tx_clk`` into the notch pins. From there both run up the column
+to a balanced trunk along the die's mid-height, which reaches every lane's clock pin with the
+same arrival. The 9:8 divider phase between the two clocks is unknown after reset. The block
+times them as asynchronous and passes every word between them through Gray-coded FIFO pointers
+and counts, so any phase works, even one that differs from one reset to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - figure (R05)
+     - ``core_clk``
+     - ``tx_clk``
+     - limit
+   * - insertion from the notch pin to the registers, worst
+     - 374.5 ps
+     - 325.2 ps
+     - 600 ps
+   * - skew across the lanes
+     - 70.9 ps
+     - 31.0 ps
+     - 100 ps
+
+Recovered clocks
+~~~~~~~~~~~~~~~~
+
+Each lane has two recovered clocks. ``us_rx_clk_N`` enters on the north edge above lane N and
+reaches the lane's own ``us_rx_clk`` pin on its north edge, across the 5 um edge channel. It
+clocks the ``dn`` receive port and the write side of the ``dn`` buffer. ``ds_rx_clk_N`` does the
+same from the south edge for the ``up`` direction. Each has its own tree inside its lane. A
+recovered clock may stop at any time. The lane then leaves its direction's mask and the other
+lanes keep forwarding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (R05)
+     - value
+     - limit
+   * - insertion from the lane pin, worst of all recovered clocks
+     - 159.7 ps
+     - 350 ps
+   * - skew of any clock within a lane, worst
+     - 50.8 ps
+     - 80 ps
+
+Resets
+------
+
+Each clock domain has its own active-low reset input. A reset asserts at once and is released
+inside the block after two edges of its own clock, except ``hresetn``, which the AHB-Lite system
+deasserts synchronously to ``hclk`` and which the block takes directly. Every flop other than the
+reset synchronizers resets on a clock edge, so the clocks must run while a reset is held. A reset
+pulse must last at least four cycles of the slowest clock it reaches through a crossing, which is
+four ``hclk`` cycles (16 ns) for ``core_rst_n`` and four receive or core cycles for the others.
+
+At power-on the chip holds every reset with the clocks running and then releases them. No order
+of release is needed, because a reset of each domain alone is a specified case and every
+crossing stays idle until both of its sides are out of reset. The testbench releases the
+receive, transmit and core resets together, and ``hresetn`` on an ``hclk`` edge about 20 ns later.
+After reset both directions are enabled at 32 GT/s, and each arms itself once its lanes are
+ready. Software sets ``CTRL.RATE`` for 64 GT/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - reset
+     - pin
+     - what a reset of this domain alone does
+   * - ``us_rx_rst_n_N``
+     - north
+     - lane N's ``dn`` receive port and both sides of its buffer reset, and the lane leaves the
+       ``dn`` mask until the next arm. Every other lane-direction keeps forwarding.
+   * - ``ds_rx_rst_n_N``
+     - south
+     - the same for lane N's ``up`` direction
+   * - ``core_rst_n``
+     - notch
+     - every core register resets, and every transmit port sends valid 0. AHB accesses to
+       config, trace and core registers answer ERROR. When it ends, the fabric resends the
+       configuration and each enabled direction arms again.
+   * - ``tx_rst_n``
+     - notch
+     - every tx FIFO and the core-side pipelines reset, both directions go idle and arm again
+       once it ends
+   * - ``hresetn``
+     - east
+     - the AHB slave and the fabric registers reset, and the core receives the reset values.
+       Traffic continues.
+
+The full effect of each reset is in the specification's section on resets.
+
+Scan
+----
+
+The block has full scan in one timed test mode, shift. Scan flops (``SDFHx1``) are stitched by
+location, one clock domain a chain. Each flop feeds the next one from its inverting output, so a
+chain of odd length delivers its input inverted. The two flops of each reset synchronizer are
+the only flops left out. No capture mode is constrained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - chains
+     - 268: 32 in each lane (``scan_in[32N+31:32N]`` for lane N) and 12 in the column
+       (``scan_in[267:256]``)
+   * - length
+     - at most 300 flops, listed for each chain in ``scan_chains.txt`` of each level's layout
+       build
+   * - shift clock
+     - ``test_clk``, 100 MHz, at the notch
+   * - ``test_mode``
+     - 1 in shift; selects ``test_clk`` at the root of every clock domain and bypasses
+       the reset synchronizers. 0 and static in functional operation.
+   * - ``scan_en``
+     - 1 while shifting; also opens every clock gate. 0 and static in functional operation.
+   * - other clocks
+     - ``core_clk``, ``tx_clk``, ``hclk`` and the recovered clocks held at 0 during shift, and
+       ``test_clk`` held at 0 in functional operation, because the lanes' clock pins see them
+       directly
+   * - tester budget
+     - input and output delay 4 ns (40% of the test period) on every port
+   * - shift through every chain (R05)
+     - 268 of 268 chains through the top, 32 of 32 through the lane
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M9. An M8/M9 mesh covers the whole die and
+is fed from bumps directly above its M9 straps. Below it, the column and channels have M5 to M7
+straps, the lanes join the mesh through their own M5 straps, and an M5 grid crosses the SRAMs'
+M4 supply stripes. The bump sites used for the static drop are listed under ``power.sources`` in
+``signoff/rtmr_top.toml``, written from the floorplan by ``make bump-sources``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - supply pins
+     - VDD and VSS, M9 straps only
+   * - mesh straps
+     - 1.6 um wide, one pair every 40 um on M8 and on M9, the VSS strap 10 um from its VDD strap
+   * - mesh and bumps over the two SRAM groups
+     - doubled, one pair every 20 um
+   * - bump pitch per rail
+     - 40 um, 20 um over the SRAM groups
+   * - static IR drop, block limit
+     - 3% per rail
+   * - static IR drop, top's share
+     - 2%
+   * - static IR drop, lane's share
+     - 1%
+   * - SRAM power for the drop
+     - 4 mW each, on top of its model's own figure (estimate: abstract SRAM model)
+
+The shares add, since a lane's drop stands on top of the top's. The drops are measured from
+ideal sources at the bump sites, so the package and the chip's own bump network are not in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - static IR drop (R05)
+     - measured
+     - limit
+     - state
+   * - lane, inside its own rails
+     - 0.45%
+     - 1%
+     - met
+   * - top, VDD (26.1 mV)
+     - 3.73%
+     - 2%
+     - open
+   * - top, VSS (21 mV)
+     - 3.00%
+     - 2%
+     - open
+
+The top's drop is worst over the west SRAM group and rests on the SRAM power above, so it is an
+estimate that rests on the abstract SRAM model.
+
+Routing layers
+--------------
+
+The block uses every layer from M1 to M9 over its whole outline, so chip-level signals must go
+around it. Only the bumps connect above M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - power
+   * - top
+     - M2 to M7 (clocks M4 to M7), crossing the lanes on M6 and M7
+     - M1 and M2 rails, M5 to M7 straps in the column and channels, the M8/M9 mesh over the die
+   * - lane
+     - M2 to M5
+     - M1 and M2 rails, M5 straps
+
+Constraints
+-----------
+
+The chip takes the top's two files, ``constraints/rtmr_top.func.sdc`` for functional operation
+(both line rates) and ``constraints/rtmr_top.shift.sdc`` for scan shift, in ps and fF. They time
+the lanes through the lane's abstract and timing views, which ``make lane-views`` writes from the
+routed lane with ``constraints/rtmr_lane.*.sdc``. The transmit and AHB budgets find the mean
+register arrival through the sign-off command's clock-arrival procedures, which both files
+source. A chip-level timer without them must set that reference itself.
+
+Case analysis sets the mode. In ``func``, ``test_mode``, ``scan_en`` and ``test_clk`` are 0. In
+``shift``, ``test_mode`` and ``scan_en`` are 1 and every functional clock pin is 0. Every path gets
+a 5% derate each way, and the SRAMs, which have a typical view only, get 10%.
+
+Each exception below covers only the clock pairs that have crossings at that level. No clock
+groups, multicycle paths or false paths inside one clock are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - level
+     - exception (functional mode)
+     - reason
+   * - top, lane
+     - ``core_clk`` to and from ``tx_clk``: ``set_max_delay -ignore_clock_latency`` 800 ps and
+       ``set_false_path -hold``
+     - the 9:8 phase is unknown after reset, and the tx FIFO pointers and pacing counts cross in
+       Gray code through two-flop synchronizers, with the words held
+   * - top
+     - ``core_clk`` to and from ``hclk``: the same bound
+     - configuration crosses as held values with a toggle handshake, and trace and status reads
+       as a request and acknowledge with held data
+   * - lane
+     - recovered clocks to and from ``core_clk``: the same bound
+     - buffer pointers cross in Gray code through two-flop synchronizers, slots are read only
+       behind the synchronized write pointer, and arms cross as toggles
+   * - top, lane
+     - from ``core_rst_n``, ``tx_rst_n`` and the recovered-clock resets: ``set_max_delay
+       -ignore_clock_latency`` 800 ps and ``set_false_path -hold``
+     - the resets assert asynchronously and are released through a reset synchronizer in each
+       domain they reach
+   * - top, lane
+     - from ``scan_in`` and to ``scan_out``: ``set_max_delay`` 800 ps and ``set_false_path
+       -hold``
+     - the scan ports are idle in functional operation, where ``scan_en`` holds every scan flop
+       on its D input
+
+The lane's views are written from one set of constraints for both modes, with ``test_mode`` free.
+``constraints/rtmr_lane.views.sdc`` therefore disables the test bypass of the lane's reset
+synchronizers, a path that exists only in test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - worst slack (R05)
+     - lane
+     - top
+     - flat
+   * - setup, SS with 5% OCV
+     - +26.4 ps
+     - +24.9 ps
+     - +31.2 ps
+   * - hold, SS and FF
+     - +2.7 ps
+     - +1.2 ps
+     - +4.5 ps
+
+The lane and top figures are the sign-off's, over both modes and every corner. The flat figures
+are the project's own timing across both levels, with setup at SS in functional mode and hold at
+FF in both modes. The top's slacks include the paths to and from the SRAMs, so they too are
+estimates that rest on the abstract SRAM model.
+
+Trace SRAMs
+-----------
+
+The sixteen trace SRAMs are ``fakeram7_128x64`` macros of the kit, 16.72 x 21.60 um each, in two
+groups of eight in the upper part of the column. They run on ``core_clk`` and their clock pins
+hang on the column's register tree. The kit gives them an abstract with a typical timing view
+only, and the project simulates them with its own behavioural model
+(``model/fakeram7_128x64.sv``). Every figure in this table is therefore an estimate that rests on
+the abstract SRAM model, and so is every figure that depends on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure (estimate: abstract SRAM model)
+     - value
+     - source
+   * - timing view
+     - typical only, 0.7 V, 25 C
+     - the kit's abstract
+   * - clock to read data
+     - 218 ps
+     - the kit's abstract
+   * - setup and hold, every input
+     - 50 ps and 50 ps
+     - the kit's abstract
+   * - minimum clock period
+     - 157 ps
+     - the kit's abstract
+   * - timing at SS and FF
+     - the typical view with a 10% derate each way
+     - the top's constraints
+   * - leakage
+     - 128.9 uW each
+     - the kit's abstract
+   * - power taken for the static drop
+     - its model's own figure plus 4 mW, each
+     - the specification's, in the top's sign-off limits
+   * - power density over one group
+     - about 8 W/mm2 (eight SRAMs at 4 mW on about 3,900 um2)
+     - the design review, row R10
+
+Open items
+----------
+
+These rows follow ``signoff/pending`` as it stands, and a row leaves this table when it leaves
+that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - pending key
+     - item
+     - figure
+   * - ``rtmr_top:ir``
+     - The top's static IR drop is over its 2% share. It is worst at the west SRAM group's top row
+       (``u_sram_0``), and the column's own cells read about 3% too, so the column's path from
+       the M8/M9 mesh down to M1 is short of metal.
+     - VDD 3.73%, VSS 3.00% (R05, estimate: abstract SRAM model)
+   * - ``stale_tx_words``
+     - When a whole direction loses lock and goes idle, some lanes' tx FIFOs can keep one word
+       that goes out ahead of the next start's EIEOS, leaving those lanes one word behind
+       (design review row D5).
+     - seen once, in a bench ordering that is not committed; not yet reproduced or fixed
