@@ -241,7 +241,8 @@
       "+test=armskew",
       "+test=trace",
       "+test=equalize",
-      "+test=tags"
+      "+test=tags",
+      "+test=relock"
     ],
     "timescale": "1ns/1fs"
   },
