@@ -198,11 +198,19 @@ changed the architecture, so they are kept here with the same columns.
      - Release and SKP control aim at the fill as seen, center fill less the synchronizer's lag.
      - ``FIGURE latency_ns`` and ``FIGURE latency_32g_ns``
    * - D5
-     - While the bench was being extended, one ordering of the ``lanes`` run left the up tx FIFOs
-       of three lanes holding one word each when the whole direction lost lock and went idle.
-       At the next start those words went out ahead of the EIEOS, and the three lanes stayed one
-       word behind for the rest of the run. The transmit strobes follow the word count of the
-       lowest masked lane alone, which is the likely cause.
+     - When a whole direction lost lock, the lowest masked lane could run dry first while the
+       others still brought words out. Pacing counted words on the lowest masked lane alone, so
+       the others' last words were never strobed, stayed in their tx FIFOs, and went out ahead of
+       the EIEOS at the next start, leaving those lanes one word behind.
      - high
-     - open: not yet fixed or reproduced in a committed run
-     - none yet; listed in ``signoff/pending``
+     - Pacing counts a word whenever any counted lane brings one out, so every tx FIFO drains.
+     - the ``relock`` run, which failed on the earlier RTL with stale words on up lanes 4 to 7 and
+       the dn lanes 2 ns apart
+   * - D6
+     - Found with D5: while no lane was ready, the settle count of the automatic arm kept running
+       over the empty set, so the direction armed on the first lane whose clock came back and
+       left the others out until the next arm.
+     - medium
+     - The settle count is held at zero while no lane is ready or faulted, so an automatic arm
+       needs a non-empty set unchanged for 64 cycles, as specified.
+     - the ``relock`` run, which failed on the earlier RTL with up lanes 0, 1, 2 and 4 left out

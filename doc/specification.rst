@@ -147,9 +147,10 @@ when its own fill is at least one; a read enable that finds the buffer empty is 
 which raises the fault, so the lane leaves the mask and never sends a slot twice.
 
 Pacing issues a read enable while the words in flight, between the read stage and the transmit
-register, stay below the set point of the current rate. It counts words entering the pipeline
-from the ``ebs_word`` of the lowest-numbered masked lane, which stands for every masked lane
-because their streams are aligned. The previous mask stays counted for one read loop after an
+register, stay below the set point of the current rate. It counts a word entering the pipeline
+in every cycle in which any counted lane raises ``ebs_word``. The masked lanes are aligned, so
+they raise it together. A lane whose buffer has run dry brings out no word until it leaves the
+mask, and counting the other lanes' words keeps those words from staying in their tx FIFOs. The previous mask stays counted for one read loop after an
 arm and while the direction is idle, since reads already sent still bring words out of its
 lanes. The read enables of the last 7 cycles, whose words have not yet been counted, are added
 to the words in flight, or the loop would swing by about 8 words. At 32 GT/s the count is kept in

@@ -77,9 +77,15 @@ Runs
        consecutive ones; decisions left in every table entry before a transmit reset must not be
        taken by the ordered sets after it
      - D3
+   * - ``relock``
+     - every lane of one direction loses its recovered clock, the up lanes from lane 0 upwards
+       5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's divided copy;
+       the direction must stay idle, arm itself when the clocks come back, and start every lane
+       with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
+     - D5, D6
 
-The ten runs take about 18 s together. Results on the RTL of commit ``09f7f34`` with the bench of
-``6f0ca74``, from ``make bench``: all ten runs pass, with
+The eleven runs take about 21 s together. Results on the RTL and bench of the commit that fixed
+row D5, from ``make bench``: all eleven runs pass, with
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
 

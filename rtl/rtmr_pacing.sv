@@ -192,10 +192,12 @@ module rtmr_pacing #(
         end
     end
 
+    // The count restarts while no lane is a candidate. Otherwise a count that ran up over an empty
+    // set would arm the direction on the first lane to come back, ahead of the others.
     always_ff @(posedge core_clk) begin
         candidates_previous <= candidates;
         rate_previous <= rate;
-        if (core_reset || candidates != candidates_previous) begin
+        if (core_reset || candidates != candidates_previous || candidates == 8'b0) begin
             settle_count <= '0;
         end else if (!settled) begin
             settle_count <= settle_count + 6'd1;
@@ -316,9 +318,11 @@ module rtmr_pacing #(
         end
     end
 
-    // Words entered, counted on the lowest masked lane. The previous mask stays counted for a
-    // read loop after an arm and while the direction is idle, because reads already sent still
-    // bring words out of its lanes.
+    // Words entered, counted when any lane of the counted mask brings one out. The masked lanes
+    // bring out the same words, but a lane whose buffer has run dry brings none for a read that
+    // the others answer, and the others' words must still be strobed out of their tx FIFOs. The
+    // previous mask stays counted for a read loop after an arm and while the direction is idle,
+    // because reads already sent still bring words out of its lanes.
     logic [7:0]                 counted_lanes;
     logic                       counted_word;
     logic                       word_entered;
@@ -337,14 +341,7 @@ module rtmr_pacing #(
     logic                       reading;
     logic                       read_decision;
 
-    always_comb begin
-        counted_word = 1'b0;
-        for (int lane = 7; lane >= 0; lane--) begin
-            if (counted_lanes[lane]) begin
-                counted_word = lane_word[lane];
-            end
-        end
-    end
+    assign counted_word = |(counted_lanes & lane_word);
 
     assign entered_next = entered + COUNT_BITS'(word_entered);
     assign written_next = written + COUNT_BITS'(write_delay[WRITE_DELAY-1]);
