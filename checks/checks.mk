@@ -143,8 +143,9 @@ check-reset-outputs:
 # routed layouts have extracted ones.
 CASES_OUT = $(CHECKS_OUT)/cases
 ESTIMATE_OUT = $(CHECKS_OUT)/estimate
-# expect_failure: name, command, log, message
-define expect_failure
+# expect_case_failure: name, command, log, message
+# (The flow's own expect_failure, for check-faults, has other arguments.)
+define expect_case_failure
 	@mkdir -p $(CASES_OUT)
 	@if $(2) > $(strip $(3)) 2>&1; then echo "check-cases: $(1) passed its bad input"; exit 1; \
 	elif ! grep -Eq '$(strip $(4))' $(3); then echo "check-cases: $(1) failed, but not with '$(strip $(4))'"; tail -5 $(3); exit 1; \
@@ -157,28 +158,42 @@ parasitics-estimate:
 	$(call run_check,checks/estimate_parasitics.tcl,$(ESTIMATE_OUT)/rtmr_top.log,\
 		$(call level_files,rtmr_top) IN_DB=$(TOP_FINAL).odb SPEF=$(ESTIMATE_OUT)/rtmr_top.spef)
 check-cases: parasitics-estimate
-	$(call expect_failure,flat_timing,$(call flat_files,SS,func) $(estimate_files) OUT=$(CASES_OUT)/flat_timing \
+	$(call expect_case_failure,flat_timing,$(call flat_files,SS,func) $(estimate_files) OUT=$(CASES_OUT)/flat_timing \
 		CASE=tests/cases/slow_core_clock.tcl $(CHECK_LAYOUT) checks/flat_timing.tcl,$(CASES_OUT)/flat_timing.log,^FAIL +setup slack)
-	$(call expect_failure,clock_tree,$(call flat_files,SS,func) $(estimate_files) $(clock_tree_limits) \
+	$(call expect_case_failure,clock_tree,$(call flat_files,SS,func) $(estimate_files) $(clock_tree_limits) \
 		OUT=$(CASES_OUT)/clock_tree CASE=tests/cases/late_clock_leaf.tcl $(CHECK_LAYOUT) checks/clock_tree.tcl,\
 		$(CASES_OUT)/clock_tree.log,^FAIL +skew of each clock within a lane)
-	$(call expect_failure,utilization,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
+	$(column_skew_case)
+	$(call expect_case_failure,utilization,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
 		TARGET_PCT=$(UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) CASE=tests/cases/crowded_lane.tcl \
 		$(CHECK_LAYOUT) checks/utilization.tcl,$(CASES_OUT)/utilization.log,^FAIL +utilization)
-	$(call expect_failure,channels,$(call level_files,rtmr_top) OUT=$(CASES_OUT) IN_DB=$(TOP_FINAL).odb LANE=rtmr_lane \
+	$(call expect_case_failure,channels,$(call level_files,rtmr_top) OUT=$(CASES_OUT) IN_DB=$(TOP_FINAL).odb LANE=rtmr_lane \
 		CHANNEL_UM=$(CHANNEL_UM) CASE=tests/cases/wide_channel.tcl $(CHECK_LAYOUT) checks/channels.tcl,\
 		$(CASES_OUT)/channels.log,^FAIL +channel .* and column)
-	$(call expect_failure,gray_buses,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_FINAL).odb SPEF= \
+	$(call expect_case_failure,gray_buses,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_FINAL).odb SPEF= \
 		$(gray_limits) CASE=tests/cases/slow_gray_bit.tcl $(CHECK_LAYOUT) checks/gray_buses.tcl,\
 		$(CASES_OUT)/gray_buses.log,^FAIL +u_dn_buffer.write_gray)
-	$(call expect_failure,slvt,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_FINAL).odb \
+	$(call expect_case_failure,slvt,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_FINAL).odb \
 		$(slvt_limits) CASE=tests/cases/slvt_swap.tcl $(CHECK_LAYOUT) checks/slvt.tcl,\
 		$(CASES_OUT)/slvt.log,^FAIL +rtmr_lane: .* SLVT)
-	$(call expect_failure,scan_shift,python3 checks/scan_shift.py $(scan_lane) --libs $(slow_libs) \
+	$(call expect_case_failure,scan_shift,python3 checks/scan_shift.py $(scan_lane) --libs $(slow_libs) \
 		--case tests/cases/stuck_scan_input.sv --out $(CASES_OUT)/scan_shift --timeout $(CHECK_TIMEOUT),$(CASES_OUT)/scan_shift.log,\
 		^FAIL +chain at scan port 5 .* does not shift)
-	$(call expect_failure,reset_outputs,$(CHECKS_MAKE) reset-outputs-case,\
+	$(call expect_case_failure,reset_outputs,$(CHECKS_MAKE) reset-outputs-case,\
 		$(CASES_OUT)/reset_outputs.log,us_tx_valid_3 is unknown)
 .PHONY: reset-outputs-case
 reset-outputs-case:
 	$(call reset_outputs,tests/cases/unknown_valid.sv unknown_valid,$(CASES_OUT)/reset_outputs_simulation.log)
+
+# A late SRAM clock pin, which only the column's own skew and the skew across the partitions
+# count, so both must fail on it
+define column_skew_case
+	$(call expect_case_failure,column_skew,$(call flat_files,SS,func) $(estimate_files) $(clock_tree_limits) \
+		OUT=$(CASES_OUT)/column_skew CASE=tests/cases/late_sram_clock.tcl $(CHECK_LAYOUT) checks/clock_tree.tcl,\
+		$(CASES_OUT)/column_skew.log,^FAIL +skew of core_clk within the column .* latest u_sram_0.u_macro/)
+	@grep -Eq '^FAIL +skew of core_clk across the partitions .* to u_sram_0.u_macro/' $(CASES_OUT)/column_skew.log \
+		|| { echo "check-cases: column_skew left the skew across the partitions passing"; exit 1; }
+endef
+.PHONY: check-case-column-skew
+check-case-column-skew: parasitics-estimate
+	$(column_skew_case)
