@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include tb/bench.mk
+include flow/handoff.mk
 
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
@@ -31,6 +32,8 @@ help:
 	@echo "make top-route            the top routed, checked for antennas and filled, with its final timing"
 	@echo "make top-gds              the routed top's GDS, with the lanes and the kit's cells merged"
 	@echo "make top-image            a picture of the routed top"
+	@echo "make handoff              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the Gray-bus report,"
+	@echo "                          the bench's measurements and the timing model check, in build/handoff"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
 	@echo "make check-floorplan-top  the placed top against its floorplan and scan targets"
 	@echo "make early-lane           sign-off's early checks on the placed lane"
@@ -149,15 +152,31 @@ check-faults-top: $(TOP)/6_place.odb
 clean-flow:
 	rm -rf $(BUILD_FLOW)
 
-# Continuous integration: the sign-off's function checks with mutants at both levels, then the
+# Continuous integration: the sign-off's function checks with coverage and mutants at both levels, then the
 # lane's flow through global placement with its own checks, equivalence and early sign-off
 ci:
-	signoff run signoff/rtmr_lane.toml --only lock,design,bench,mutants --out build/ci/rtmr_lane
-	signoff run signoff/rtmr_top.toml --only lock,design,bench,mutants --out build/ci/rtmr_top
+	signoff run signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
+	signoff run signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
 	$(MAKE) --no-print-directory ci-flow
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, then the own scripts
-signoff: lane-gds lane-views top-gds
-	signoff run signoff/rtmr_lane.toml
-	signoff run signoff/rtmr_top.toml
-	$(MAKE) --no-print-directory checks
+# Every step runs even after one fails, and the verdicts are summed up at the end. SIGNOFF_ARGS
+# passes options such as --record to both runs.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/signoff/logs
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); failed=; \
+	$(MAKE) --no-print-directory lane-gds lane-views || failed="$$failed lane-layout"; \
+	signoff run signoff/rtmr_lane.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_lane.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_lane"; \
+	$(MAKE) --no-print-directory top-gds || failed="$$failed top-layout"; \
+	signoff run signoff/rtmr_top.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top"; \
+	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks"; \
+	echo "== summary"; \
+	for log in rtmr_lane rtmr_top checks; do \
+	    line=$$(grep -h -E '^(SIGNOFF|checks:) ' $(SIGNOFF_LOGS)/$$log.log 2>/dev/null | tail -1); \
+	    echo "$${line:-$$log: no verdict}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
