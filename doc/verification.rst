@@ -49,14 +49,17 @@ Runs
    * - ``fabric``
      - reset values, ERROR cases, address and field masking, back-to-back and held transfers,
        writes to read-only registers, ``hresetn`` after an odd and after an even number of
-       configuration writes with an access in its first cycle
+       configuration writes with an access in its first cycle; the trace is armed across both
+       pulses and must still be capturing after the transfer of reset values that follows each
      - R6, S6
    * - ``lanes``
      - two lanes locking 12 ns late, the pacing lane losing lock, three recovered clocks
-       stopping with valid high, a whole direction losing lock and arming itself again, then one
-       recovered clock per side stopped after an even and one after an odd number of edges (both
-       phases of the clock monitor's divided copy), kept stopped through an arm, and every lane
-       rejoining at the next arm
+       stopping with valid high, a whole direction losing lock and arming itself again, then two
+       recovered clocks of ``dn`` and three of ``up`` stopped after even and odd numbers of edges
+       (both phases of the clock monitor's divided copy), kept stopped through an arm, and every
+       lane rejoining at the next arm. Each lane that leaves while its direction forwards must add
+       a transmit fault to ``EVENTS``, and a ``LANE_STATUS`` read back to back with the arm must
+       show the stopped lanes in the mask, taken in by the underflow fault of their buffers
      - R5, S5
    * - ``armskew``
      - arms timed to land while one EIEOS is arriving across the skew range, and two arms back to
@@ -96,3 +99,119 @@ Sign-off's function checks
 synthesized and final netlists from random and all-ones start states (``gatesim``), for line and
 branch coverage, and against drawn mutants. Their state is in ``signoff/pending`` and in the
 latest run record in ``runs/``.
+
+Mutants
+~~~~~~~
+
+The mutant check changes one bit of one operator, condition, constant or register, or drops one
+reset, and runs the bench's runs against each mutant from an all-ones start. A mutant survives when
+every run still passes. The lane's mutants are drawn from ``rtmr_lane`` and its units and are
+present in all eight lanes, while the top's are drawn over the whole design, so a top mutant
+inside a lane sits in one lane only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - caught before the changes below
+     - caught after them
+     - bar
+   * - ``rtmr_lane``
+     - 27 of 30 over all, 18 of 20 in control logic
+     - 27 of 30 over all, 19 of 20 in control logic
+     - 26 of 30, 14 of 20
+   * - ``rtmr_top``
+     - 26 of 30 over all, 18 of 20 in control logic
+     - 27 of 30 over all, 19 of 20 in control logic
+     - 26 of 30, 14 of 20
+
+These figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,mutants`` on the
+RTL of commit ``9da9b46``, with the bench before and after the changes of this section.
+
+Three survivors were told apart by checks added to the runs, each of behaviour that the
+specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - survivor
+     - level
+     - what catches it now
+   * - ``rtmr_ahb_slave``: the trigger command set again after each transfer ends
+     - top
+     - ``fabric``. The trace is armed across both ``hresetn`` pulses. The transfer of reset
+       values that follows a pulse carries no arm or trigger, so ``TRACE_STATUS`` must still
+       read armed and not frozen. With the mutant that transfer freezes the trace.
+   * - ``rtmr_tx_fifo``: the underflow toggle held in reset, so a strobe into an empty FIFO
+       never raises the transmit fault
+     - lane
+     - ``lanes``. A lane that leaves the mask while its direction forwards keeps getting the
+       common strobe and is read empty after words written since the arm. ``EVENTS`` must
+       count a transmit fault for each of them: 4 over the lock loss of lane 0 ``dn`` and the
+       three stopped ``up`` clocks, 5 over the five clocks stopped through an arm.
+   * - ``rtmr_elastic_buffer``: the underflow flag never set
+     - top
+     - ``lanes``. A lane whose recovered clock stops is read empty before it leaves the mask,
+       and that underflow is a buffer fault until the next arm. An arm takes every lane that
+       is ready or shows a fault and keeps it for 16 core cycles, so a ``LANE_STATUS`` read
+       back to back with the arm's write (it reaches the core about 5 ns after the arm) must
+       show the stopped lanes in the mask.
+
+The other survivors change nothing that a sequence at the ports and registers can show, for
+the reasons below. They are weaknesses of the bench, and none of them is counted as covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - survivor
+     - level
+     - why no run can tell it apart
+   * - ``rtmr_rx_port``: ``active`` without its reset
+     - lane
+     - ``active`` is seen only through the core side's synchronizer, and ``ready`` also needs
+       the clock monitor, which is reset with the core side and waits for the divided clock
+       to change. The receive edge that first changes it after the reset also rewrites
+       ``active`` from the reset valid history, and both cross in equal two-flop
+       synchronizers. Only a recovered clock that stops before the reset and restarts after
+       it gives ``ready`` about two core cycles early, which matters only to an arm in exactly
+       those cycles.
+   * - ``rtmr_tx_fifo``: bit 0 of the synchronized read pointer stuck at 1
+     - lane
+     - The bit is used only in the full compare, which then fires at 15 words or misses 16.
+       The core side sees at most 11 of 16 words in any run (the specification's window is 3
+       to 13), and a write into a full FIFO is itself a failed assertion.
+   * - ``rtmr_tx_fifo``: the clock of one entry's clock gate inverted
+     - lane
+     - Write data and enable change only on rising edges, so the entry takes the same word
+       half a core cycle earlier, and the transmit side reads it at least two transmit edges
+       after the write pointer moves. It differs only when ``scan_en`` opens the gate.
+   * - ``rtmr_tx_fifo``: one entry's gate enable without ``write_now``
+     - top
+     - The entry is rewritten every cycle while the write pointer stands on it. Its old word
+       has been read by then unless the FIFO holds 16 words, which no run reaches (above).
+   * - ``rtmr_tx_fifo``: the reset value of ``underflow_delayed`` inverted
+     - top
+     - It can raise the fault only with ``written_since_arm`` set in the first cycle after the
+       reset, which needs a write in the cycle before. The write comes from the modifier, which
+       is held in the same reset.
+   * - ``rtmr_lane``: the transmit strobe's input register ``up_tx_read`` without its reset
+     - lane
+     - Its reset acts only while the tx FIFO's transmit side is in the same reset, and the
+       column's strobe register that feeds it resets on the same edge, so it holds 0 before
+       the FIFO leaves reset.
+   * - ``rtmr_pacing``: the exit to idle from filling when the mask empties
+     - top
+     - The mutant passes through running for one cycle on its way to idle. Its read enables and
+       SKP command reach lanes whose member input is already low, so the only trace is one core
+       cycle of the running bit in ``LANE_STATUS``. A register read crosses by handshake and
+       can't be placed on one core cycle, and the state is reached only if every lane loses
+       readiness in the two or three cycles between the last start and the release.
+   * - ``rtmr_reset_sync``: the test bypass inverter's input stuck at 0
+     - top
+     - With ``test_mode`` high the output becomes the second stage OR the raw reset. The second
+       stage is cleared asynchronously whenever the raw reset is low, so that equals the raw
+       reset, as the bypass does. With ``test_mode`` low both give the second stage.
+
