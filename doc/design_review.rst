@@ -92,10 +92,11 @@ First review
      - Eight SRAMs at 4 mW on about 3,900 um2 make 8.2 W/mm2. With 40 um bumps the drop over a
        group reads 4 to 9%, against the top's 2% (estimates: abstract SRAM model).
      - medium
-     - Bumps at 20 um over the groups with pad-shaped sources, and an M5 macro grid across the
-       SRAMs' M4 supply stripes.
-     - the top's static IR drop with the bump sources and its drop map, run R05: 3.73% against
-       2% (estimate: abstract SRAM model), open
+     - Bumps at 20 um over the whole column with pad-shaped sources, an M8/M9 mesh at 5 and
+       10 um a rail, M6/M7 straps at 5.4 um over the column, and a 0.312 um M5 grid at 1.488 um
+       across the SRAMs' M4 supply stripes.
+     - the top's static IR drop with the bump sources and its drop maps, run R06: 1.26% VDD and
+       1.07% VSS against 2% (estimates: abstract SRAM model); R05 read 3.73%
 
 Second review
 -------------

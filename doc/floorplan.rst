@@ -125,9 +125,13 @@ Power
 -----
 
 Inside a lane the grid is M1 rails, M2 followers and M5 straps, and the lane's supply pins are its
-M5 straps. The top adds M6 and M7 straps in the column and the channels, an M5 macro grid across
-the SRAMs' M4 supply stripes, and an M8/M9 mesh over the whole die at 40 um per rail, densified
-to 20 um over the two SRAM groups, where eight SRAMs at 4 mW each make about 8 W/mm2 (estimate:
-abstract SRAM model). The mesh is fed from one bump per mesh crossing per rail, given to the
+M5 straps. The top adds M6 and M7 straps at 5.4 um per rail in the column and the channels, an M5
+grid of 0.312 um straps at 1.488 um across the SRAMs' M4 supply stripes, and a mesh over the
+whole die: M9 straps at 10 um per rail and M8 straps at 5 um per rail. The SRAMs draw about three
+times the current density of the logic (eight SRAMs at 4 mW each make about 8 W/mm2 over a group,
+an estimate on the abstract SRAM model), and the sign-off draws a lane's current at the middle of
+each of its M5 pin straps, so the M8 straps join every lane strap every 5 um. Bumps stand on the
+M9 straps at 40 um per rail in both directions, and at 20 um over the column, given to the
 sign-off as sources shaped like the bump pads. The static drop limit of 3% is split into 1%
-inside a lane and 2% for the top, since the drops of the two levels add.
+inside a lane and 2% for the top, since the drops of the two levels add. Run R06 gives the drop
+by segment before and after this grid.

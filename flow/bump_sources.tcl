@@ -6,21 +6,9 @@ set dbu [expr {double([$block getDefUnits])}]
 set die [$block getDieArea]
 set marker "# Power sources at the bumps"
 
-# SRAM groups, where the bumps are twice as dense
-set groups {}
-foreach group [list $west_srams $east_srams] {
-    set boxes [lmap name $group { [$block findInst $name] getBBox }]
-    lappend groups [list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
-        [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
-}
-proc in_group {x y} {
-    upvar 1 groups groups
-    foreach box $groups {
-        lassign $box left low right high
-        if {$x >= $left && $x <= $right && $y >= $low && $y <= $high} { return 1 }
-    }
-    return 0
-}
+# The column, between the inner lanes, where the bumps are twice as dense
+set column_left [[[$block findInst u_lane_3] getBBox] xMax]
+set column_right [[[$block findInst u_lane_4] getBBox] xMin]
 
 # Straps of the top layer, by net
 set straps {}
@@ -43,32 +31,31 @@ proc on_strap {net x y} {
 }
 
 # Bumps
-# Each rail has a bump every bump_pitch along every second strap of its own, VSS and VDD rows half
-# a pitch apart, so that neighbouring pads keep clear of each other. Over a group every strap
-# carries bumps at dense_bump_pitch. A bump feeds its strap at points one strap width apart over
-# the length of its pad, which is pad_share of its pitch.
+# Each rail has a bump every bump_pitch in both directions, on every fourth strap of its own, and
+# every dense_bump_pitch over the column, counted from its first strap. VSS rows sit half a bump
+# pitch above VDD's, so that neighbouring pads keep clear of each other. A bump feeds its strap
+# at points one strap width apart over the length of its pad, which is pad_share of its pitch.
 set width [expr {round($mesh_strap_width * $dbu)}]
 set lines {}
-foreach net {VSS VDD} shift {0 0.5} {
+foreach net {VDD VSS} shift {0 0.5} {
     set xs [lsort -integer -unique [lmap box [dict get $straps $net] { expr {([lindex $box 0] + [lindex $box 2]) / 2} }]]
     set count 0
     foreach x $xs {
-        foreach pitch [list $bump_pitch $dense_bump_pitch] {
-            set step [expr {round($pitch * $dbu)}]
-            set pad [expr {round($pad_share * $pitch * $dbu)}]
-            set dense [expr {$pitch == $dense_bump_pitch}]
-            for {set y [expr {round(($mesh_offset + $shift * $pitch) * $dbu)}]} {$y < [$die yMax]} {incr y $step} {
-                if {[in_group $x $y] != $dense} continue
-                if {!$dense && fmod($x / $dbu - $mesh_offset + 0.01, $bump_pitch) > $bump_pitch / 2} continue
-                if {$y - $pad / 2 < [$die yMin] || $y + $pad / 2 > [$die yMax]} continue
-                set points {}
-                for {set along [expr {$y - $pad / 2 + $width / 2}]} {$along <= $y + $pad / 2 - $width / 2} {incr along $width} {
-                    if {[on_strap $net $x $along]} { lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer [expr {$x / $dbu}] [expr {$along / $dbu}]] }
-                }
-                if {![llength $points]} continue
-                lappend lines $net [format "    %s,  # bump at %.1f, %.1f" [join $points ", "] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-                incr count
+        set dense [expr {$x >= $column_left && $x <= $column_right}]
+        set pitch [expr {$dense ? $dense_bump_pitch : $bump_pitch}]
+        set column [expr {($x - [lindex $xs 0]) / $dbu}]
+        if {abs($column - $pitch * round($column / $pitch)) > 0.01} continue
+        set step [expr {round($pitch * $dbu)}]
+        set pad [expr {round($pad_share * $pitch * $dbu)}]
+        for {set y [expr {round(($mesh_offset + $shift * $pitch) * $dbu)}]} {$y < [$die yMax]} {incr y $step} {
+            if {$y - $pad / 2 < [$die yMin] || $y + $pad / 2 > [$die yMax]} continue
+            set points {}
+            for {set along [expr {$y - $pad / 2 + $width / 2}]} {$along <= $y + $pad / 2 - $width / 2} {incr along $width} {
+                if {[on_strap $net $x $along]} { lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer [expr {$x / $dbu}] [expr {$along / $dbu}]] }
             }
+            if {![llength $points]} continue
+            lappend lines $net [format "    %s,  # bump at %.1f, %.1f" [join $points ", "] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            incr count
         }
     }
     puts [format "Bumps: %d on %s" $count $net]

@@ -12,7 +12,7 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 # its clock skewed the other way
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Setup repair may take out the buffer that an input port had, which only that port then needs
 # again.

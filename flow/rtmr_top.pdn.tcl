@@ -25,35 +25,22 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset
 add_pdn_stripe -grid top -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width $column_strap_width -pitch $column_strap_pitch -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $column_strap_width -pitch $column_strap_pitch -offset 2.7 -extend_to_boundary
-set pair_spacing [expr {$bump_pitch / 4 - $mesh_strap_width}]
-foreach layer {M8 M9} {
-    add_pdn_stripe -grid top -layer $layer -width $mesh_strap_width -spacing $pair_spacing -pitch $bump_pitch -offset $mesh_offset
-}
-
-# Over the SRAM groups a second set of pairs halfway between the first doubles the mesh. Its M9
-# straps span the column, and its M8 straps the height of the groups.
-set boxes [lmap name [concat $west_srams $east_srams] { [$block findInst $name] getBBox }]
-set low [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / double($dbu)}]
-set high [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / double($dbu)}]
-foreach {layer from to} [list M9 $column_left $column_right M8 $low $high] {
-    set first [expr {$mesh_offset + $bump_pitch / 2}]
-    set first [expr {$first + ceil(($from - $first) / $bump_pitch) * $bump_pitch}]
-    set count [expr {int(floor(($to - $first) / $bump_pitch)) + 1}]
-    add_pdn_stripe -grid top -layer $layer -width $mesh_strap_width -spacing $pair_spacing -pitch $bump_pitch \
-        -offset $first -number_of_straps $count
-}
+add_pdn_stripe -grid top -layer M8 -width $fine_strap_width -spacing [expr {$fine_mesh_pitch / 2 - $fine_strap_width}] \
+    -pitch $fine_mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2 - $mesh_strap_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
 # An M5 grid crosses each SRAM's M4 supply stripes under the column's M6 straps.
 define_pdn_grid -name srams -macro -cells fakeram7_128x64 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid srams -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.5
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 0.75
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6} -cut_pitch {0.078 0.078}
 

@@ -54,15 +54,22 @@ set channel_pairs {die u_lane_0 u_lane_0 u_lane_1 u_lane_1 u_lane_2 u_lane_2 u_l
 set channel_limit 12.0
 
 # Power grid
-# The M8/M9 mesh runs at 40 um a rail, each VSS strap 10 um from its VDD strap, and doubles to
-# 20 um a rail over the SRAM groups. Bumps sit on the M9 straps at the same pitches.
+# The M9 straps run at 10 um a rail over the whole die and the M8 straps at 5 um, so that every
+# lane strap is joined from M8 every 5 um. The column's M6/M7 straps run at 5.4 um a rail and the
+# SRAMs' M5 grid at 1.488 um, because the SRAMs draw three times the current density of the logic.
+# Bumps sit on the M9 straps at 40 um a rail, and at 20 um over the column.
 set rail_width 0.018
 set rail_pitch 0.54
 set macro_strap_width 0.12
 set macro_strap_pitch 2.976
+set sram_strap_width 0.312
+set sram_strap_pitch 1.488
 set column_strap_width 0.544
-set column_strap_pitch 10.8
+set column_strap_pitch 5.4
 set mesh_strap_width 1.6
+set mesh_pitch 10.0
+set fine_strap_width 1.4
+set fine_mesh_pitch 5.0
 set bump_pitch 40.0
 set dense_bump_pitch 20.0
 set mesh_offset 5.0
@@ -112,6 +119,13 @@ set test_trunk test_clk_trunk_centre_y
 set test_pad_buffer BUFx4_ASAP7_75t_SL
 set shift_buffer_percent 40
 set shift_hold_margin 8
+set reset_sync_pins {u_core_reset_sync.stage_*/RESETN u_tx_reset_sync.stage_*/RESETN}
+set reset_delay_cell HB4xp67_ASAP7_75t_R
+set reset_delay_cells 2
+# The scan outputs' functional bound from the lanes is the top's closest setup path, and the
+# routing stage aims well above it, since detailed routing took about 9 ps from it.
+set route_setup_margin 45
+set reset_ports {core_rst_n tx_rst_n hresetn}
 
 # Clock trees
 # The column's trees and the fabric clock's start at the clock muxes. The SRAMs' clock pins are

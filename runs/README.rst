@@ -92,6 +92,15 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - 608.3 x 151.8 um die
+   * - R06
+     - top
+     - GDS, the new grid, timing groups only
+     - +21
+     - 0
+     - +5
+     - 0
+     - 0
+     - 608.3 x 151.8 um die
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.

@@ -1,6 +1,6 @@
-# The top's VDD strap at x = 15 um taken off M9, so that the bump sources on it are left astray
+# The top's VDD strap at x = 10 um taken off M9, so that the bump sources on it are left astray
 foreach wire [[[ord::get_db_block] findNet VDD] getSWires] {
     foreach box [$wire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] < 15000 && [$box xMax] > 15000} { odb::dbSBox_destroy $box }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] < 10000 && [$box xMax] > 10000} { odb::dbSBox_destroy $box }
     }
 }
