@@ -81,7 +81,7 @@ set test_trunk ""
 set test_pad_buffer BUFx4_ASAP7_75t_SL
 set shift_buffer_percent 40
 set shift_hold_margin 8
-set reset_sync_pins {}
+set reset_sink_limit 16
 set reset_delay_cell HB4xp67_ASAP7_75t_R
 set reset_delay_cells 2
 set route_setup_margin 0

@@ -119,7 +119,7 @@ set test_trunk test_clk_trunk_centre_y
 set test_pad_buffer BUFx4_ASAP7_75t_SL
 set shift_buffer_percent 40
 set shift_hold_margin 8
-set reset_sync_pins {u_core_reset_sync.stage_*/RESETN u_tx_reset_sync.stage_*/RESETN}
+set reset_sink_limit 16
 set reset_delay_cell HB4xp67_ASAP7_75t_R
 set reset_delay_cells 2
 # The scan outputs' functional bound from the lanes is the top's closest setup path, and the

@@ -10,50 +10,45 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 
-# Reset synchronizers
-# In shift the column's reset synchronizers sit late in the test clock tree, so their removal
-# check against the reset input wants more delay than the lanes' reset pins on the same net can
-# give up in functional mode. Delay cells on each synchronizer's reset pins alone supply it. They
-# are kept from the later setup repair, which times only the functional mode, where these paths
-# have no hold check, and would size them down to fast buffers.
-foreach pin [get_pins -quiet $reset_sync_pins] {
-    set name [string map {. _ / _ $ _} [get_full_name $pin]]
-    for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
-        set cell [insert_buffer -load_pins $pin -buffer_cell $reset_delay_cell -buffer_name ${name}_delay -net_name ${name}_delay]
-        [sta::sta_to_db_inst $cell] setDoNotTouch 1
-    }
-}
-
+# Reset inputs
+# In shift the column's flops behind the reset inputs sit late in the test clock tree, so
+# their removal and hold checks want more delay than the lanes' reset pins on the same nets can
+# give up in functional mode, where those paths are timed flat against their bound. Each column
+# sink gets delay cells of its own, which are kept from the later setup repair: that repair times
+# only the functional mode, where these paths have no hold check, and would size them down.
 set block [ord::get_db_block]
-set existing [dict create]
-foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
-
-# The hold cells just added behind the reset inputs are kept from the later setup repair too.
-set kept 0
-set seen [dict create]
+set sinks {}
 foreach port $reset_ports {
     set nets [list [[$block findBTerm $port] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} continue
-            if {![string match BUF* $master] && ![string match HB* $master]} continue
-            dict set seen [$inst getName] 1
-            if {![dict exists $existing [$inst getName]]} {
-                $inst setDoNotTouch 1
-                incr kept
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            if {[string match BUF* $master] || [string match HB* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[$inst getName] ni $lanes && [[$inst getMaster] isSequential]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
             }
         }
     }
 }
-puts "Reset inputs: $kept hold cells kept"
+if {[llength $sinks] > $reset_sink_limit} { error "reset inputs reach [llength $sinks] column sinks, more than $reset_sink_limit" }
+foreach name $sinks {
+    set pin [get_pins $name]
+    set label [string map {. _ / _ $ _} $name]
+    for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
+        set cell [insert_buffer -load_pins $pin -buffer_cell $reset_delay_cell -buffer_name ${label}_delay -net_name ${label}_delay]
+        [sta::sta_to_db_inst $cell] setDoNotTouch 1
+    }
+}
+puts "Reset inputs: [llength $sinks] column sinks with $reset_delay_cells delay cells each: $sinks"
+
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
 
 detailed_placement
 check_placement
