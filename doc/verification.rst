@@ -87,8 +87,8 @@ Runs
        with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
      - D5, D6
 
-The eleven runs take about 21 s together. Results on the RTL and bench of the commit that fixed
-row D5, from ``make bench``: all eleven runs pass, with
+The eleven runs take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
+of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs pass, with
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
 

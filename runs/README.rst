@@ -101,6 +101,24 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - 608.3 x 151.8 um die
+   * - R07
+     - both
+     - clean ``make signoff``, commit ``7bf655a``
+     - lane +26, top +21
+     - 0
+     - lane +3, top +5
+     - 0
+     - 0
+     - SIGNOFF PASS both; flat setup -19 ps
+   * - R08
+     - both
+     - clean ``make signoff --record``, commit ``3e6c4d1``
+     - lane +26, top +19
+     - 0
+     - lane +3, top +5
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
