@@ -17,8 +17,15 @@ to GDS and views, ran the whole sign-off of each level, wrote the figures of bot
 A first attempt on the same commit passed ``--record --release`` together, which the sign-off
 refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
 your own``), so its two sign-off runs did not start; it was stopped and the run above started
-from a new clone. The release runs must follow the record in runs of their own, and were not
-made.
+from a new clone. The release runs must follow the record in runs of their own. On the build of
+this run, ``signoff run signoff/rtmr_lane.toml --release`` then gave:
+
+::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS rtmr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run has not been made.
 
 .. list-table:: Main figures
    :header-rows: 1
