@@ -101,12 +101,13 @@ $(call stage_rules,$(1),place,detail_place,5_stitch,6_place)
 $(call stage_rules,$(1),repair,repair_timing,6_place,7_repair)
 endef
 
-# stage_rules: level, key name, script, input checkpoint, output checkpoint, more variables
+# stage_rules: level, key name, script, input checkpoint, output checkpoint, more variables, more
+# outputs that the stage writes beside its checkpoint and that later rules read
 define stage_rules
 $(BUILD_FLOW)/$(1)/$(2).key: $(BUILD_FLOW)/$(1)/$(4).odb $(STAGE_SCRIPTS) flow/$(1).tcl flow/$(3).tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(filter $(BUILD_FLOW)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
 	$$(call update_key,$$(filter-out FORCE,$$^),$$($(1)_LIBS) $$($(1)_LEFS) $(6))
 
-$(BUILD_FLOW)/$(1)/$(5).odb: $(BUILD_FLOW)/$(1)/$(2).key
+$(BUILD_FLOW)/$(1)/$(5).odb $(7) &: $(BUILD_FLOW)/$(1)/$(2).key
 	$$(call run_layout,flow/$(3).tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/$(4).odb $(6),$(5))
 endef
 
@@ -129,10 +130,14 @@ $(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc constraints/rtmr_lane.sh
 	   sed -n '/^# Clocks/,/^$$/p' constraints/rtmr_lane.shift.sdc; cat constraints/rtmr_lane.views.sdc; } > $@
 
 # The views come from the routed lane and its extracted parasitics, or from an earlier
-# checkpoint by LANE_VIEWS_FROM, which is then timed on estimated wires with ideal clocks.
+# checkpoint by LANE_VIEWS_FROM, which is then timed on estimated wires with ideal clocks. Only
+# the final stage writes parasitics, and the key names them as a declared output of that stage,
+# not as whatever file is there when make starts, so that it is the same before and after the
+# lane is routed and the views are written once.
 LANE_VIEWS_FROM ?= final
 views_db = IN_DB=$(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb SDC=$(LANE_VIEWS)/views.sdc
-$(LANE_VIEWS)/views.key: $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb $(wildcard $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).spef) \
+views_spef = $(if $(filter final,$(LANE_VIEWS_FROM)),$(BUILD_FLOW)/rtmr_lane/final.spef)
+$(LANE_VIEWS)/views.key: $(BUILD_FLOW)/rtmr_lane/$(LANE_VIEWS_FROM).odb $(views_spef) \
 	$(LANE_VIEWS)/views.sdc $(STAGE_SCRIPTS) flow/rtmr_lane.tcl flow/views.tcl FORCE
 	$(call update_key,$(filter-out FORCE,$^),$(rtmr_lane_LEFS) $(slow_libs) $(typical_libs) $(fast_libs))
 
@@ -152,7 +157,8 @@ $(BUILD_FLOW)/rtmr_lane/shift.key: flow/clock_trunks.tcl
 $(eval $(call stage_rules,rtmr_lane,groute,global_route,9_shift,10_groute,$(call with_fast,rtmr_lane)))
 $(eval $(call stage_rules,rtmr_lane,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_lane)))
 $(eval $(call stage_rules,rtmr_lane,route,detail_route,11_shift_hold,12_route))
-$(eval $(call stage_rules,rtmr_lane,final,finish,12_route,final))
+# The final stage writes the extracted parasitics after the database, and the views read them.
+$(eval $(call stage_rules,rtmr_lane,final,finish,12_route,final,,$(BUILD_FLOW)/rtmr_lane/final.spef))
 
 # GDS of a routed level, from its DEF with the kit's cell layouts and any hardened blocks merged
 # (stream_gds LEVEL,LEFS,LAYOUTS,ABSTRACTS)
@@ -178,7 +184,7 @@ $(eval $(call stage_rules,rtmr_top,groute,global_route,9_shift,10_groute,$(call 
 $(BUILD_FLOW)/rtmr_top/groute.key $(BUILD_FLOW)/rtmr_top/shift_hold.key $(BUILD_FLOW)/rtmr_top/route.key: $(LANE_VIEWS)/rtmr_lane_fast.lib
 $(eval $(call stage_rules,rtmr_top,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_top)))
 $(eval $(call stage_rules,rtmr_top,route,detail_route,11_shift_hold,12_route,$(call with_fast,rtmr_top)))
-$(eval $(call stage_rules,rtmr_top,final,finish,12_route,final))
+$(eval $(call stage_rules,rtmr_top,final,finish,12_route,final,,$(BUILD_FLOW)/rtmr_top/final.spef))
 
 # The top's GDS takes the routed lane's, and the SRAMs stay abstracts, since the kit has no
 # layout of them.
