@@ -31,7 +31,8 @@ help:
 	@echo "make top-cts              the top's clock trunks to the lanes and the column's trees"
 	@echo "make top-route            the top routed, checked for antennas and filled, with its final timing"
 	@echo "make top-gds              the routed top's GDS, with the lanes and the kit's cells merged"
-	@echo "make top-image            a picture of the routed top"
+	@echo "make top-image            pictures of the routed top: its floorplan, its M8/M9 mesh and its M6/M7"
+	@echo "                          straps, in build/flow (doc/images keeps copies)"
 	@echo "make handoff              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the Gray-bus report,"
 	@echo "                          the bench's measurements and the timing model check, in build/handoff"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
@@ -69,10 +70,14 @@ top-cts: $(TOP)/8_cts.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
-top-image: $(BUILD_FLOW)/rtmr_top.png
-$(BUILD_FLOW)/rtmr_top.png: $(TOP)/final.odb
-	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_top_LEFS)" IN_DEF=$(TOP)/final.def RESOLUTION=0.5 IMAGE=$@ \
-		openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
+# The floorplan with the power grid off and the lanes, SRAM groups, column and notch labelled, then
+# the power grid alone, in one session of the GUI, which draws the labels and rulers
+TOP_IMAGES = $(BUILD_FLOW)/rtmr_top.png $(BUILD_FLOW)/rtmr_top_mesh.png $(BUILD_FLOW)/rtmr_top_straps.png
+top-image: $(TOP_IMAGES)
+$(TOP_IMAGES) &: $(TOP)/final.odb flow/image_top.tcl flow/die.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_top_LEFS)" IN_DEF=$(TOP)/final.def RESOLUTION=0.5 \
+		IMAGE=$(BUILD_FLOW)/rtmr_top.png MESH_IMAGE=$(BUILD_FLOW)/rtmr_top_mesh.png STRAPS_IMAGE=$(BUILD_FLOW)/rtmr_top_straps.png \
+		openroad -no_splash -gui -exit flow/image_top.tcl > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
 
 # Power sources at the top's bumps, written into its sign-off configuration from the floorplan
 bump-sources: $(TOP)/2_floorplan.odb

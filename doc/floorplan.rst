@@ -135,3 +135,14 @@ M9 straps at 40 um per rail in both directions, and at 20 um over the column, gi
 sign-off as sources shaped like the bump pads. The static drop limit of 3% is split into 1%
 inside a lane and 2% for the top, since the drops of the two levels add. Run R06 gives the drop
 by segment before and after this grid.
+
+``make top-image`` draws the grid of the routed top alone: the M8/M9 mesh over the whole die, and
+below it the M6/M7 straps of the column and the channels, which stop at the lanes.
+
+.. image:: images/rtmr_top_mesh.png
+   :width: 640
+   :alt: M9 and M8 straps of VDD and VSS over the whole routed top
+
+.. image:: images/rtmr_top_straps.png
+   :width: 640
+   :alt: M7 and M6 straps of VDD and VSS in the column and the channels of the routed top
