@@ -23,12 +23,14 @@ simulate_four_state = $(SIMULATOR) sim $(1) $(addprefix --top ,$(2)) --timescale
 # findings name an x (a read past the end of an array that is not a power of two deep), the x may
 # take any value, since the netlist gives one there and the RTL never reads it; the pass line then
 # says golden_x: dont_care.
-# (prove_equal LEVEL,NETLIST,STAGES,RTL,LIBS,CLOCKS)
+# Black boxes, such as the hardened lane at the top, are compared at their pins. The work folder
+# is the level's unless a real (not linked) folder is given.
+# (prove_equal LEVEL,NETLIST,STAGES,RTL,LIBS,CLOCKS,BLACKBOXES,FOLDER)
 define prove_equal
-	@rm -rf $(realpath $(BUILD_FLOW))/$(1)/equivalence
-	@mkdir -p $(realpath $(BUILD_FLOW))/$(1)/equivalence/in
-	$(eval work := $(realpath $(BUILD_FLOW))/$(1)/equivalence)
-	@$(REFERENCE) --top $(1) $(addprefix --lib ,$(5)) --remove-port scan_out \
+	$(eval work := $(if $(8),$(8),$(realpath $(BUILD_FLOW))/$(1)/equivalence))
+	@rm -rf $(work)
+	@mkdir -p $(work)/in
+	@$(REFERENCE) --top $(1) $(addprefix --lib ,$(5)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
 		--findings $(work)/in/ref.found -o $(work)/in/ref.v $(4) > $(work)/reference.log 2>&1
 	@awk '/^module / { header = 1 } \
 		header && /^[ \t]*scan_out[,)]/ { sub(/scan_out,/, ""); sub(/,?[ \t]*scan_out\);/, ");"); if ($$0 ~ /^[ \t]*$$/) next } \
