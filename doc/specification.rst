@@ -305,6 +305,46 @@ is still written. Capture stops from the next cycle, and the trace stays frozen 
 arm. Records that reach the column in the cycle of the arm are not captured, and the arm also
 clears the repeat filter's last record.
 
+Mismatch trigger (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A link whose lanes disagree is debugged from the trace of the ordered set that failed to
+compare. Release 1.1 adds the tag mismatch as a third trigger, enabled by
+``TRACE_CTRL.MISMATCH_TRIGGER``. In release 1.0 that bit and ``TRACE_STATUS.MISMATCH`` read 0
+and a mismatch never triggers, and everything else on this page holds for both releases.
+
+A tag mismatch is the event that ``EVENTS`` counts. It is found in the cycle in which the
+compared records reach the column (cycle 1 of the agreement loop), when the trace also takes
+them, and is reported in the next cycle (cycle 2). With the enable set, a mismatch of either
+direction reported while the trace is capturing acts as a trigger in the cycle in which it is
+reported:
+
+- the records that reached the column in the cycle before, which the comparison found
+  mismatched, are written;
+- the records that reach the column in the reporting cycle are still written, as with the other
+  triggers, so a lane whose record of the failing ordered set comes one core cycle after the
+  others' is in the trace too;
+- capture stops in every SRAM from the cycle after the reporting cycle, and the trace stays
+  frozen until the next arm.
+
+So the trace of every masked lane of that direction ends with its record of the failing
+ordered set, when the lane gave one within those two cycles and no filter left it out. A lane
+one cycle late gives two mismatches, one in each cycle, and ``EVENTS`` counts both. A record
+that comes two or more cycles late is not captured.
+
+A mismatch triggers only when the records that it compared were captured. One reported in the
+cycle of an arm does nothing, since the arm wins as with every trigger. One reported in the
+cycle after an arm does nothing either, because its records reached the column in the cycle of
+the arm and were not written. While the trace is not capturing (before the first arm after a
+core reset, or frozen), a mismatch changes nothing in the trace. ``EVENTS`` counts every
+mismatch whatever the trace does.
+
+``TRACE_STATUS.MISMATCH`` is set together with a freeze that a mismatch caused, also when the
+software or event trigger acts in the same cycle. It stays set while the trace is frozen and is
+cleared by the next arm and by the core reset. The enable is a config bit like the other trace
+settings: the core takes it at the next configuration transfer, and it reads 0 in the core from
+a core reset until the configuration is sent again.
+
 A trace read fetches the entry that ``TRACE_ADDR`` selects when ``TRACE_DATA_LO`` is read. The
 core side waits for a cycle in which that SRAM is not written, reads the whole 64-bit entry and
 holds it, so ``TRACE_DATA_HI`` then returns the upper half of the same entry. Reads of a trace
@@ -446,6 +486,13 @@ are 1, ``rtmr_clock_mux`` at the root of every domain, in the lanes and in the t
 ``test_clk``, every clock gate is open, and the reset synchronizers are bypassed. Scan uses
 ``SDFHx1`` flops, swapped in after the floorplan and stitched by location, at most 300 flops a
 chain and one clock domain a chain. Each lane has 32 chains and the column 12.
+
+Release 1.1 adds three core flops and one fabric flop to the column as an ECO. The fabric flop
+joins the column's ``hclk`` chain. The ten core chains of release 1.0 hold 300 flops each, and no
+scan port may be added, so the three core flops go to the shortest chain, the transmit chain
+(scan port 260), after its last flop. That chain then changes domain once, from ``tx_clk`` to
+``core_clk`` flops. In shift both domains run on ``test_clk``, so the change is timed like any
+other shift path, and hold is repaired there as in the rest of the chains.
 
 Budgets
 -------
