@@ -125,11 +125,12 @@ check-scan-shift:
 # Control outputs after reset, in the simulator's four states
 # simulate_four_state comes from the tool layer: sources and file lists, then the top modules.
 reset_log = $(CHECKS_OUT)/reset_outputs/simulation.log
+RESET_OUTPUTS_FILES ?= checks/reset_outputs.f
 # reset_outputs: extra sources and tops, log
 define reset_outputs
 	@mkdir -p $(dir $(2))
 	@$(if $(simulate_four_state),,echo "reset outputs: the tool layer has no simulate_four_state"; exit 1;) \
-	timeout $(CHECK_TIMEOUT) $(call simulate_four_state,-f checks/reset_outputs.f $(word 1,$(1)),reset_outputs_tb $(word 2,$(1))) \
+	timeout $(CHECK_TIMEOUT) $(call simulate_four_state,-f $(RESET_OUTPUTS_FILES) $(word 1,$(1)),reset_outputs_tb $(word 2,$(1))) \
 	    > $(2) 2>&1; status=$$?; \
 	grep -E '^(ERROR|Error|RESET OUTPUTS)' $(2) | head -20; \
 	[ $$status -eq 0 ] && grep -q '^RESET OUTPUTS KNOWN' $(2)

@@ -216,6 +216,27 @@ verdict [expr {[llength $astray] == 0}] "units in their thirds ([llength $astray
 
 # Scan chains
 # Each chain is followed from its scan_in bit through SI and QN to its scan_out bit.
+# The clock mux behind a flop, through clock gates and, on a layout with its trees, their buffers
+proc chain_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$source findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } else {
+            return [$source getName]
+        }
+    }
+    return none
+}
+
+# A layout may name chains that change domain once, as an ECO's settings do.
+set mixed_chains [expr {[info exists ::env(MIXED_CHAINS)] ? $::env(MIXED_CHAINS) : {}}]
 set chained {}
 set chain_faults {}
 set lengths {}
@@ -225,16 +246,25 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
     set roots {}
     set last ""
     while {$net ne "NULL"} {
+        # On a routed layout the chain can pass port and hold buffers.
         set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [string match $scan_flops [[[$iterm getInst] getMaster] getName]]} {
-                set next [$iterm getInst]
+        set todo [list $net]
+        while {$next eq "" && [llength $todo]} {
+            set todo [lassign $todo here]
+            foreach iterm [$here getITerms] {
+                set cell [$iterm getInst]
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match $scan_flops [[$cell getMaster] getName]]} {
+                    set next $cell
+                } elseif {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+                    foreach output [$cell getITerms] { if {[$output isOutputSignal]} { lappend todo [$output getNet] } }
+                }
             }
         }
         if {$next eq ""} break
         if {[dict exists $chained [$next getName]]} { lappend chain_faults "chain $index loops"; break }
         dict set chained [$next getName] $index
-        dict set roots [clock_root $next] 1
+        dict set roots [chain_root $next] 1
         incr length
         set last $next
         set net [[$next findITerm QN] getNet]
@@ -242,7 +272,7 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
     lappend lengths $length
     if {$length == 0} { lappend chain_faults "chain $index is empty"; continue }
     if {$length > $chain_limit} { lappend chain_faults "chain $index has $length flops" }
-    if {[dict size $roots] != 1} { lappend chain_faults "chain $index spans [dict keys $roots]" }
+    if {[dict size $roots] != 1 && $index ni $mixed_chains} { lappend chain_faults "chain $index spans [dict keys $roots]" }
 
     # The last flop reaches scan_out, at most through buffers
     set reached 0
@@ -252,7 +282,7 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
         foreach bterm [$here getBTerms] { if {[$bterm getName] eq "scan_out\[$index\]"} { set reached 1 } }
         foreach iterm [$here getITerms] {
             set cell [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
                 foreach out [$cell getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] } }
             }
         }
@@ -268,7 +298,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $chained [$inst getName]]} continue
     if {![string match $reset_sync_flops [$inst getName]]} { lappend left_out [$inst getName] }
 }
-verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
+verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each[expr {[llength $mixed_chains] ? " but $mixed_chains" : ""}] ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
 verdict [expr {[llength $left_out] == 0}] "only reset synchronizers out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
 
 if {$failures} {
