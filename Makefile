@@ -9,6 +9,7 @@ include flow/flow.mk
 include checks/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
@@ -33,6 +34,11 @@ help:
 	@echo "make top-gds              the routed top's GDS, with the lanes and the kit's cells merged"
 	@echo "make top-image            pictures of the routed top: its floorplan, its M8/M9 mesh and its M6/M7"
 	@echo "                          straps, in build/flow (doc/images keeps copies)"
+	@echo "make eco                  release 1.1: the patched RTL synthesized and copied into the released top"
+	@echo "                          by the ECO stages of eco/eco.mk, routed, repaired and written to GDS"
+	@echo "make eco-bench            release 1.1: the testbench's runs on the patched RTL"
+	@echo "make eco-checks           release 1.1: the own checks on the ECO layout"
+	@echo "make eco-equivalence      release 1.1: the ECO layout's netlist against the patched RTL"
 	@echo "make handoff              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the Gray-bus report,"
 	@echo "                          the bench's measurements and the timing model check, in build/handoff"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
@@ -157,16 +163,22 @@ check-faults-top: $(TOP)/6_place.odb
 clean-flow:
 	rm -rf $(BUILD_FLOW)
 
-# Continuous integration: the sign-off's function checks with coverage and mutants at both levels, then the
-# lane's flow through global placement with its own checks, equivalence and early sign-off
+# Continuous integration: the sign-off's function checks with coverage and mutants of the lane and
+# of the top's release 1.1 RTL, then the lane's flow through global placement with its own checks,
+# equivalence and early sign-off
+# The released top's RTL and bench are frozen, so its bench, coverage and mutants run in make signoff
+# only, which makes room for those of the patched RTL.
 ci:
 	signoff run signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
-	signoff run signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
+	signoff run signoff/rtmr_top.toml --only lock,design --out build/ci/rtmr_top
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/rtmr_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top_eco
 	$(MAKE) --no-print-directory ci-flow
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, then the own scripts
+# Both levels and the release 1.1 ECO from a clean checkout to GDS, the whole sign-off of each,
+# then the own scripts on both top layouts and the ECO's equivalence
 # Every step runs even after one fails, and the verdicts are summed up at the end. SIGNOFF_ARGS
-# passes options such as --record to both runs.
+# passes options such as --record to the three runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
 signoff:
@@ -177,11 +189,20 @@ signoff:
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-layout"; \
 	signoff run signoff/rtmr_top.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco-layout"; \
+	signoff run signoff/rtmr_top_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top_eco.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top_eco"; \
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-checks 2>&1 | tee $(SIGNOFF_LOGS)/eco_checks.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory eco-equivalence 2>&1 | tee $(SIGNOFF_LOGS)/eco_equivalence.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed eco-equivalence"; \
 	echo "== summary"; \
-	for log in rtmr_lane rtmr_top checks; do \
+	for log in rtmr_lane rtmr_top rtmr_top_eco checks eco_checks; do \
 	    line=$$(grep -h -E '^(SIGNOFF|checks:) ' $(SIGNOFF_LOGS)/$$log.log 2>/dev/null | tail -1); \
 	    echo "$${line:-$$log: no verdict}"; \
 	done; \
+	line=$$(grep -h -o 'Verdict: [A-Z ]* (exit [0-9]*)' $(SIGNOFF_LOGS)/eco_equivalence.log 2>/dev/null | tail -1); \
+	echo "eco equivalence: $${line:-no verdict}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
