@@ -159,8 +159,9 @@ max = 0.0
 figure = "nets_rerouted"
 max = 450.0
 
-# Power sources at the bumps, written by flow/bump_sources.tcl from the floorplan's mesh and bump
-# pitches (make bump-sources). Each line is one bump, fed at points on the M9 strap under its pad.
+# Power sources at the bumps: the released top's, as flow/bump_sources.tcl wrote them into
+# signoff/rtmr_top.toml, since the ECO keeps the die and its grid. Included files can't hold
+# them for both configurations, because the released one sets its own layout files.
 [power.sources]
 VDD = [
     ["M9", 10.000, 37.800], ["M9", 10.000, 39.400], ["M9", 10.000, 41.000], ["M9", 10.000, 42.600], ["M9", 10.000, 44.200], ["M9", 10.000, 45.800], ["M9", 10.000, 47.400], ["M9", 10.000, 49.000], ["M9", 10.000, 50.600], ["M9", 10.000, 52.200],  # bump at 10.0, 45.0
