@@ -149,10 +149,18 @@ eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/res
 	    echo "== $$target"; $(eco_checks) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: all passed"
+eco_floorplan = LEVEL=rtmr_top OUT=$(ECO_CHECKS_OUT) SDC=constraints/rtmr_top.func.sdc LEFS="$(rtmr_top_LEFS)" \
+	LIBS="$(rtmr_top_LIBS)" IN_DB=$(ECO_BUILD)/final.odb $(LAYOUT) flow/check_floorplan.tcl
+# The same check must fail on the ECO layout when the mixed chain is not named.
 eco-check-floorplan: $(ECO_BUILD)/final.odb
-	@LEVEL=rtmr_top OUT=$(ECO_CHECKS_OUT) SDC=constraints/rtmr_top.func.sdc LEFS="$(rtmr_top_LEFS)" LIBS="$(rtmr_top_LIBS)" \
-		IN_DB=$(ECO_BUILD)/final.odb MIXED_CHAINS="$(ECO_MIXED_CHAINS)" $(LAYOUT) flow/check_floorplan.tcl 2>&1 \
-		| grep -E '^(PASS|FAIL|      |check_floorplan|Error)'; exit $${PIPESTATUS[0]}
+	@mkdir -p $(ECO_CHECKS_OUT)
+	@if MIXED_CHAINS= $(eco_floorplan) > $(ECO_CHECKS_OUT)/floorplan_unnamed.log 2>&1; then \
+	    echo "eco-check-floorplan: chain $(ECO_MIXED_CHAINS) passed without being named"; exit 1; \
+	elif ! grep -q '^FAIL .*chain $(ECO_MIXED_CHAINS) spans' $(ECO_CHECKS_OUT)/floorplan_unnamed.log; then \
+	    echo "eco-check-floorplan: failed without the mixed chain named, but not on it"; exit 1; \
+	else echo "eco-check-floorplan: unnamed, chain $(ECO_MIXED_CHAINS) fails as it should"; fi
+	@MIXED_CHAINS="$(ECO_MIXED_CHAINS)" $(eco_floorplan) 2>&1 | grep -E '^(PASS|FAIL|      |check_floorplan|Error)'; \
+	exit $${PIPESTATUS[0]}
 
 # Equivalence of the ECO layout's netlist with the patched RTL, the lanes compared at their pins
 .PHONY: eco-equivalence
