@@ -514,9 +514,33 @@ the abstract SRAM model, and so is every figure that depends on them.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``, with ``manifest.sha256`` over every
-file. Each timing view is written in a session of its own for its corner, from the routed
-database and its extracted parasitics, and from constraints without driving cells.
+``make handoff`` writes the views of release 1.1 into ``build/handoff``, with
+``manifest.sha256`` over every file. Release 1.1 is an ECO on the released routed top, which
+adds the trace's mismatch trigger, so only the top's views are new. The lane is not touched, and
+its views are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - level
+     - release
+     - written from
+   * - ``rtmr_top``
+     - 1.1
+     - the ECO layout on the released top, ``build/eco/trace_mismatch`` (``make eco-layout``),
+       with the lane's views of release 1.0
+   * - ``rtmr_lane``
+     - 1.0
+     - the released lane, ``build/flow/rtmr_lane``, and the views that the top was built with
+
+The ECO changes no port, pin or outline. The die area and the pin section of the top's final DEF
+are the same in both releases, so the outline and pin tables above hold for both. The variable
+``HANDOFF_TOP`` names the top's routed layout, and ``make handoff HANDOFF_TOP=build/flow/rtmr_top
+HANDOFF=build/handoff-1.0`` writes the hand-off of release 1.0.
+
+Each timing view is written in a session of its own for its corner, from the routed database and
+its extracted parasitics, and from constraints without driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -543,16 +567,40 @@ database and its extracted parasitics, and from constraints without driving cell
      - the Gray-bus report, the latency and skew measurements with their conditions, and the
        timing model check
 
+The Gray-bus report is taken on the same two layouts as the views. The measurements come from
+the testbench's ``workload`` and ``rate32`` runs on the RTL of release 1.0 (``make bench``, in
+``build/bench``). They were not measured again on the patched RTL, because the mismatch trigger
+lies outside the forwarding path.
+
 The model check times each view in a session of its own, per mode and corner, and compares the
 paths that a model stands for with the netlist and parasitics behind it: the top with the lane's
 models against flat timing of every level, and each level's model against its own netlist at its
-ports. In the ``make handoff`` of a fresh clone of commit ``a7a7cbf`` (the design of R09) all 72
-comparisons were within 2.7 ps, against a tolerance of 5 ps; the report also lists the top's
-sign-off slacks of R09 (setup +54.7 ps, hold +8.1 ps). Reset and crossing bounds into a lane are
-not compared: they leave out the clock latency that the lane's model counts into its arcs, so
-the model reads them up to about 130 ps better than flat timing does (func, SS: +236.5 against
-+107.1 ps). Only the project's flat timing checks those paths; use the netlists and SPEF, not the
-lane's model, for them.
+ports. The 1.1 hand-off run (``make handoff THREADS=4``, 30 minutes with the bench's build and
+runs) wrote all 28 files, and the check passed. The release 1.0 figures come from the
+``make handoff`` of a fresh clone of commit ``a7a7cbf``, the design of R09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - model check
+     - 1.1 hand-off run
+     - release 1.0 hand-off
+   * - comparisons within 5 ps
+     - 72 of 72
+     - 72 of 72
+   * - largest difference
+     - 2.7 ps (top, shift, SS, to the outputs)
+     - 2.7 ps
+   * - top's sign-off slacks in the report
+     - not checked, since the ECO layout had no sign-off report
+     - setup +54.7 ps, hold +8.1 ps (R09)
+
+Reset and crossing bounds into a lane are not compared: they leave out the clock latency that the
+lane's model counts into its arcs, so the model reads them up to about 130 ps better than flat
+timing does (func, SS, in the 1.1 hand-off run as in 1.0: +236.5 against +107.1 ps). Only the
+project's flat timing checks those paths; use the netlists and SPEF, not the lane's model, for
+them. The hand-off of release 1.0 was not written again with ``HANDOFF_TOP``.
 
 Open items
 ----------

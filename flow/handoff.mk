@@ -9,6 +9,17 @@ kit_corner_slow = SS
 kit_corner_typical = TT
 kit_corner_fast = FF
 
+# Routed layout of each level
+# The top goes over as release 1.1, the ECO layout on the released top, and the lane as released
+# in 1.0. HANDOFF_TOP=build/flow/rtmr_top writes the hand-off of release 1.0. The name is spelled
+# out here, because eco/eco.mk is read after this file and rule prerequisites expand at once.
+HANDOFF_TOP = build/eco/trace_mismatch
+routed_rtmr_lane = $(BUILD_FLOW)/rtmr_lane
+routed_rtmr_top = $(HANDOFF_TOP)
+
+# The top's sign-off report on the same layout, whose slacks the model check's report repeats
+HANDOFF_SIGNOFF = build/signoff/$(if $(filter $(BUILD_FLOW)/rtmr_top,$(HANDOFF_TOP)),rtmr_top,rtmr_top_eco)/report.json
+
 # Largest difference between a timing model and the netlist that it stands for
 MODEL_TOLERANCE_PS = 5
 
@@ -48,9 +59,9 @@ $(HANDOFF)/rtmr_lane/rtmr_lane_%.lib: $(LANE_VIEWS)/rtmr_lane_%.lib
 	cp $< $@
 
 TOP_VIEWS = $(HANDOFF_WORK)/rtmr_top/views
-top_views = LEVEL=rtmr_top OUT=$(HANDOFF_WORK)/rtmr_top IN_DB=$(BUILD_FLOW)/rtmr_top/final.odb \
+top_views = LEVEL=rtmr_top OUT=$(HANDOFF_WORK)/rtmr_top IN_DB=$(routed_rtmr_top)/final.odb \
 	SDC=$(HANDOFF_WORK)/rtmr_top.views.sdc VIEWS=$(TOP_VIEWS) LEFS="$(rtmr_top_LEFS)"
-top_views_inputs = $(BUILD_FLOW)/rtmr_top/final.odb $(HANDOFF_WORK)/rtmr_top.views.sdc $(LANE_VIEWS)/rtmr_lane.lef \
+top_views_inputs = $(routed_rtmr_top)/final.odb $(HANDOFF_WORK)/rtmr_top.views.sdc $(LANE_VIEWS)/rtmr_lane.lef \
 	$(STAGE_SCRIPTS) flow/rtmr_top.tcl flow/views.tcl
 $(TOP_VIEWS)/rtmr_top_slow.lib $(TOP_VIEWS)/rtmr_top.lef &: $(top_views_inputs) $(LANE_VIEWS)/rtmr_lane_slow.lib
 	$(call handoff_layout,flow/views.tcl,$(top_views) CORNER=slow LIBS="$(call handoff_libs,rtmr_top,slow)",views_rtmr_top_slow)
@@ -64,9 +75,9 @@ $(HANDOFF)/rtmr_top/rtmr_top_%.lib: $(TOP_VIEWS)/rtmr_top_%.lib
 
 # The abstract writer blocks each layer over the whole bounding box, so the top's obstructions are
 # cut to its outline, which leaves the notch and the pins on its walls open to the PLL.
-$(HANDOFF)/rtmr_top/rtmr_top.lef: $(TOP_VIEWS)/rtmr_top.lef $(BUILD_FLOW)/rtmr_top/final.odb flow/abstract_outline.tcl
+$(HANDOFF)/rtmr_top/rtmr_top.lef: $(TOP_VIEWS)/rtmr_top.lef $(routed_rtmr_top)/final.odb flow/abstract_outline.tcl
 	@mkdir -p $(@D)
-	tclsh flow/abstract_outline.tcl $< $(BUILD_FLOW)/rtmr_top/final.def $@
+	tclsh flow/abstract_outline.tcl $< $(routed_rtmr_top)/final.def $@
 
 # Layout, netlist, parasitics and constraints of each level
 # The GDS is the flow's own, with the kit's cell layouts and, at the top, the lanes merged in. The
@@ -74,21 +85,21 @@ $(HANDOFF)/rtmr_top/rtmr_top.lef: $(TOP_VIEWS)/rtmr_top.lef $(BUILD_FLOW)/rtmr_t
 # mode's constraints go over twice: as written, with the reason for each exception, and as the
 # timer reads them on the routed level, where the port budgets' reference pins are resolved.
 define level_handoff
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD_FLOW)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(routed_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v: $(BUILD_FLOW)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(routed_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD_FLOW)/$(1)/final.v $$@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(BUILD_FLOW)/$(1)/final.odb
+	cp $(routed_$(1))/final.v $$@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(routed_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD_FLOW)/$(1)/final.spef $$@
+	cp $(routed_$(1))/final.spef $$@
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc): $(HANDOFF)/$(1)/%: constraints/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/resolved/$(1).$(mode).sdc): $(HANDOFF)/$(1)/resolved/%: \
-	constraints/% $(BUILD_FLOW)/$(1)/final.odb $(filter $(BUILD_FLOW)/%,$($(1)_LIBS) $($(1)_LEFS)) $(STAGE_SCRIPTS) flow/write_sdc.tcl
-	$$(call handoff_layout,flow/write_sdc.tcl,LEVEL=$(1) OUT=$(HANDOFF_WORK)/$(1) IN_DB=$(BUILD_FLOW)/$(1)/final.odb \
+	constraints/% $(routed_$(1))/final.odb $(filter $(BUILD_FLOW)/%,$($(1)_LIBS) $($(1)_LEFS)) $(STAGE_SCRIPTS) flow/write_sdc.tcl
+	$$(call handoff_layout,flow/write_sdc.tcl,LEVEL=$(1) OUT=$(HANDOFF_WORK)/$(1) IN_DB=$(routed_$(1))/final.odb \
 		SDC=constraints/$$* LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)" WRITTEN_SDC=$$@,sdc_$$*)
 
 $(1)_HANDOFF = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
@@ -98,17 +109,19 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level))))
 
 # Gray-bus report
-# The project's own check on both routed levels. Its tables go over as they are, after every
-# verdict line, and a failing bus fails the hand-off too.
+# The project's own check on both routed levels, the same layouts as the views. Its tables go
+# over as they are, after every verdict line, and a failing bus fails the hand-off too.
 GRAY_OUT = $(HANDOFF_WORK)/checks
-$(HANDOFF)/gray_buses.txt: $(BUILD_FLOW)/rtmr_lane/final.odb $(BUILD_FLOW)/rtmr_top/final.odb checks/gray_buses.tcl checks/common.tcl
+$(HANDOFF)/gray_buses.txt: $(routed_rtmr_lane)/final.odb $(routed_rtmr_top)/final.odb checks/gray_buses.tcl checks/common.tcl
 	@mkdir -p $(@D)
 	@rm -f $(GRAY_OUT)/rtmr_lane/gray_buses.txt $(GRAY_OUT)/rtmr_top/gray_buses.txt
-	@$(CHECKS_MAKE) check-gray-buses CHECKS_OUT=$(GRAY_OUT); status=$$?; \
+	@$(CHECKS_MAKE) check-gray-buses CHECKS_OUT=$(GRAY_OUT) LANE_FINAL=$(routed_rtmr_lane)/final \
+	    TOP_FINAL=$(routed_rtmr_top)/final; status=$$?; \
 	for level in rtmr_lane rtmr_top; do \
 	    [ -s $(GRAY_OUT)/$$level/gray_buses.txt ] || { echo "gray buses: $$level has no report"; exit 1; }; \
 	done; \
 	{ echo "Gray-coded crossings of both levels, from make check-gray-buses on the routed databases"; \
+	  echo "of the lane, $(routed_rtmr_lane)/final.odb, and of the top, $(routed_rtmr_top)/final.odb"; \
 	  for level in rtmr_lane rtmr_top; do \
 	      echo; echo "$$level"; grep -E '^(PASS|FAIL) ' $(GRAY_OUT)/$$level/gray_buses.log | sed 's/^/  /'; \
 	  done; echo; \
@@ -146,31 +159,31 @@ endef
 # (flat_view MODE), (lanes_view MODE), (netlist_view LEVEL,MODE,CORNER), (model_view LEVEL,MODE,CORNER)
 flat_sdc_func = constraints/rtmr_top.func.sdc checks/flat.sdc
 flat_sdc_shift = constraints/rtmr_top.shift.sdc
-flat_view = TOP=rtmr_top LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" LANE_NETLIST=$(BUILD_FLOW)/rtmr_lane/final.v \
-	TOP_NETLIST=$(BUILD_FLOW)/rtmr_top/final.v LANE_SPEF=$(BUILD_FLOW)/rtmr_lane/final.spef \
-	TOP_SPEF=$(BUILD_FLOW)/rtmr_top/final.spef SDC="$(flat_sdc_$(1))"
-lanes_view = TOP=rtmr_top LEFS="$(rtmr_top_LEFS)" NETLIST=$(BUILD_FLOW)/rtmr_top/final.v \
-	SPEF=$(BUILD_FLOW)/rtmr_top/final.spef SDC="$(flat_sdc_$(1))" CLOCK_TREE_BUILT=1
-netlist_view = TOP=$(1) LEFS="$($(1)_LEFS)" LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(BUILD_FLOW)/$(1)/final.v \
-	SPEF=$(BUILD_FLOW)/$(1)/final.spef SDC="$(HANDOFF_WORK)/$(1).$(2).ports.sdc constraints/$(1).views.sdc" CLOCK_TREE_BUILT=0
+flat_view = TOP=rtmr_top LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" LANE_NETLIST=$(routed_rtmr_lane)/final.v \
+	TOP_NETLIST=$(routed_rtmr_top)/final.v LANE_SPEF=$(routed_rtmr_lane)/final.spef \
+	TOP_SPEF=$(routed_rtmr_top)/final.spef SDC="$(flat_sdc_$(1))"
+lanes_view = TOP=rtmr_top LEFS="$(rtmr_top_LEFS)" NETLIST=$(routed_rtmr_top)/final.v \
+	SPEF=$(routed_rtmr_top)/final.spef SDC="$(flat_sdc_$(1))" CLOCK_TREE_BUILT=1
+netlist_view = TOP=$(1) LEFS="$($(1)_LEFS)" LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(routed_$(1))/final.v \
+	SPEF=$(routed_$(1))/final.spef SDC="$(HANDOFF_WORK)/$(1).$(2).ports.sdc constraints/$(1).views.sdc" CLOCK_TREE_BUILT=0
 model_view = TOP=$(1) LEFS="$(TECH_LEF) $(HANDOFF)/$(1)/$(1).lef" \
 	LIBS="$(call corner_libs,$(kit_corner_$(3))) $(SRAM_LIB) $(HANDOFF)/$(1)/$(1)_$(3).lib" \
-	NETLIST=$(BUILD_FLOW)/$(1)/final.v SDC=$(HANDOFF_WORK)/$(1).$(2).ports.sdc CLOCK_TREE_BUILT=0
+	NETLIST=$(routed_$(1))/final.v SDC=$(HANDOFF_WORK)/$(1).$(2).ports.sdc CLOCK_TREE_BUILT=0
 
 # model_sessions: mode, corner
 define model_sessions
-$(MODEL_LOGS)/flat-$(1)-$(2).log: $(BUILD_FLOW)/rtmr_lane/final.odb $(BUILD_FLOW)/rtmr_top/final.odb $(flat_sdc_$(1)) \
+$(MODEL_LOGS)/flat-$(1)-$(2).log: $(routed_rtmr_lane)/final.odb $(routed_rtmr_top)/final.odb $(flat_sdc_$(1)) \
 	flow/model_check.tcl checks/flat.tcl
 	$$(call model_session,VIEW=flat MODE=$(1) CORNER=$(2) $(call flat_view,$(1)) LIBS="$(call corner_libs,$(kit_corner_$(2))) $(SRAM_LIB)")
-$(MODEL_LOGS)/lanes-$(1)-$(2).log: $(BUILD_FLOW)/rtmr_top/final.odb $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_$(2).lib \
+$(MODEL_LOGS)/lanes-$(1)-$(2).log: $(routed_rtmr_top)/final.odb $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_$(2).lib \
 	$(flat_sdc_$(1)) flow/model_check.tcl
 	$$(call model_session,VIEW=lanes MODE=$(1) CORNER=$(2) $(call lanes_view,$(1)) LIBS="$(call handoff_libs,rtmr_top,$(2))")
 $(foreach level,$(HANDOFF_LEVELS),
-$(MODEL_LOGS)/netlist-$(level)-$(1)-$(2).log: $(BUILD_FLOW)/$(level)/final.odb $(HANDOFF_WORK)/$(level).$(1).ports.sdc \
+$(MODEL_LOGS)/netlist-$(level)-$(1)-$(2).log: $(routed_$(level))/final.odb $(HANDOFF_WORK)/$(level).$(1).ports.sdc \
 	constraints/$(level).views.sdc $(filter $(BUILD_FLOW)/%,$(call handoff_libs,$(level),$(2)) $($(level)_LEFS)) flow/model_check.tcl
 	$$(call model_session,VIEW=netlist MODE=$(1) CORNER=$(2) $(call netlist_view,$(level),$(1),$(2)))
 $(MODEL_LOGS)/model-$(level)-$(1)-$(2).log: $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_$(2).lib \
-	$(HANDOFF_WORK)/$(level).$(1).ports.sdc $(BUILD_FLOW)/$(level)/final.odb flow/model_check.tcl
+	$(HANDOFF_WORK)/$(level).$(1).ports.sdc $(routed_$(level))/final.odb flow/model_check.tcl
 	$$(call model_session,VIEW=model MODE=$(1) CORNER=$(2) $(call model_view,$(level),$(1),$(2)))
 )
 endef
@@ -181,7 +194,7 @@ MODEL_SESSIONS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNER
 # The report stays when the check fails; the stamp is made only when it passes.
 $(HANDOFF_WORK)/model_check.passed: $(foreach session,$(MODEL_SESSIONS),$(MODEL_LOGS)/$(session).log) flow/model_report.tcl
 	tclsh flow/model_report.tcl $(MODEL_TOLERANCE_PS) $(MODEL_LOGS) "$(MODEL_MODES)" "$(HANDOFF_CORNERS)" "$(HANDOFF_LEVELS)" \
-		$(HANDOFF)/model_check.txt $(wildcard build/signoff/rtmr_top/report.json)
+		$(HANDOFF)/model_check.txt $(wildcard $(HANDOFF_SIGNOFF))
 	@touch $@
 
 # The model check's bad input: the top at the slow corner with the lane's fast view, which must
@@ -207,4 +220,4 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/model_check.passed
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) model_check.txt > manifest.sha256
 
 handoff: $(HANDOFF)/manifest.sha256
-	@echo "handoff: $(words $(HANDOFF_FILES)) files and the model check in $(HANDOFF)"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files and the model check in $(HANDOFF), the top from $(routed_rtmr_top)"
