@@ -442,24 +442,16 @@ def main():
                 conns[pin] = new_nets.setdefault(nets[0], register_net(name, pin))
         additions.append((name, patched.masters[name], conns))
 
-    # The clock of each new register: a released register on the same clock net, whose clock
-    # tree leaf it then shares
+    # The clock of each new register: a released register whose clock net simulates alike, and
+    # whose clock tree leaf it then shares
     clock_twins = {}
     for name, master, conns in additions:
-        clock = patched_simulation.leaf(patched.instances[name]["CLK"][0]) or ("net", patched.instances[name]["CLK"][0])
+        value = patched_simulation.value(patched.instances[name]["CLK"][0])
         twin = None
         for other in sorted(released_registers):
-            other_clock = released_simulation.leaf(released.instances[other]["CLK"][0]) or ("net", released.instances[other]["CLK"][0])
-            if other_clock == clock:
+            if released_simulation.value(released.instances[other]["CLK"][0]) == value:
                 twin = other
                 break
-        if twin is None:
-            # Clock nets behind a mux or gate: compare by simulation
-            value = patched_simulation.value(patched.instances[name]["CLK"][0])
-            for other in sorted(released_registers):
-                if released_simulation.value(released.instances[other]["CLK"][0]) == value:
-                    twin = other
-                    break
         if twin is None:
             raise SystemExit(f"eco_netlist: no released register shares the clock of {name}")
         clock_twins[name] = twin
