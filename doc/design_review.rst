@@ -29,7 +29,8 @@ First review
        mismatch is counted.
      - the ``workload`` run (``lane_skew_ns``) and two assertions in ``rtmr_negotiation``, in
        every run: masked lanes that present records in one cycle carry one tag, and no tag
-       comes again in the next cycle, so a lane one cycle late fails
+       comes again in the next cycle, so a lane one cycle late fails (release 1.0; release 1.1
+       drops the second for E3 and keeps the event check of every run)
    * - R2
      - A TS1's first word leaves the hold before the ordered set's decision arrives, so it goes
        out with the previous decision while its second word is rewritten for the new one.
@@ -216,3 +217,51 @@ changed the architecture, so they are kept here with the same columns.
      - The settle count is held at zero while no lane is ready or faulted, so an automatic arm
        needs a non-empty set unchanged for 64 cycles, as specified.
      - the ``relock`` run, which failed on the earlier RTL with up lanes 0, 1, 2 and 4 left out
+
+Release 1.1
+-----------
+
+Release 1.1 adds the tag mismatch as a trigger of the trace, as an ECO on the released top.
+These cases each changed its plan. E1 to E3 were found while the specification and the patch
+were written, E4 while the ECO's layout stages were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The mismatch of an ordered set is reported one core cycle after its records reached the
+       column, and a lane one cycle late brings its record in exactly that cycle. A trigger
+       that stopped capture in the reporting cycle would lose the late lane's record, which is
+       the one that shows the fault.
+     - high
+     - The mismatch acts in its reporting cycle like the other triggers: the records of that
+       cycle are still written, and capture stops from the next.
+     - the ``mismatch`` run, with one lane a cycle late
+   * - E2
+     - A mismatch reported in the cycle after an arm compares records that reached the column
+       in the arm's cycle, which the trace does not write. Freezing on it would leave a trace
+       without the failing ordered set.
+     - medium
+     - The trace keeps the arm for one cycle, and a mismatch reported then does nothing.
+     - the ``mismatch`` run; equivalence of the ECO layout with the patched RTL
+   * - E3
+     - The release 1.0 assertion in ``rtmr_negotiation`` that no tag comes back in the next cycle
+       makes a lane one cycle late an error of the run, so no bench could reach E1.
+     - medium
+     - The patch drops that assertion. Every run still compares ``EVENTS`` with the model's
+       mismatch count, which catches a lane out of step in normal traffic.
+     - the ``mismatch`` run and every other run's event check
+   * - E4
+     - The ten core chains of the column hold 300 flops each, so the ECO's three core flops fit
+       no core chain without going over 300, and no scan port may be added.
+     - medium
+     - They join the transmit chain (81 flops) after its last flop. The chain changes domain
+       once, which shift mode times on ``test_clk``, and the floorplan check names it.
+     - the scan shift check and the floorplan check on the ECO layout; shift hold in the
+       sign-off of the ECO configuration

@@ -86,8 +86,24 @@ Runs
        the direction must stay idle, arm itself when the clocks come back, and start every lane
        with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
      - D5, D6
+   * - ``mismatch``
+     - release 1.1 only, on the patched RTL and bench: ``TRACE_CTRL`` bit 10 read back and reset
+       by ``hresetn``; a mismatch before the first arm, without the enable and while frozen
+       changes nothing in the trace while ``EVENTS`` counts it; with the enable, a lane whose
+       TS1 is corrupted freezes the trace with ``TRACE_STATUS.MISMATCH``, and every other masked
+       lane of that direction ends on its record of the failing ordered set, or on a record right
+       behind it in the reporting cycle; a lane given one extra slot brings its records one
+       common read late, and its record must be in the trace when it came one core cycle late
+       and absent when it came later; no SRAM holds an entry written after the reporting cycle
+       and no pointer moves while frozen; ``TRIGGER`` alone freezes without ``MISMATCH``, and the
+       next arm clears it; arms stepped across a mismatch's report must end either frozen with
+       the failing records or armed with none of them; a core reset alone in mid-capture clears
+       the trace state and the status, the enable returns with the configuration sent again,
+       and accesses in the first cycle after the core reset and after ``hresetn`` answer as
+       specified
+     - E1, E2, E3
 
-The eleven runs take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
+The eleven runs of release 1.0 take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
 of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs pass, with
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
