@@ -249,7 +249,9 @@ were written, E4 while the ECO's layout stages were.
        without the failing ordered set.
      - medium
      - The trace keeps the arm for one cycle, and a mismatch reported then does nothing.
-     - the ``mismatch`` run; equivalence of the ECO layout with the patched RTL
+     - the ``mismatch`` run's arms stepped across a report, each of which must end frozen with
+       the failing records or armed with none of them (which arm lands in exactly that cycle
+       can't be told from the ports)
    * - E3
      - The release 1.0 assertion in ``rtmr_negotiation`` that no tag comes back in the next cycle
        makes a lane one cycle late an error of the run, so no bench could reach E1.
