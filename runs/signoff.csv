@@ -33,3 +33,20 @@ rtmr_top,setup_slack_ns,0.054713
 rtmr_top,synth_cells,11211
 rtmr_top,timed_endpoints,22094
 rtmr_top,wire_length_um,620983
+rtmr_top_eco,bench_lane_skew_ns,0
+rtmr_top_eco,bench_latency_32g_ns,28.62
+rtmr_top_eco,bench_latency_ns,27.69
+rtmr_top_eco,bench_tx_word_rate_pct,100
+rtmr_top_eco,cell_area_um2,4217.02
+rtmr_top_eco,core_area_um2,92296.8
+rtmr_top_eco,die_area_um2,92351.5
+rtmr_top_eco,excepted_endpoints,1482
+rtmr_top_eco,exceptions,20
+rtmr_top_eco,hold_slack_ns,0.008118
+rtmr_top_eco,max_delays_ns,0.8
+rtmr_top_eco,period_ns,0.8888
+rtmr_top_eco,power_mw,207.75
+rtmr_top_eco,setup_slack_ns,0.053582
+rtmr_top_eco,synth_cells,11173
+rtmr_top_eco,timed_endpoints,22110
+rtmr_top_eco,wire_length_um,622035
