@@ -120,14 +120,20 @@ equivalence-lane: $(LANE)/7_repair.odb
 # early checks (the top on its synthesized netlist, with views of this lane), and the placed lane
 # is held to its floorplan and scan targets.
 CI_VIEWS = $(LANE)/global_views
+# The equivalence runs in a make of its own, so that its work folder is named after build/flow
+# exists; in a fresh checkout this make expands its recipe before that.
 ci-flow:
 	@$(MAKE) --no-print-directory $(LANE)/5_stitch.odb
-	$(call prove_equal,rtmr_lane,$(LANE)/5_stitch.v,$(LANE)/synth/stages,$(rtmr_lane_RTL),$(rtmr_lane_LIBS),core_clk tx_clk us_rx_clk ds_rx_clk test_clk)
+	@$(MAKE) --no-print-directory ci-equivalence
 	@$(MAKE) --no-print-directory LANE_VIEWS=$(CI_VIEWS) LANE_VIEWS_FROM=5_stitch lane-views top-synth
 	signoff run signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
 	signoff run signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
 	@$(call check_floorplan,rtmr_lane,5_stitch)
 	@$(MAKE) --no-print-directory check-faults
+
+.PHONY: ci-equivalence
+ci-equivalence:
+	$(call prove_equal,rtmr_lane,$(LANE)/5_stitch.v,$(LANE)/synth/stages,$(rtmr_lane_RTL),$(rtmr_lane_LIBS),core_clk tx_clk us_rx_clk ds_rx_clk test_clk)
 
 # Bad inputs of the flow's own checks, each of which must stop with its message. The same checks
 # on the clean floorplan come first, so that each failure is the bad input's own.
