@@ -332,12 +332,17 @@ ordered set, when the lane gave one within those two cycles and no filter left i
 one cycle late gives two mismatches, one in each cycle, and ``EVENTS`` counts both. A record
 that comes two or more cycles late is not captured.
 
-A mismatch triggers only when the records that it compared were captured. One reported in the
-cycle of an arm does nothing, since the arm wins as with every trigger. One reported in the
+A mismatch triggers only when the trace was capturing in the cycle in which the compared records
+reached the column, whether or not a filter left them out. One reported in the cycle of an arm
+does nothing, since the arm wins as with every trigger. One reported in the
 cycle after an arm does nothing either, because its records reached the column in the cycle of
 the arm and were not written. While the trace is not capturing (before the first arm after a
 core reset, or frozen), a mismatch changes nothing in the trace. ``EVENTS`` counts every
 mismatch whatever the trace does.
+
+A lane one read late stays one word short in its tx FIFO. A strobe then finds that FIFO empty,
+at the latest when an arm drains the FIFOs, which raises the lane's transmit fault (see Transmit
+FIFO), so the lane leaves the mask and rejoins in step at the following arm.
 
 ``TRACE_STATUS.MISMATCH`` is set together with a freeze that a mismatch caused, also when the
 software or event trigger acts in the same cycle. It stays set while the trace is frozen and is

@@ -175,6 +175,23 @@ specification states.
        back to back with the arm's write (it reaches the core about 5 ns after the arm) must
        show the stopped lanes in the mask.
 
+Release 1.1's patched bench also changes the ``fabric`` run, which now expects ``TRACE_CTRL`` to
+read back bit 10, and the runs take about 32 s together in the sign-off's bench check of R10. The
+``mismatch`` run leaves these cases of the specification unreached, and they are not counted as
+covered: a mismatch and ``TRIGGER`` in one core cycle, mismatches of both directions in one cycle
+(the directions run on separate receive clocks), and the core copy of bit 10 after a core reset,
+which no port shows, since capture needs an arm whose own transfer carries the bit. A late lane's
+transmit fault is not simulated either: the lane's assertion that a masked lane never raises it
+stops the run, so the bench takes the late lane out of the mask by a receive reset first. Besides
+the drawn mutants, 19 mutants of the new logic were planted in scratch copies while the
+run was written, and it caught each of them; they are not part of any check.
+
+Release 1.1 is drawn on the patched RTL with its twelve runs (run R10, ``rtmr_top_eco``): 27 of 30
+over all (three set aside as idle SRAM pins or a clock gate's test pin) and 20 of 20 in control
+logic, with line and branch coverage of 99.5% and 98.8%. No mutant falls in the new logic. Its
+three survivors are among those below: the exit to idle of ``rtmr_pacing``, the reset value of
+``underflow_delayed`` in ``rtmr_tx_fifo`` and the test bypass of ``rtmr_reset_sync``.
+
 The other survivors change nothing that a sequence at the ports and registers can show, for
 the reasons below. They are weaknesses of the bench, and none of them is counted as covered.
 

@@ -137,6 +137,24 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - SIGNOFF PASS both, record check 19 of 19 at each level
+   * - E01
+     - top
+     - release 1.1 ECO on the routed top of R09, to GDS; sign-off without function checks
+     - top +54 (1.0: +55)
+     - 0
+     - top +8
+     - 0
+     - 0
+     - 89 cells added, 49 removed, none moved
+   * - R10
+     - all
+     - clean ``make signoff --record``, commit ``70390ff``: both levels and the release 1.1 ECO
+     - lane +27, top +55, ECO +54
+     - 0
+     - lane +5, top +8, ECO +8
+     - 0
+     - 0
+     - SIGNOFF PASS at all three; every own script passes on both top layouts
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.

@@ -74,7 +74,8 @@ Figures
 -------
 
 Release 1.0 is run R09; the ECO's figures are those of its first sign-off run (all checks but the
-function checks, antenna and drc) and of ``make eco-checks`` on the same build.
+function checks, antenna and drc) and of ``make eco-checks`` on the same build. The clean run
+R10 gave every figure below again.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +118,13 @@ function checks, antenna and drc) and of ``make eco-checks`` on the same build.
      - 253.5 / 63.4 ps
      - 253.5 / 63.4 ps
 
-The closest setup path is now ``column_record_fields[510]`` to ``u_trace.frozen``. Its new cone
-takes the event trigger's comparison from the released logic (``_21082_``) and adds five levels
-after it, which end 10 ps later than the released cone did (flow's extraction: D at 1117.4 ps
-against 1107.7 ps).
-Hold and the flat figures did not move. The drop and power rest on the abstract SRAM model and
+In the sign-off's timing the closest setup path is still the released one,
+``column_record_fields[587]`` to ``u_trace.wrapped[9]``, 1.1 ps slower than in R09, since nets
+that it shares with the new cones carry more load. In the flow's own extraction
+``u_trace.frozen`` comes first (+35.1 ps, against +38.1 ps for ``u_trace.wrapped[9]``): its new
+cone takes the event trigger's comparison from the released logic (``_21082_``) and adds five
+levels after it, which end 10 ps later than the released cone did (D at 1117.4 ps against
+1107.7 ps). Hold and the flat figures did not move. The drop and power rest on the abstract SRAM model and
 are estimates.
 
 The frozen check against the released routed top::
@@ -137,5 +140,5 @@ The four added flops and the 49 removed cells stand under ``except`` in
 ``signoff/rtmr_top_eco.toml``, with their reason. The first run also listed ``FILLER*`` there,
 on the guess that fill counted; it matched no change and failed the check, and was taken out.
 
-Not checked here: the function checks on the patched RTL (bench, coverage, mutants, gatesim),
-``antenna`` and ``drc``, which the whole sign-off of run R10 covers.
+The first run left out the function checks on the patched RTL (bench, coverage, mutants,
+gatesim), ``antenna`` and ``drc``; the whole sign-off of run R10 ran them.
