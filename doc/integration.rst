@@ -576,7 +576,8 @@ The model check times each view in a session of its own, per mode and corner, an
 paths that a model stands for with the netlist and parasitics behind it: the top with the lane's
 models against flat timing of every level, and each level's model against its own netlist at its
 ports. The 1.1 hand-off run (``make handoff THREADS=4``, 30 minutes with the bench's build and
-runs) wrote all 28 files, and the check passed. The release 1.0 figures come from the
+runs) wrote all 28 files, and the check passed. The ECO layout that it read is byte for byte that
+of the clean run R10 (DEF, SPEF and GDS). The release 1.0 figures come from the
 ``make handoff`` of a fresh clone of commit ``a7a7cbf``, the design of R09.
 
 .. list-table::

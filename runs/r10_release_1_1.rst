@@ -31,7 +31,9 @@ The clone stood outside the folder that holds the locked limits, so ``lock`` had
 compare there. The same check passed in the release run below, which ran in the project's own
 checkout, and in every CI run.
 
-The lane and the released top came out with every figure of R09, and ``runs/signoff.csv`` kept
+The released top's DEF is byte for byte that of R09, and the ECO's DEF, SPEF and GDS are byte for
+byte those that the 1.1 hand-off was written from. The lane and the released top came out with
+every figure of R09, and ``runs/signoff.csv`` kept
 their rows as they were. The ECO's figures:
 
 .. list-table::
