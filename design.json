@@ -242,7 +242,8 @@
       "+test=trace",
       "+test=equalize",
       "+test=tags",
-      "+test=relock"
+      "+test=relock",
+      "+test=mismatch"
     ],
     "timescale": "1ns/1fs"
   },

@@ -33,6 +33,7 @@ module rtmr_ahb_slave (
     output logic        trace_event_trigger,
     output logic [1:0]  trace_trigger_ec,
     output logic [2:0]  trace_trigger_kind,
+    output logic        trace_mismatch_trigger,
     output logic        dn_arm,
     output logic        up_arm,
     output logic        trace_arm,
@@ -95,6 +96,7 @@ module rtmr_ahb_slave (
     logic        fabric_event_trigger;
     logic [1:0]  fabric_trigger_ec;
     logic [2:0]  fabric_trigger_kind;
+    logic        fabric_mismatch_trigger;
     logic [3:0]  fabric_trace_sram;
     logic [6:0]  fabric_trace_entry;
     logic        command_dn_arm;
@@ -218,6 +220,7 @@ module rtmr_ahb_slave (
     logic        next_event_trigger;
     logic [1:0]  next_trigger_ec;
     logic [2:0]  next_trigger_kind;
+    logic        next_mismatch_trigger;
     logic [3:0]  next_trace_sram;
     logic [6:0]  next_trace_entry;
 
@@ -234,6 +237,7 @@ module rtmr_ahb_slave (
         next_event_trigger = fabric_event_trigger;
         next_trigger_ec = fabric_trigger_ec;
         next_trigger_kind = fabric_trigger_kind;
+        next_mismatch_trigger = fabric_mismatch_trigger;
         next_trace_sram = fabric_trace_sram;
         next_trace_entry = fabric_trace_entry;
         if (commit) begin
@@ -259,6 +263,7 @@ module rtmr_ahb_slave (
                     next_event_trigger = hwdata[4];
                     next_trigger_ec = hwdata[6:5];
                     next_trigger_kind = hwdata[9:7];
+                    next_mismatch_trigger = hwdata[10];
                 end
                 // TRACE_ADDR
                 default: begin
@@ -283,6 +288,7 @@ module rtmr_ahb_slave (
             fabric_event_trigger <= 1'b0;
             fabric_trigger_ec <= '0;
             fabric_trigger_kind <= '0;
+            fabric_mismatch_trigger <= 1'b0;
             fabric_trace_sram <= '0;
             fabric_trace_entry <= '0;
         end else begin
@@ -298,6 +304,7 @@ module rtmr_ahb_slave (
             fabric_event_trigger <= next_event_trigger;
             fabric_trigger_ec <= next_trigger_ec;
             fabric_trigger_kind <= next_trigger_kind;
+            fabric_mismatch_trigger <= next_mismatch_trigger;
             fabric_trace_sram <= next_trace_sram;
             fabric_trace_entry <= next_trace_entry;
         end
@@ -320,7 +327,7 @@ module rtmr_ahb_slave (
             INDEX_ALT_MASK: fabric_read_value = {29'b0, next_alt_mask};
             INDEX_VENDOR: fabric_read_value = {23'b0, next_vendor_override, next_vendor};
             INDEX_EQ: fabric_read_value = {10'b0, next_eq};
-            INDEX_TRACE_CTRL: fabric_read_value = {22'b0, next_trigger_kind, next_trigger_ec,
+            INDEX_TRACE_CTRL: fabric_read_value = {21'b0, next_mismatch_trigger, next_trigger_kind, next_trigger_ec,
                 next_event_trigger, next_repeat_filter, next_skp_filter, 2'b00};
             INDEX_TRACE_ADDR: fabric_read_value = {20'b0, next_trace_sram, 1'b0, next_trace_entry};
             INDEX_TRACE_DATA_HI: fabric_read_value = trace_high;
@@ -468,6 +475,7 @@ module rtmr_ahb_slave (
             trace_event_trigger <= 1'b0;
             trace_trigger_ec <= '0;
             trace_trigger_kind <= '0;
+            trace_mismatch_trigger <= 1'b0;
             dn_arm <= 1'b0;
             up_arm <= 1'b0;
             trace_arm <= 1'b0;
@@ -491,6 +499,7 @@ module rtmr_ahb_slave (
                 trace_event_trigger <= fabric_event_trigger;
                 trace_trigger_ec <= fabric_trigger_ec;
                 trace_trigger_kind <= fabric_trigger_kind;
+                trace_mismatch_trigger <= fabric_mismatch_trigger;
                 dn_arm <= command_dn_arm;
                 up_arm <= command_up_arm;
                 trace_arm <= command_trace_arm;

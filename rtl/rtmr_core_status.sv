@@ -17,6 +17,7 @@ module rtmr_core_status (
 
     input  logic                trace_armed,
     input  logic                trace_frozen,
+    input  logic                trace_mismatch_frozen,
     input  logic [15:0][6:0]    trace_write_ptr,
     input  logic [15:0]         trace_wrapped,
 
@@ -104,7 +105,7 @@ module rtmr_core_status (
             INDEX_LANE_STATUS: register_word <= lane_status;
             INDEX_EQ_STATUS: register_word <= eq_status;
             INDEX_EVENTS: register_word <= events;
-            INDEX_TRACE_STATUS: register_word <= {30'b0, trace_frozen, trace_armed};
+            INDEX_TRACE_STATUS: register_word <= {29'b0, trace_mismatch_frozen, trace_frozen, trace_armed};
             default: register_word <= '0;
         endcase
         read_data <= read_index[5] ? {24'b0, pointer_word} : register_word;

@@ -90,8 +90,8 @@ module rtmr_negotiation (
     end
 
     // Alignment of a running direction. Masked lanes that present records together carry one
-    // tag, and no tag comes back in the next cycle, which catches a lane one cycle late. A lane
-    // that misses a corrupted ordered set only costs a mismatch.
+    // tag. A lane one cycle late, as after a line fault, is no longer checked here: it costs a
+    // mismatch in each of the two cycles, and the trace can freeze on it.
     logic [1:0]      presented_equal;
     logic [1:0][5:0] presented_tag;
 
@@ -119,14 +119,6 @@ module rtmr_negotiation (
         end
         if (rst_n_pin && rst_n && running[1]) begin
             up_tag_check: assert (presented_equal[1]);
-        end
-        if (rst_n_pin && rst_n && $past(rst_n) && running[0] && $past(running[0])) begin
-            dn_cycle_check: assert (!(present[0] && $past(present[0])
-                && presented_tag[0] == $past(presented_tag[0])));
-        end
-        if (rst_n_pin && rst_n && $past(rst_n) && running[1] && $past(running[1])) begin
-            up_cycle_check: assert (!(present[1] && $past(present[1])
-                && presented_tag[1] == $past(presented_tag[1])));
         end
     end
 

@@ -355,6 +355,7 @@ module rtmr_top (
     logic        trace_event_trigger;
     logic [1:0]  trace_trigger_ec;
     logic [2:0]  trace_trigger_kind;
+    logic        trace_mismatch_trigger;
     logic        dn_arm;
     logic        up_arm;
     logic        trace_arm;
@@ -1041,6 +1042,7 @@ module rtmr_top (
     logic [15:0][47:0] trace_record;
     logic              trace_armed;
     logic              trace_frozen;
+    logic              trace_mismatch_frozen;
     logic [15:0][6:0]  trace_write_ptr;
     logic [15:0]       trace_wrapped;
     logic              trace_read_request;
@@ -1072,8 +1074,11 @@ module rtmr_top (
         .event_trigger(trace_event_trigger),
         .trigger_ec(trace_trigger_ec),
         .trigger_kind(trace_trigger_kind),
+        .mismatch_trigger(trace_mismatch_trigger),
+        .mismatch(mismatch),
         .armed(trace_armed),
         .frozen(trace_frozen),
+        .mismatch_frozen(trace_mismatch_frozen),
         .write_ptr(trace_write_ptr),
         .wrapped(trace_wrapped),
         .read_request(trace_read_request),
@@ -1251,6 +1256,7 @@ module rtmr_top (
         .tx_fault(column_tx_fault),
         .trace_armed(trace_armed),
         .trace_frozen(trace_frozen),
+        .trace_mismatch_frozen(trace_mismatch_frozen),
         .trace_write_ptr(trace_write_ptr),
         .trace_wrapped(trace_wrapped),
         .read_index(status_index),
@@ -1286,6 +1292,7 @@ module rtmr_top (
         .trace_event_trigger(trace_event_trigger),
         .trace_trigger_ec(trace_trigger_ec),
         .trace_trigger_kind(trace_trigger_kind),
+        .trace_mismatch_trigger(trace_mismatch_trigger),
         .dn_arm(dn_arm),
         .up_arm(up_arm),
         .trace_arm(trace_arm),

@@ -1,7 +1,8 @@
 // Training trace. While armed and not frozen, every record that reaches the column is written
 // with its timestamp into the SRAM of its lane-direction, unless the SKP or repeat filter
-// leaves it out. A trigger freezes all sixteen SRAMs from the next cycle. One read at a time
-// is served in a cycle in which its SRAM is not written, and the whole entry is held.
+// leaves it out. A trigger freezes all sixteen SRAMs from the next cycle; a tag mismatch is a
+// trigger when enabled, one cycle after its records were written. One read at a time is served
+// in a cycle in which its SRAM is not written, and the whole entry is held.
 module rtmr_trace (
     input  logic               clk,
     input  logic               rst_n,
@@ -15,9 +16,12 @@ module rtmr_trace (
     input  logic               event_trigger,
     input  logic [1:0]         trigger_ec,
     input  logic [2:0]         trigger_kind,
+    input  logic               mismatch_trigger,
+    input  logic [1:0]         mismatch,
 
     output logic               armed,
     output logic               frozen,
+    output logic               mismatch_frozen,
     output logic [15:0][6:0]   write_ptr,
     output logic [15:0]        wrapped,
 
@@ -45,8 +49,14 @@ module rtmr_trace (
     logic [15:0]       last_valid;
     logic [15:0]       write_pending;
     logic [15:0][6:0]  write_address;
+    logic              arm_previous;
+    logic              mismatch_hit;
 
     assign capturing = armed && !frozen && !arm_command;
+
+    // A mismatch is reported a cycle after its records came, which were not written if that
+    // was the cycle of an arm
+    assign mismatch_hit = mismatch_trigger && mismatch != 2'b00 && !arm_previous;
 
     // Filters and event trigger
     always_comb begin
@@ -72,6 +82,8 @@ module rtmr_trace (
             timestamp <= '0;
             armed <= 1'b0;
             frozen <= 1'b0;
+            mismatch_frozen <= 1'b0;
+            arm_previous <= 1'b0;
             write_ptr <= '0;
             wrapped <= '0;
             last_valid <= '0;
@@ -79,15 +91,20 @@ module rtmr_trace (
         end else begin
             timestamp <= timestamp + 16'd1;
             write_pending <= capture;
+            arm_previous <= arm_command;
             if (arm_command) begin
                 armed <= 1'b1;
                 frozen <= 1'b0;
+                mismatch_frozen <= 1'b0;
                 write_ptr <= '0;
                 wrapped <= '0;
                 last_valid <= '0;
             end else begin
-                if (capturing && (trigger_command || trigger_hit != 16'b0)) begin
+                if (capturing && (trigger_command || trigger_hit != 16'b0 || mismatch_hit)) begin
                     frozen <= 1'b1;
+                end
+                if (capturing && mismatch_hit) begin
+                    mismatch_frozen <= 1'b1;
                 end
                 for (int s = 0; s < 16; s++) begin
                     if (capture[s]) begin
