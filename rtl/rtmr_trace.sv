@@ -41,7 +41,6 @@ module rtmr_trace (
     localparam logic [2:0] KIND_SKP = 3'd4;
 
     logic [15:0]       timestamp;
-    logic [15:0]       write_timestamp;
     logic              capturing;
     logic [15:0]       capture;
     logic [15:0]       trigger_hit;
@@ -121,7 +120,6 @@ module rtmr_trace (
 
     // The last record written is also the write data of the next cycle
     always_ff @(posedge clk) begin
-        write_timestamp <= timestamp;
         for (int s = 0; s < 16; s++) begin
             write_address[s] <= write_ptr[s];
             if (capture[s]) begin
@@ -144,7 +142,8 @@ module rtmr_trace (
             sram_ce[s] = write_pending[s] || read_now[s];
             sram_we[s] = write_pending[s];
             sram_addr[s] = write_pending[s] ? write_address[s] : read_address;
-            sram_wd[s] = {last_record[s], write_timestamp};
+            // A write comes a cycle after its record, so its timestamp is one behind
+            sram_wd[s] = {last_record[s], timestamp - 16'd1};
         end
     end
 
