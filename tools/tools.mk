@@ -59,3 +59,6 @@ define prove_equal
 endef
 comma := ,
 space := $(subst ,, )
+
+# Settings of the layout tool's own, which every layout stage sources
+export LAYOUT_HOOK = tools/layout_hook.tcl
