@@ -14,13 +14,13 @@ set_propagated_clock [all_clocks]
 
 # Repair against the trees
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
-# constraints are read again before the repair.
+# constraints are read again before the repair. Hold waits for the global routes, where both
+# corners are loaded.
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -88,6 +88,11 @@ proc mux_of {inst} {
 
 # Mean late arrival (ps) of the test clock at the registers behind each clock mux, and their
 # count: {mux {mean count}}
+# Arrival midway between early and late, as the port budgets count it
+proc midway_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
 proc domain_arrivals {} {
     set sums {}
     set counts {}
@@ -97,7 +102,7 @@ proc domain_arrivals {} {
         set root [mux_of $inst]
         dict incr counts $root
         if {![dict exists $sums $root]} { dict set sums $root 0.0 }
-        dict set sums $root [expr {[dict get $sums $root] + [get_property $pin arrival_max_rise]}]
+        dict set sums $root [expr {[dict get $sums $root] + [midway_arrival $pin]}]
     }
     set means {}
     dict for {root sum} $sums { dict set means $root [list [expr {$sum / [dict get $counts $root]}] [dict get $counts $root]] }

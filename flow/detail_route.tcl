@@ -22,12 +22,12 @@ repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
 if {$route_shift_hold} {
     read_checked_sdc $::env(OTHER_SDC) -mode [mode_of $::env(OTHER_SDC)]
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
+    repair_hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
 }
 
 # Setup repair may take out the buffer that an input port had, which only that port then needs
 # again.
-buffer_ports -inputs
+buffer_ports -inputs -buffer_cell $port_buffer_cell
 detailed_placement
 check_placement
 global_route -end_incremental

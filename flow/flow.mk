@@ -117,8 +117,11 @@ rtmr_lane_FAST_LIBS = $(fast_libs)
 rtmr_top_FAST_LIBS = $(fast_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_fast.lib
 with_fast = FAST_LIBS="$($(1)_FAST_LIBS)"
 
-# The shift stage opens with the shift constraints, since a session times one mode at a time.
-in_shift = $(call with_fast,$(1)) SDC=constraints/$(1).shift.sdc OTHER_SDC=constraints/$(1).func.sdc
+# The shift stages open with the shift constraints, since a session times one mode at a time.
+# The test clock is balanced at the slow corner alone, where early and late arrivals are those of
+# one corner, and hold in shift is repaired at both.
+shift_mode = SDC=constraints/$(1).shift.sdc OTHER_SDC=constraints/$(1).func.sdc
+in_shift = $(call with_fast,$(1)) $(call shift_mode,$(1))
 
 # Lane views for the top: the abstract and one timing view a corner, each from a session of its
 # own. The view's constraints hold both modes at once: the functional ones without their driving
@@ -152,7 +155,7 @@ $(eval $(call level_rules,rtmr_lane))
 
 # Clock trees of the lane, after its placed timing, then routing, antenna check and fill
 $(eval $(call stage_rules,rtmr_lane,cts,clock_tree,7_repair,8_cts))
-$(eval $(call stage_rules,rtmr_lane,shift,shift,8_cts,9_shift,$(call in_shift,rtmr_lane)))
+$(eval $(call stage_rules,rtmr_lane,shift,shift,8_cts,9_shift,$(call shift_mode,rtmr_lane)))
 $(BUILD_FLOW)/rtmr_lane/shift.key: flow/clock_trunks.tcl
 $(eval $(call stage_rules,rtmr_lane,groute,global_route,9_shift,10_groute,$(call with_fast,rtmr_lane)))
 $(eval $(call stage_rules,rtmr_lane,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_lane)))
@@ -178,7 +181,7 @@ $(eval $(call level_rules,rtmr_top))
 export LANE_CLOCKS = $(BUILD_FLOW)/rtmr_lane/reports/final_clocks.txt
 $(eval $(call stage_rules,rtmr_top,cts,rtmr_top.clock_tree,7_repair,8_cts))
 $(BUILD_FLOW)/rtmr_top/cts.key: $(LANE_CLOCKS) flow/clock_trunks.tcl
-$(eval $(call stage_rules,rtmr_top,shift,shift,8_cts,9_shift,$(call in_shift,rtmr_top)))
+$(eval $(call stage_rules,rtmr_top,shift,shift,8_cts,9_shift,$(call shift_mode,rtmr_top)))
 $(BUILD_FLOW)/rtmr_top/shift.key: $(LANE_CLOCKS) flow/clock_trunks.tcl $(LANE_VIEWS)/rtmr_lane_fast.lib
 $(eval $(call stage_rules,rtmr_top,groute,global_route,9_shift,10_groute,$(call with_fast,rtmr_top)))
 $(BUILD_FLOW)/rtmr_top/groute.key $(BUILD_FLOW)/rtmr_top/shift_hold.key $(BUILD_FLOW)/rtmr_top/route.key: $(LANE_VIEWS)/rtmr_lane_fast.lib
@@ -190,3 +193,27 @@ $(eval $(call stage_rules,rtmr_top,final,finish,12_route,final,,$(BUILD_FLOW)/rt
 # layout of them.
 $(BUILD_FLOW)/rtmr_top/final.gds: $(BUILD_FLOW)/rtmr_top/final.odb $(BUILD_FLOW)/rtmr_lane/final.gds flow/gds.py
 	$(call stream_gds,rtmr_top,$(rtmr_top_LEFS),$(CELL_GDS) $(BUILD_FLOW)/rtmr_lane/final.gds,fakeram7_128x64)
+
+# Cells that layout added after synthesis, classified on the final layout: hold slack and delay
+# at sign-off's four views, each timed in a session of its own, then the summary with a margin
+# of the hold target
+CLASSIFY_MARGIN = 5
+CLASSIFY_VIEWS = func.slow func.fast shift.slow shift.fast
+classify_libs = $(if $(filter slow,$(2)),$($(1)_LIBS),$($(1)_FAST_LIBS))
+define classify_rules
+$(BUILD_FLOW)/$(1)/classify/$(1).$(2).$(3).txt: $(BUILD_FLOW)/$(1)/final.odb $(BUILD_FLOW)/$(1)/final.spef flow/classify_view.tcl
+	@mkdir -p $$(@D)
+	$$(call run_layout,flow/classify_view.tcl,$(1),IN_DB=$(BUILD_FLOW)/$(1)/final.odb SPEF=$(BUILD_FLOW)/$(1)/final.spef \
+		SDC=constraints/$(1).$(2).sdc LIBS="$$(call classify_libs,$(1),$(3))" VIEW=$$@ \
+		$(if $(filter func.slow,$(2).$(3)),GRAPH=$(BUILD_FLOW)/$(1)/classify/$(1).graph.txt),classify_$(2)_$(3))
+endef
+$(foreach level,rtmr_lane rtmr_top,$(foreach view,$(CLASSIFY_VIEWS),\
+	$(eval $(call classify_rules,$(level),$(basename $(view)),$(subst .,,$(suffix $(view)))))))
+define classify_report
+$(BUILD_FLOW)/$(1)/reports/added_cells.txt: $(foreach view,$(CLASSIFY_VIEWS),$(BUILD_FLOW)/$(1)/classify/$(1).$(view).txt) flow/classify_cells.py
+	python3 flow/classify_cells.py $(BUILD_FLOW)/$(1)/classify $(1) $(BUILD_FLOW)/$(1)/1_synth.v $(CLASSIFY_MARGIN) $$@
+endef
+$(foreach level,rtmr_lane rtmr_top,$(eval $(call classify_report,$(level))))
+
+.PHONY: classify-cells
+classify-cells: $(BUILD_FLOW)/rtmr_lane/reports/added_cells.txt $(BUILD_FLOW)/rtmr_top/reports/added_cells.txt

@@ -25,7 +25,7 @@ repair_design
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

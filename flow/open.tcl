@@ -23,6 +23,21 @@ if {[info exists ::env(IN_DB)]} {
 }
 read_checked_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Delay cells
+# The HB cells are slow, weak buffers: repairs of slew, load, ports and setup took them as the
+# smallest buffer (5,000 of the top's 9,961 in release 1.1), so only hold repair may choose them.
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
+proc repair_hold {args} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold {*}$::hold_repair_options {*}$args
+    set_dont_use $::delay_cells
+}
+
+# Settings of the layout tool's own
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 # The platform gives M8 and M9 no resistance, which the grid analysis refuses.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

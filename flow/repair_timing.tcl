@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # Every switching port meets a buffer, not logic or a block's pin, so that its load and drive
 # stay those of the budget. Clock ports get theirs with the tree.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design
 repair_timing -setup
 detailed_placement

@@ -211,9 +211,9 @@ detailed_placement
 keep_trunks
 
 # Repair against the trees
+# Hold waits for the global routes, where both corners are loaded.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

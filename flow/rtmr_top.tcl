@@ -85,6 +85,9 @@ set scan_port_offset 256
 set chain_limit 300
 set strip_width 4.32
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# Ports get a regular-Vt BUFx2, since the repair's own choice is the smallest buffer of the
+# fastest flavour.
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set reset_sync_flops {u_*_reset_sync.*}
 
 # Placement

@@ -1,4 +1,4 @@
-# Test clock branches and hold in scan shift, timed from the shift constraints alone
+# Test clock branches in scan shift, timed from the shift constraints alone
 source $::env(FLOW)/open.tcl
 
 set ::clock_tree_built 1
@@ -39,7 +39,7 @@ if {$test_trunk eq ""} {
         if {[lindex $line 0] eq "test_clk"} { set insertion [lindex $line 3] }
     }
     close $lane_report
-    set pins [lmap lane $lanes { get_property [get_pins $lane/test_clk] arrival_max_rise }]
+    set pins [lmap lane $lanes { midway_arrival [get_pins $lane/test_clk] }]
     set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
 }
 set domains [balance_test_clock $source $sinks $test_pad_buffer $clock_buffers $clock_root_buffer $target]
@@ -47,13 +47,6 @@ puts "Test clock: [llength $sinks] clock muxes, mean arrival behind each (ps): $
 detailed_placement
 keep_trunks
 if {$test_trunk ne ""} { set_dont_touch [list $test_trunk] }
-
-# Hold in shift
-# Chains cross the branches of the trees, so shift takes far more hold cells than the default
-# share of buffers allows.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
-detailed_placement
 check_placement
 global_connect
 check_supplies

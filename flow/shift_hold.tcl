@@ -48,7 +48,7 @@ foreach name $sinks {
 }
 puts "Reset inputs: [llength $sinks] column sinks with $reset_delay_cells delay cells each: $sinks"
 
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
+repair_hold -hold_margin $shift_hold_margin -max_buffer_percent $shift_buffer_percent
 
 detailed_placement
 check_placement
