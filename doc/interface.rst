@@ -550,7 +550,7 @@ for the core's answer, a few ``hclk`` cycles.
      - 0 ``ARM`` (write 1: clear pointers and freeze, start capture; read 0), 1 ``TRIGGER``
        (write 1: freeze now; read 0), 2 SKP filter, 3 repeat filter, 4 event trigger enable,
        6:5 trigger EC, 9:7 trigger kind, 10 ``MISMATCH_TRIGGER``, mismatch trigger enable
-       (release 1.1; reset 0)
+       (reset 0)
    * - ``0x020``
      - ``LANE_STATUS``
      - core, RO
@@ -570,7 +570,7 @@ for the core's answer, a few ``hclk`` cycles.
    * - ``0x030``
      - ``TRACE_STATUS``
      - core, RO
-     - 0 armed, 1 frozen, 2 ``MISMATCH``, frozen by a tag mismatch (release 1.1)
+     - 0 armed, 1 frozen, 2 ``MISMATCH``, frozen by a tag mismatch
    * - ``0x040``
      - ``TRACE_ADDR``
      - trace
@@ -606,11 +606,11 @@ Where requests meet
    * - ``TRIGGER`` and an event trigger in one cycle
      - one freeze
    * - a tag mismatch and ``TRACE_CTRL.ARM`` in one core cycle, or a mismatch in the cycle after
-       the arm (release 1.1)
+       the arm
      - the arm wins; the trace is armed and not frozen, and ``TRACE_STATUS.MISMATCH`` is 0
-   * - a tag mismatch and ``TRIGGER`` or an event trigger in one cycle (release 1.1)
+   * - a tag mismatch and ``TRIGGER`` or an event trigger in one cycle
      - one freeze, with ``TRACE_STATUS.MISMATCH`` set
-   * - tag mismatches of both directions in one cycle (release 1.1)
+   * - tag mismatches of both directions in one cycle
      - one freeze; ``EVENTS`` counts one in each direction
    * - two arms of a direction before it starts
      - the later arm restarts the wait; the mask is the ready set at the later arm

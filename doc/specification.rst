@@ -298,20 +298,19 @@ with its timestamp at the SRAM's write pointer, which then moves on and wraps af
 filter leaves out SKP records, and the repeat filter leaves out a record equal in all 48 bits to
 the last one written to that SRAM.
 
-A trigger freezes every SRAM at once: ``TRACE_CTRL.TRIGGER``, or with the event trigger enabled,
-a record of any lane-direction whose kind equals the trigger kind and, for kinds 0 to 3, whose EC
-equals the trigger EC. A trigger acts only while the trace is capturing. The record that triggers
-is still written. Capture stops from the next cycle, and the trace stays frozen until the next
-arm. Records that reach the column in the cycle of the arm are not captured, and the arm also
-clears the repeat filter's last record.
+A trigger freezes every SRAM at once. Software triggers with ``TRACE_CTRL.TRIGGER``. With the
+event trigger enabled, a record of any lane-direction whose kind equals the trigger kind and, for
+kinds 0 to 3, whose EC equals the trigger EC is a trigger, and with the mismatch trigger enabled,
+so is a tag mismatch (below). A trigger acts only while the trace is capturing. The record that
+triggers is still written. Capture stops from the next cycle, and the trace stays frozen until
+the next arm. Records that reach the column in the cycle of the arm are not captured, and the
+arm also clears the repeat filter's last record.
 
-Mismatch trigger (release 1.1)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Mismatch trigger
+^^^^^^^^^^^^^^^^
 
 A link whose lanes disagree is debugged from the trace of the ordered set that failed to
-compare. Release 1.1 adds the tag mismatch as a third trigger, enabled by
-``TRACE_CTRL.MISMATCH_TRIGGER``. In release 1.0 that bit and ``TRACE_STATUS.MISMATCH`` read 0
-and a mismatch never triggers, and everything else on this page holds for both releases.
+compare, so the tag mismatch is the third trigger, enabled by ``TRACE_CTRL.MISMATCH_TRIGGER``.
 
 A tag mismatch is the event that ``EVENTS`` counts. It is found in the cycle in which the
 compared records reach the column (cycle 1 of the agreement loop), when the trace also takes
@@ -349,6 +348,10 @@ software or event trigger acts in the same cycle. It stays set while the trace i
 cleared by the next arm and by the core reset. The enable is a config bit like the other trace
 settings: the core takes it at the next configuration transfer, and it reads 0 in the core from
 a core reset until the configuration is sent again.
+
+Release history: release 1.0 has no mismatch trigger (``TRACE_CTRL`` bit 10 and
+``TRACE_STATUS.MISMATCH`` read 0 there). Release 1.1 added it as an ECO on the routed top of
+release 1.0, and release 1.2 has it in its RTL, with the same function.
 
 A trace read fetches the entry that ``TRACE_ADDR`` selects when ``TRACE_DATA_LO`` is read. The
 core side waits for a cycle in which that SRAM is not written, reads the whole 64-bit entry and
@@ -490,14 +493,14 @@ Modes are ``func`` (both line rates) and ``shift``. In ``shift``, ``test_mode`` 
 are 1, ``rtmr_clock_mux`` at the root of every domain, in the lanes and in the top, selects
 ``test_clk``, every clock gate is open, and the reset synchronizers are bypassed. Scan uses
 ``SDFHx1`` flops, swapped in after the floorplan and stitched by location, at most 300 flops a
-chain and one clock domain a chain. Each lane has 32 chains and the column 12.
-
-Release 1.1 adds three core flops and one fabric flop to the column as an ECO. The fabric flop
-joins the column's ``hclk`` chain. The ten core chains of release 1.0 hold 300 flops each, and no
-scan port may be added, so the three core flops go to the shortest chain, the transmit chain
-(scan port 260), after its last flop. That chain then changes domain once, from ``tx_clk`` to
-``core_clk`` flops. In shift both domains run on ``test_clk``, so the change is timed like any
-other shift path, and hold is repaired there as in the rest of the chains.
+chain and one clock domain a chain. Each lane has 32 chains and the column 12, on scan ports
+256 to 267: ten ``core_clk`` chains, one ``tx_clk`` (transmit) chain and one ``hclk`` (fabric)
+chain, each of at most 300 flops. The column's chains hold 2,987 core flops (ten chains take at
+most 3,000), 78 transmit flops and 152 fabric flops, counted in the RTL. To keep the core flops
+within ten chains, the trace keeps no register for the timestamp of its SRAM writes: a write
+always comes one core cycle after its record reached the column, so its data takes the core
+cycle count less one, and the timestamp written is still the core cycle count of the record's
+arrival (see Trace entry in :doc:`interface`).
 
 Budgets
 -------
