@@ -87,20 +87,19 @@ Runs
        with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
      - D5, D6
    * - ``mismatch``
-     - release 1.1 only, on the patched RTL and bench: ``TRACE_CTRL`` bit 10 read back and reset
-       by ``hresetn``; a mismatch before the first arm, without the enable and while frozen
-       changes nothing in the trace while ``EVENTS`` counts it; with the enable, a lane whose
-       TS1 is corrupted freezes the trace with ``TRACE_STATUS.MISMATCH``, and every other masked
-       lane of that direction ends on its record of the failing ordered set, or on a record right
-       behind it in the reporting cycle; a lane given one extra slot brings its records one
-       common read late, and its record must be in the trace when it came one core cycle late
-       and absent when it came later; no SRAM holds an entry written after the reporting cycle
-       and no pointer moves while frozen; ``TRIGGER`` alone freezes without ``MISMATCH``, and the
-       next arm clears it; arms stepped across a mismatch's report must end either frozen with
-       the failing records or armed with none of them; a core reset alone in mid-capture clears
-       the trace state and the status, the enable returns with the configuration sent again,
-       and accesses in the first cycle after the core reset and after ``hresetn`` answer as
-       specified
+     - the mismatch trigger: ``TRACE_CTRL`` bit 10 read back and reset by ``hresetn``; a
+       mismatch before the first arm, without the enable and while frozen changes nothing in the
+       trace while ``EVENTS`` counts it; with the enable, a lane whose TS1 is corrupted freezes
+       the trace with ``TRACE_STATUS.MISMATCH``, and every other masked lane of that direction
+       ends on its record of the failing ordered set, or on a record right behind it in the
+       reporting cycle; a lane given one extra slot brings its records one common read late, and
+       its record must be in the trace when it came one core cycle late and absent when it came
+       later; no SRAM holds an entry written after the reporting cycle and no pointer moves while
+       frozen; ``TRIGGER`` alone freezes without ``MISMATCH``, and the next arm clears it; arms
+       stepped across a mismatch's report must end either frozen with the failing records or
+       armed with none of them; a core reset alone in mid-capture clears the trace state and the
+       status, the enable returns with the configuration sent again, and accesses in the first
+       cycle after the core reset and after ``hresetn`` answer as specified
      - E1, E2, E3
 
 The eleven runs of release 1.0 take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
@@ -175,22 +174,38 @@ specification states.
        back to back with the arm's write (it reaches the core about 5 ns after the arm) must
        show the stopped lanes in the mask.
 
-Release 1.1's patched bench also changes the ``fabric`` run, which now expects ``TRACE_CTRL`` to
-read back bit 10, and the runs take about 32 s together in the sign-off's bench check of R10. The
+The ``fabric`` run expects ``TRACE_CTRL`` to read back bit 10. The twelve runs take about 32 s
+together in the sign-off's bench check of R10, and about 38 s in that on release 1.2's RTL. The
 ``mismatch`` run leaves these cases of the specification unreached, and they are not counted as
 covered: a mismatch and ``TRIGGER`` in one core cycle, mismatches of both directions in one cycle
 (the directions run on separate receive clocks), and the core copy of bit 10 after a core reset,
 which no port shows, since capture needs an arm whose own transfer carries the bit. A late lane's
 transmit fault is not simulated either: the lane's assertion that a masked lane never raises it
 stops the run, so the bench takes the late lane out of the mask by a receive reset first. Besides
-the drawn mutants, 19 mutants of the new logic were planted in scratch copies while the
-run was written, and it caught each of them; they are not part of any check.
+the drawn mutants, 19 mutants of the mismatch trigger's logic were planted in scratch copies
+while the run was written, and it caught each of them; they are not part of any check.
 
-Release 1.1 is drawn on the patched RTL with its twelve runs (run R10, ``rtmr_top_eco``): 27 of 30
-over all (three set aside as idle SRAM pins or a clock gate's test pin) and 20 of 20 in control
-logic, with line and branch coverage of 99.5% and 98.8%. No mutant falls in the new logic. Its
-three survivors are among those below: the exit to idle of ``rtmr_pacing``, the reset value of
-``underflow_delayed`` in ``rtmr_tx_fifo`` and the test bypass of ``rtmr_reset_sync``.
+The trace checks accept an entry's timestamp anywhere from 8 core cycles before its ordered set
+was received at the pins to 8 after it was sent, and the ``mismatch`` run compares timestamps
+only with each other, so an error of one or two cycles in every timestamp goes unseen. On
+release 1.2's RTL, where the SRAM write data takes ``timestamp - 16'd1``, three mutants of that
+expression were planted in a scratch copy: bit 0 of the constant inverted (the count itself),
+bit 1 of the constant inverted (the count less three) and the subtraction made an addition.
+Each passes all twelve runs. Bit 15 of the constant inverted, bit 0 of the count stuck at 0,
+bit 0 or bit 15 of the result inverted and bit 3 of the result stuck at 0 each fail ``trace`` or
+``mismatch``. The sign-off's draw holds none of these mutants, and the timestamp's exact value
+is not counted as covered.
+
+The top is drawn with the twelve runs: 27 of 30 over all (three set aside as idle SRAM pins or a
+clock gate's test pin) and 20 of 20 in control logic, with line and branch coverage of 99.5% and
+98.8%. These are release 1.1's figures (run R10, ``rtmr_top_eco``, on the patched RTL) and
+release 1.2's (``signoff run signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants`` on
+the RTL of commit ``409a849``), which draw the same mutants with the same verdicts. One control
+mutant falls in the mismatch trigger's logic, the reset value of ``arm_previous`` in
+``rtmr_trace``, and the ``mismatch`` run catches it. None falls on the SRAM write data, where
+release 1.2 takes the timestamp as the count less one. The three survivors are among those
+below: the exit to idle of ``rtmr_pacing``, the reset value of ``underflow_delayed`` in
+``rtmr_tx_fifo`` and the test bypass of ``rtmr_reset_sync``.
 
 The other survivors change nothing that a sequence at the ports and registers can show, for
 the reasons below. They are weaknesses of the bench, and none of them is counted as covered.
