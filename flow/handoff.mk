@@ -10,15 +10,18 @@ kit_corner_typical = TT
 kit_corner_fast = FF
 
 # Routed layout of each level
-# The top goes over as release 1.1, the ECO layout on the released top, and the lane as released
-# in 1.0. HANDOFF_TOP=build/flow/rtmr_top writes the hand-off of release 1.0. The name is spelled
-# out here, because eco/eco.mk is read after this file and rule prerequisites expand at once.
-HANDOFF_TOP = build/eco/trace_mismatch
+# Both levels go over as the flow lays them out from rtl/ (release 1.2, a respin of both). HANDOFF_TOP
+# names another routed top, whose sign-off report then goes in handoff_signoff_rtmr_top.
+HANDOFF_TOP = build/flow/rtmr_top
 routed_rtmr_lane = $(BUILD_FLOW)/rtmr_lane
 routed_rtmr_top = $(HANDOFF_TOP)
 
-# The top's sign-off report on the same layout, whose slacks the model check's report repeats
-HANDOFF_SIGNOFF = build/signoff/$(if $(filter $(BUILD_FLOW)/rtmr_top,$(HANDOFF_TOP)),rtmr_top,rtmr_top_eco)/report.json
+# Sign-off run of each level on the same layout, as make signoff leaves it: its report.json gives
+# the level's slacks in the model check's report. A report that is missing, not a whole passing run,
+# of another layout or of RTL other than rtl/ here stops the hand-off (flow/model_report.tcl).
+HANDOFF_SIGNOFF = build/signoff
+handoff_signoff_rtmr_lane = $(HANDOFF_SIGNOFF)/rtmr_lane/report.json
+handoff_signoff_rtmr_top = $(HANDOFF_SIGNOFF)/rtmr_top/report.json
 
 # Largest difference between a timing model and the netlist that it stands for
 MODEL_TOLERANCE_PS = 5
@@ -128,14 +131,27 @@ $(HANDOFF)/gray_buses.txt: $(routed_rtmr_lane)/final.odb $(routed_rtmr_top)/fina
 	  cat $(GRAY_OUT)/rtmr_lane/gray_buses.txt $(GRAY_OUT)/rtmr_top/gray_buses.txt; } > $@; \
 	exit $$status
 
+# Sign-off slacks of each level, checked against the layouts and the RTL that go over, before anything
+# is timed
+$(HANDOFF_SIGNOFF)/%/report.json:
+	@echo "handoff: no sign-off report $@ (make signoff writes it)"; exit 1
+$(HANDOFF_WORK)/signoff.txt: $(foreach level,$(HANDOFF_LEVELS),$(handoff_signoff_$(level)) $(routed_$(level))/final.odb \
+	$(routed_$(level))/final.gds $($(level)_RTL)) flow/model_report.tcl
+	@mkdir -p $(@D)
+	@tclsh flow/model_report.tcl signoff $@ "$(HANDOFF_MODES)" "$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(kit_corner_$(corner)))" \
+	    $(foreach level,$(HANDOFF_LEVELS),$(level) $(handoff_signoff_$(level)) $(routed_$(level)) "$($(level)_RTL)")
+
 # Latency and lane-to-lane skew from the bench, with the conditions of each run
+# The runs are those of make bench (tb/bench.mk), in build/bench, from rtl/ here: the RTL that the
+# sign-off of each level judged, so that of the netlists that go over. (The sign-off's own bench
+# runs, in build/signoff/LEVEL/bench, are emptied with that folder whenever the sign-off runs.)
 $(BENCH_DIR)/%.log: $(BENCH_BIN)
 	@echo "bench: $*"
 	@$(BENCH_BIN) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
-$(HANDOFF)/measurements.txt: $(foreach run,$(HANDOFF_BENCH_RUNS),$(BENCH_DIR)/$(run).log) flow/handoff_measurements.tcl \
-	tb/rtmr_tb.sv rtl/rtmr_pacing.sv rtl/rtmr_top.sv
+$(HANDOFF)/measurements.txt: $(HANDOFF_WORK)/signoff.txt $(foreach run,$(HANDOFF_BENCH_RUNS),$(BENCH_DIR)/$(run).log) \
+	flow/handoff_measurements.tcl tb/rtmr_tb.sv rtl/rtmr_pacing.sv rtl/rtmr_top.sv signoff/rtmr_top.limits.toml
 	@mkdir -p $(@D)
-	tclsh flow/handoff_measurements.tcl $(BENCH_DIR) "$(HANDOFF_BENCH_RUNS)" > $@
+	tclsh flow/handoff_measurements.tcl $(BENCH_DIR) "$(HANDOFF_BENCH_RUNS)" $(HANDOFF_WORK)/signoff.txt > $@
 
 # Timing model check
 # Each view is timed in a session of its own, one mode and one corner at a time: the whole
@@ -192,9 +208,10 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call 
 MODEL_SESSIONS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),flat-$(mode)-$(corner) lanes-$(mode)-$(corner) \
 	$(foreach level,$(HANDOFF_LEVELS),netlist-$(level)-$(mode)-$(corner) model-$(level)-$(mode)-$(corner))))
 # The report stays when the check fails; the stamp is made only when it passes.
-$(HANDOFF_WORK)/model_check.passed: $(foreach session,$(MODEL_SESSIONS),$(MODEL_LOGS)/$(session).log) flow/model_report.tcl
+$(HANDOFF_WORK)/model_check.passed: $(HANDOFF_WORK)/signoff.txt $(foreach session,$(MODEL_SESSIONS),$(MODEL_LOGS)/$(session).log) \
+	flow/model_report.tcl
 	tclsh flow/model_report.tcl $(MODEL_TOLERANCE_PS) $(MODEL_LOGS) "$(MODEL_MODES)" "$(HANDOFF_CORNERS)" "$(HANDOFF_LEVELS)" \
-		$(HANDOFF)/model_check.txt $(wildcard $(HANDOFF_SIGNOFF))
+		$(HANDOFF)/model_check.txt $(HANDOFF_WORK)/signoff.txt
 	@touch $@
 
 # The model check's bad input: the top at the slow corner with the lane's fast view, which must
@@ -216,7 +233,7 @@ handoff-case-model: $(MODEL_LOGS)/flat-func-slow.log
 # Everything that goes over, with a checksum of each file
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/gray_buses.txt \
 	$(HANDOFF)/measurements.txt
-$(HANDOFF)/manifest.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/model_check.passed
+$(HANDOFF)/manifest.sha256: $(HANDOFF_WORK)/signoff.txt $(HANDOFF_FILES) $(HANDOFF_WORK)/model_check.passed
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) model_check.txt > manifest.sha256
 
 handoff: $(HANDOFF)/manifest.sha256

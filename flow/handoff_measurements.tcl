@@ -1,6 +1,9 @@
 # Latency and lane-to-lane skew from the bench's logs, with the conditions that each run sets up
-# (tclsh flow/handoff_measurements.tcl BENCH_DIR RUNS)
-lassign $argv bench_dir runs
+# (tclsh flow/handoff_measurements.tcl BENCH_DIR RUNS SIGNOFF_SECTION)
+# The logs are those of make bench on rtl/ here. SIGNOFF_SECTION is the sign-off part of the model
+# check's report (flow/model_report.tcl signoff), which is written only when the sign-off run of each
+# level judged that same RTL, so that the figures are those of the netlists that go over.
+lassign $argv bench_dir runs signoff
 
 proc slurp {file} {
     set stream [open $file]
@@ -12,6 +15,11 @@ proc slurp {file} {
 proc need {found what} {
     if {!$found} { error "measurements: no $what" }
 }
+
+# Levels whose sign-off judged rtl/ as it is here
+if {$signoff eq "" || ![file readable $signoff]} { error "measurements: no sign-off section ([expr {$signoff eq "" ? "none given" : "$signoff is missing"}]), so nothing ties rtl/ to the netlists" }
+set signed [regexp -all -inline -line {^\S+(?=: \S+, verdict )} [slurp $signoff]]
+need [llength $signed] "level in $signoff"
 
 # Clocks, skews and rates of the bench
 # A run's task may set the transmit period, and picks the line rate through configure().
@@ -85,7 +93,8 @@ foreach run $runs {
     }
 }
 
-puts "Latency and lane-to-lane skew of the bench (tb/rtmr_tb.sv), from the logs of make bench in $bench_dir"
+puts "Latency and lane-to-lane skew of the bench (tb/rtmr_tb.sv), from the logs of make bench in $bench_dir,"
+puts "on rtl/ as the sign-off runs of [join $signed { and }] judged it, the RTL of the netlists that go over"
 puts ""
 puts [format "%-9s %-18s %9s   %s" run figure value limit]
 puts [join $rows \n]
