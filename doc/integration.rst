@@ -10,7 +10,9 @@ block. The behaviour behind the ports is in :doc:`specification` and every port 
 in :doc:`interface`.
 
 Figures marked R09 come from the clean sign-off of commit ``a7a7cbf``, recorded in ``runs/``, in
-which both levels passed. What remains open is listed at the end of this page.
+which both levels passed. That is release 1.0's layout. Release 1.2 lays both levels out again
+(see `Views`_), and no figure of its layout exists yet: every R09 figure on this page is release
+1.0's until it is measured again. What remains open is listed at the end of this page.
 
 Outline
 -------
@@ -514,10 +516,11 @@ the abstract SRAM model, and so is every figure that depends on them.
 Views
 -----
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff``, with
-``manifest.sha256`` over every file. Release 1.1 is an ECO on the released routed top, which
-adds the trace's mismatch trigger, so only the top's views are new. The lane is not touched, and
-its views are those of release 1.0.
+``make handoff`` writes the views of release 1.2 into ``build/handoff``, with
+``manifest.sha256`` over every file. Release 1.2 is a respin: ``rtl/`` holds the function of
+release 1.1, whose trace has the mismatch trigger that 1.1 added by an ECO on the released top,
+and both levels are laid out again from it by the project's flow (``make signoff`` builds them).
+No ECO layout goes over.
 
 .. list-table::
    :header-rows: 1
@@ -527,17 +530,19 @@ its views are those of release 1.0.
      - release
      - written from
    * - ``rtmr_top``
-     - 1.1
-     - the ECO layout on the released top, ``build/eco/trace_mismatch`` (``make eco-layout``),
-       with the lane's views of release 1.0
+     - 1.2
+     - the routed top, ``build/flow/rtmr_top``, with the lane's views below
    * - ``rtmr_lane``
-     - 1.0
-     - the released lane, ``build/flow/rtmr_lane``, and the views that the top was built with
+     - 1.2
+     - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
+       (``build/flow/rtmr_lane/views``)
 
-The ECO changes no port, pin or outline. The die area and the pin section of the top's final DEF
-are the same in both releases, so the outline and pin tables above hold for both. The variable
-``HANDOFF_TOP`` names the top's routed layout, and ``make handoff HANDOFF_TOP=build/flow/rtmr_top
-HANDOFF=build/handoff-1.0`` writes the hand-off of release 1.0.
+Release 1.1 changed no port, and release 1.2 has the same ports. The outline and pin tables
+above are those of release 1.0's layout (R09), which the 1.2 layout, not built yet, has still to
+confirm. The variable ``HANDOFF_TOP`` names the top's routed layout
+(``build/flow/rtmr_top`` by default); another layout needs its own sign-off report in
+``handoff_signoff_rtmr_top``. The hand-off of an earlier release is written from that release's
+commit.
 
 Each timing view is written in a session of its own for its corner, from the routed database and
 its extracted parasitics, and from constraints without driving cells.
@@ -565,20 +570,36 @@ its extracted parasitics, and from constraints without driving cells.
        resolved to numbers
    * - ``gray_buses.txt``, ``measurements.txt``, ``model_check.txt``
      - the Gray-bus report, the latency and skew measurements with their conditions, and the
-       timing model check
+       timing model check with each level's sign-off slacks
 
-The Gray-bus report is taken on the same two layouts as the views. The measurements come from
-the testbench's ``workload`` and ``rate32`` runs on the RTL of release 1.0 (``make bench``, in
-``build/bench``). They were not measured again on the patched RTL, because the mismatch trigger
-lies outside the forwarding path.
+The Gray-bus report is taken on the same two layouts as the views.
+
+Each level's sign-off must have run on its layout first. ``make handoff`` reads the two reports
+that ``make signoff`` leaves, ``build/signoff/rtmr_lane/report.json`` and
+``build/signoff/rtmr_top/report.json``, before it times anything, and stops when a report is
+missing, is not a whole run that passed (verdict PASS, or OPEN with every failure pending),
+judged another layout (the sha256 of the level's ``final.gds`` and ``final.def`` is not among the
+run's inputs) or other RTL than ``rtl/`` of the checkout for the files that the level's netlist is
+synthesized from, or lacks the setup or hold slack of a mode and corner. ``model_check.txt`` ends
+with those slacks, in both modes at SS, TT and FF for each level, and their worst.
+
+The measurements come from the testbench's ``workload`` and ``rate32`` runs on ``rtl/`` of the
+checkout: the logs of ``make bench``, ``build/bench/workload.log`` and ``build/bench/rate32.log``,
+which ``make handoff`` runs itself where they are missing or older than the bench. They are
+written only after the check above, so they come from the RTL that both levels' sign-off judged,
+whose rtl check holds each final netlist to it. The sign-off's own bench check leaves its logs in
+``build/signoff/LEVEL/bench/run.test=NAME.log``, which every sign-off run empties first; the
+hand-off does not read them.
 
 The model check times each view in a session of its own, per mode and corner, and compares the
 paths that a model stands for with the netlist and parasitics behind it: the top with the lane's
 models against flat timing of every level, and each level's model against its own netlist at its
-ports. The 1.1 hand-off run (``make handoff THREADS=4``, 30 minutes with the bench's build and
-runs) wrote all 28 files, and the check passed. The ECO layout that it read is byte for byte that
-of the clean run R10 (DEF, SPEF and GDS). The release 1.0 figures come from the
-``make handoff`` of a fresh clone of commit ``a7a7cbf``, the design of R09.
+ports. The 1.2 hand-off has not run yet, since its layouts are not built. The figures below are
+those of the earlier releases. The 1.1 hand-off run (``make handoff THREADS=4``, 30 minutes with
+the bench's build and runs) wrote all 28 files, and the check passed. The ECO layout that it read
+is byte for byte that of the clean run R10 (DEF, SPEF and GDS). Its measurements came from the
+RTL of release 1.0. The release 1.0 figures come from the ``make handoff`` of a fresh clone of
+commit ``a7a7cbf``, the design of R09.
 
 .. list-table::
    :header-rows: 1
@@ -601,11 +622,12 @@ Reset and crossing bounds into a lane are not compared: they leave out the clock
 lane's model counts into its arcs, so the model reads them up to about 130 ps better than flat
 timing does (func, SS, in the 1.1 hand-off run as in 1.0: +236.5 against +107.1 ps). Only the
 project's flat timing checks those paths; use the netlists and SPEF, not the lane's model, for
-them. The hand-off of release 1.0 was not written again with ``HANDOFF_TOP``.
+them.
 
 Open items
 ----------
 
 ``signoff/pending`` is empty: both levels pass their whole sign-off, with nothing open (R09).
+Release 1.2's layouts, sign-off and hand-off have not run yet.
 The weaknesses that remain are listed in :doc:`verification` (mutants that no sequence at the
 ports and registers can tell apart) and in the run records.
