@@ -2,7 +2,7 @@
 # and each level's slacks from its own sign-off run
 # (tclsh flow/model_report.tcl TOLERANCE_PS LOGS MODES CORNERS LEVELS REPORT ?SIGNOFF_SECTION?)
 # The sign-off section comes first, from each level's report.json, in a call of its own:
-# (tclsh flow/model_report.tcl signoff SECTION MODES CORNER:KIT_CORNER... {LEVEL REPORT_JSON LAYOUT RTL}...)
+# (tclsh flow/model_report.tcl signoff SECTION MODES "CORNER:KIT_CORNER ..." LEVEL REPORT_JSON LAYOUT "RTL ..." ...)
 # where LAYOUT is the folder of the level's routed final.gds and final.def, and RTL the files its
 # netlist was synthesized from. Any report that is missing, not a whole passing run, of another
 # layout or of other RTL, or without a slack of some mode and corner, stops the hand-off.
