@@ -181,6 +181,7 @@ masters = collections.Counter()
 by_class = collections.Counter()
 by_check = collections.Counter()
 by_class_check = collections.Counter()
+by_step = collections.Counter()
 needed = set()
 rows = []
 for inst, (kind, sequential, kind_type) in sorted(insts.items()):
@@ -219,6 +220,11 @@ for inst, (kind, sequential, kind_type) in sorted(insts.items()):
             lacking -= delays[worst[1]].get(cell, 0.0)
     else:
         check = "none"
+    prefix = re.sub(r"[0-9_]+$", "", inst)
+    step = {"input": "port buffer", "output": "port buffer", "rebuffer": "setup repair",
+            "split": "setup repair", "load_slew": "slew and load repair", "max_length": "wire length repair",
+            "wire": "wire length repair", "hold": "hold repair"}.get(prefix, "named cell" if inst.endswith("_delay") else "other")
+    by_step[(step, check != "none")] += 1
     by_class[kind_of_path] += 1
     by_check[check] += 1
     by_class_check[(kind_of_path, check)] += 1
@@ -240,6 +246,9 @@ with open(report_path, "w") as report:
     report.write(f"\nfamily\tmaster\tcells\n")
     for (family, kind), count in sorted(masters.items()):
         report.write(f"{family}\t{kind}\t{count}\n")
+    report.write("\ndelay cells by the step that inserted them\tcalled for\tnot called for\n")
+    for step in sorted({step for step, _ in by_step}):
+        report.write(f"{step}\t{by_step[(step, True)]}\t{by_step[(step, False)]}\n")
     report.write("\ndelay cells by path\tcells\n")
     for key, count in by_class.most_common():
         report.write(f"{key}\t{count}\n")

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Trees
 # Each domain's tree starts at its clock mux, so the test clock shares the trees of the
 # functional clocks behind the muxes.
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_skew $clock_skew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 
 # Repair against the trees

@@ -52,7 +52,7 @@ rtmr_top_SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 rtmr_top_BLACKBOX = rtmr_lane
 
 # Scripts that every layout stage reads
-STAGE_SCRIPTS = flow/open.tcl flow/checks.tcl flow/die.tcl
+STAGE_SCRIPTS = flow/open.tcl flow/checks.tcl flow/die.tcl $(LAYOUT_HOOK)
 
 # Content keys
 # A stage runs again when the hash of one of its inputs changes, whatever the files' dates say.
@@ -116,6 +116,9 @@ endef
 rtmr_lane_FAST_LIBS = $(fast_libs)
 rtmr_top_FAST_LIBS = $(fast_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_fast.lib
 with_fast = FAST_LIBS="$($(1)_FAST_LIBS)"
+rtmr_lane_TYPICAL_LIBS = $(typical_libs)
+rtmr_top_TYPICAL_LIBS = $(typical_libs) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_typical.lib
+with_all_corners = $(call with_fast,$(1)) TYPICAL_LIBS="$($(1)_TYPICAL_LIBS)"
 
 # The shift stages open with the shift constraints, since a session times one mode at a time.
 # The test clock is balanced at the slow corner alone, where early and late arrivals are those of
@@ -161,7 +164,8 @@ $(eval $(call stage_rules,rtmr_lane,groute,global_route,9_shift,10_groute,$(call
 $(eval $(call stage_rules,rtmr_lane,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_lane)))
 $(eval $(call stage_rules,rtmr_lane,route,detail_route,11_shift_hold,12_route))
 # The final stage writes the extracted parasitics after the database, and the views read them.
-$(eval $(call stage_rules,rtmr_lane,final,finish,12_route,final,,$(BUILD_FLOW)/rtmr_lane/final.spef))
+$(eval $(call stage_rules,rtmr_lane,route_hold,route_hold,12_route,13_hold,$(call with_all_corners,rtmr_lane)))
+$(eval $(call stage_rules,rtmr_lane,final,finish,13_hold,final,,$(BUILD_FLOW)/rtmr_lane/final.spef))
 
 # GDS of a routed level, from its DEF with the kit's cell layouts and any hardened blocks merged
 # (stream_gds LEVEL,LEFS,LAYOUTS,ABSTRACTS)
@@ -187,7 +191,9 @@ $(eval $(call stage_rules,rtmr_top,groute,global_route,9_shift,10_groute,$(call 
 $(BUILD_FLOW)/rtmr_top/groute.key $(BUILD_FLOW)/rtmr_top/shift_hold.key $(BUILD_FLOW)/rtmr_top/route.key: $(LANE_VIEWS)/rtmr_lane_fast.lib
 $(eval $(call stage_rules,rtmr_top,shift_hold,shift_hold,10_groute,11_shift_hold,$(call in_shift,rtmr_top)))
 $(eval $(call stage_rules,rtmr_top,route,detail_route,11_shift_hold,12_route,$(call with_fast,rtmr_top)))
-$(eval $(call stage_rules,rtmr_top,final,finish,12_route,final,,$(BUILD_FLOW)/rtmr_top/final.spef))
+$(eval $(call stage_rules,rtmr_top,route_hold,route_hold,12_route,13_hold,$(call with_all_corners,rtmr_top)))
+$(BUILD_FLOW)/rtmr_top/route_hold.key: $(LANE_VIEWS)/rtmr_lane_fast.lib $(LANE_VIEWS)/rtmr_lane_typical.lib
+$(eval $(call stage_rules,rtmr_top,final,finish,13_hold,final,,$(BUILD_FLOW)/rtmr_top/final.spef))
 
 # The top's GDS takes the routed lane's, and the SRAMs stay abstracts, since the kit has no
 # layout of them.

@@ -6,8 +6,13 @@ source $::env(FLOW)/checks.tcl
 
 foreach lef $::env(LEFS) { read_lef $lef }
 
-# Stages that repair hold read the fast corner too.
-if {[info exists ::env(FAST_LIBS)]} {
+# Stages that repair hold read the fast corner too, and the last one the typical corner as well.
+if {[info exists ::env(TYPICAL_LIBS)]} {
+    define_corners slow typical fast
+    foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(TYPICAL_LIBS) { read_liberty -corner typical $lib }
+    foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+} elseif {[info exists ::env(FAST_LIBS)]} {
     define_corners slow fast
     foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
     foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
@@ -37,6 +42,7 @@ proc repair_hold {args} {
 
 # Settings of the layout tool's own
 set hold_repair_options {}
+set routed_repair_options {}
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 # The platform gives M8 and M9 no resistance, which the grid analysis refuses.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -77,6 +77,9 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # the tree, from the partition's clock pins.
 set clock_layer M5
 set clock_max_skew 80
+# The trees aim well under the skew limit: skew between neighbours in a scan chain, and between
+# a port's registers and their mean, is what hold repair pays for in delay cells.
+set clock_skew_aim 25
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
@@ -93,3 +96,6 @@ set route_setup_options {}
 set route_shift_hold 0
 set reset_ports {}
 set hold_margin 5
+# The last hold repair, on the extracted routes, aims 8 ps for the target's 5, since sign-off read
+# up to 2.4 ps less than this repair's own timing.
+set route_hold_margin 8

@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 set roots [lmap name $clock_muxes { [[[$block findInst $name] findITerm Y] getNet] getName }]
-clock_tree_synthesis -clk_nets $roots -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -clk_nets $roots -max_skew $clock_skew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Leaf nets of a tree: the nets below its root that reach register clock pins
 proc tree_leaves {net} {
@@ -142,6 +142,32 @@ foreach item $srams {
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks
+# An SRAM's inputs need 50 ps of hold, and on the nearest leaf its clock came up to 40 ps after
+# the registers that drive them, which cost 640 delay cells at the fast corner. Each SRAM moves
+# to the earliest leaf within reach of its clock pin, which also gives its read data more time.
+# Leaves further off, or nets above the leaves, came later once routed.
+foreach item $srams {
+    lassign $item iterm root
+    lassign [location $iterm] x y
+    set best ""
+    foreach leaf [tree_leaves $root] {
+        set driver [$leaf getFirstOutput]
+        lassign [location $driver] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $sram_leaf_reach} continue
+        set arrival [midway_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        if {$best eq "" || $arrival < $earliest} {
+            set best $leaf
+            set earliest $arrival
+        }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    puts "SRAM clocks: [[$iterm getInst] getName] on [$best getName], [format %.1f $earliest] ps"
+}
 estimate_parasitics -placement
 
 # Lane pins

@@ -131,7 +131,7 @@ set reset_delay_cells 2
 # routing then slowed more.
 set route_setup_margin 0
 set route_setup_options {-skip_size_down -skip_buffer_removal}
-set route_shift_hold 1
+set route_shift_hold 0
 set reset_ports {core_rst_n tx_rst_n hresetn}
 
 # Clock trees
@@ -140,11 +140,19 @@ set reset_ports {core_rst_n tx_rst_n hresetn}
 # arrival.
 set clock_layer M6
 set clock_max_skew 80
+# The column's tree aims well under the skew limit: skew between an SRAM and the registers that
+# drive it, and between neighbours in a scan chain, is what hold repair pays for in delay cells.
+set clock_skew_aim 30
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_muxes {u_core_clock_mux.u_select u_tx_clock_mux.u_select u_hclk_clock_mux.u_select}
 set fabric_clock hclk
+set sram_leaf_reach 40
 set fabric_clock_mux u_hclk_clock_mux.u_select
 set lane_skew_limit 100
 set insertion_limit 600
 set hold_margin 5
+# The last hold repair, on the extracted routes, aims 9 ps for the target's 5, since sign-off read
+# up to 3.1 ps less than this repair's own timing. Shift's hold after the routing stage's setup
+# repair is left to it too.
+set route_hold_margin 9
