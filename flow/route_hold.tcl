@@ -31,7 +31,7 @@ repair_hold -hold_margin $route_hold_margin {*}$routed_repair_options
 read_checked_sdc $::env(OTHER_SDC) -mode [mode_of $::env(OTHER_SDC)]
 set_propagated_clock [all_clocks]
 read_parasitics $out/13_hold.spef
-repair_hold -hold_margin $route_hold_margin {*}$routed_repair_options
+repair_hold -hold_margin $route_shift_hold_margin {*}$routed_repair_options
 
 # A delay cell that took a long wire can break the slew limit at the slow corner.
 read_checked_sdc $::env(SDC)

@@ -97,5 +97,8 @@ set route_shift_hold 0
 set reset_ports {}
 set hold_margin 5
 # The last hold repair, on the extracted routes, aims 8 ps for the target's 5, since sign-off read
-# up to 2.4 ps less than this repair's own timing.
+# up to 2.4 ps less than this repair's own timing. In shift it aims 10 ps: flat timing of the top
+# counts the inputs' budget from the mean over every register, the lanes' too, which read the
+# reset inputs' hold into the lane 2.5 ps lower than the lane alone.
 set route_hold_margin 8
+set route_shift_hold_margin 10

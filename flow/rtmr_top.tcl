@@ -156,3 +156,4 @@ set hold_margin 5
 # up to 3.1 ps less than this repair's own timing. Shift's hold after the routing stage's setup
 # repair is left to it too.
 set route_hold_margin 9
+set route_shift_hold_margin 9
