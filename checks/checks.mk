@@ -16,6 +16,11 @@ GRAY_BIT_DELAY_PS = 800
 GRAY_BUS_SPREAD_PS = 200
 SLVT_PCT = 25
 
+# Targets of release 1.2: two thirds of release 1.1's 2,617 delay cells in the lane, and 4,000 at
+# the top
+DELAY_CELLS_rtmr_lane = 1744
+DELAY_CELLS_rtmr_top = 4000
+
 # Designs under check
 # The routed databases with their netlists and extracted parasitics, or earlier checkpoints by
 # LANE_FINAL and TOP_FINAL (for instance LANE_FINAL=build/flow/rtmr_lane/8_cts). ASAP7 has one
@@ -32,7 +37,7 @@ LANE_PLACED ?= $(BUILD_FLOW)/rtmr_lane/6_place
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECK_TARGETS = check-flat-timing check-clock-tree check-utilization check-channels check-gray-buses check-slvt \
-	check-scan-shift check-reset-outputs
+	check-delay-cells check-scan-shift check-reset-outputs
 .PHONY: checks check-cases parasitics-estimate $(CHECK_TARGETS)
 
 # Every check runs, and the failed ones are named at the end.
@@ -55,9 +60,10 @@ endef
 level_files = LEVEL=$(1) OUT=$(CHECKS_OUT)/$(1) SDC=constraints/$(1).func.sdc LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)"
 
 # Flat timing
-# Setup and hold at the slow and fast corners in both modes, one session each, with every lane
-# copy in the top. The lanes' own crossings are added in functional mode.
+# Setup and hold at the slow, typical and fast corners in both modes, one session each, with
+# every lane copy in the top. The lanes' own crossings are added in functional mode.
 corner_libs_SS = $(slow_libs) $(SRAM_LIB)
+corner_libs_TT = $(typical_libs) $(SRAM_LIB)
 corner_libs_FF = $(fast_libs) $(SRAM_LIB)
 mode_sdc_func = constraints/rtmr_top.func.sdc checks/flat.sdc
 mode_sdc_shift = constraints/rtmr_top.shift.sdc
@@ -66,7 +72,7 @@ flat_files = TOP=rtmr_top LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" LIBS="$(co
 	LANE_NETLIST=$(LANE_FINAL).v TOP_NETLIST=$(TOP_FINAL).v LANE_SPEF=$(rtmr_lane_PARASITICS) \
 	TOP_SPEF=$(rtmr_top_PARASITICS) SDC="$(mode_sdc_$(2))" CORNER=$(1) MODE=$(2)
 check-flat-timing:
-	@failed=0; for session in SS-func SS-shift FF-func FF-shift; do \
+	@failed=0; for session in SS-func SS-shift TT-func TT-shift FF-func FF-shift; do \
 	    $(CHECKS_MAKE) flat-timing-$$session || failed=1; \
 	done; exit $$failed
 flat-timing-%:
@@ -108,6 +114,13 @@ check-slvt:
 slvt-%:
 	$(call run_check,checks/slvt.tcl,$(CHECKS_OUT)/$*/slvt.log,\
 		$(call level_files,$*) IN_DB=$(DB).odb $(slvt_limits))
+
+# Delay cells of each level, from the classification of the cells that layout added
+check-delay-cells: classify-cells
+	@failed=0; for level in rtmr_lane rtmr_top; do \
+	    python3 checks/delay_cells.py $(BUILD_FLOW)/$$level/reports/added_cells.txt $$level \
+	        $$([ $$level = rtmr_lane ] && echo $(DELAY_CELLS_rtmr_lane) || echo $(DELAY_CELLS_rtmr_top)) || failed=1; \
+	done; exit $$failed
 
 # Scan shift through every chain of each level, the lane copies' chains included at the top
 # The flow writes each level's chain list beside its checkpoints.
@@ -180,6 +193,8 @@ check-cases: parasitics-estimate
 	$(call expect_case_failure,scan_shift,python3 checks/scan_shift.py $(scan_lane) --libs $(slow_libs) \
 		--case tests/cases/stuck_scan_input.sv --out $(CASES_OUT)/scan_shift --timeout $(CHECK_TIMEOUT),$(CASES_OUT)/scan_shift.log,\
 		^FAIL +chain at scan port 5 .* does not shift)
+	$(call expect_case_failure,delay_cells,python3 checks/delay_cells.py $(BUILD_FLOW)/rtmr_lane/reports/added_cells.txt \
+		rtmr_lane 100,$(CASES_OUT)/delay_cells.log,^FAIL +rtmr_lane: .* delay cells)
 	$(call expect_case_failure,reset_outputs,$(CHECKS_MAKE) reset-outputs-case,\
 		$(CASES_OUT)/reset_outputs.log,us_tx_valid_3 is unknown)
 .PHONY: reset-outputs-case
