@@ -109,3 +109,21 @@ scheme = "qualified"
 from = ["u_dn_tx_fifo.g_entry[*].stored", "u_up_tx_fifo.g_entry[*].stored"]
 modes = ["func"]
 reason = "tx FIFO words, written on the core clock and read on the transmit clock only behind the synchronized write pointer"
+
+# Release 1.2 against release 1.1 (R10): no more cell area or power, and timing with room. The
+# delay cells (at most 1,744, two thirds of 1.1's 2,617) are counted by make classify-cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 4167.45
+
+[[goal]]
+figure = "power_mw"
+max = 10.37
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

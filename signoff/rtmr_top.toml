@@ -114,6 +114,28 @@ reason = "scan data is shifted only in shift mode; in functional mode scan_en is
 
 
 
+# Release 1.2 against release 1.1 (R10). Release 1.1's top carried 459 um2 of delay cells that no
+# hold check calls for and 548 um2 of buffers put on nets over the lanes at global routing, so its
+# 4,217 um2 of cells come to at most 3,250 um2, with 40 um2 for the BUFx2 that replace delay cells
+# as buffers. Those cells were 40% of the top's own combinational cells, whose power was 1.6 mW,
+# so power falls by 0.65 mW at least. The delay cells (at most 4,000) are counted by
+# make classify-cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 3250.0
+
+[[goal]]
+figure = "power_mw"
+max = 207.10
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Power sources at the bumps, written by flow/bump_sources.tcl from the floorplan's mesh and bump
 # pitches (make bump-sources). Each line is one bump, fed at points on the M9 strap under its pad.
 [power.sources]
