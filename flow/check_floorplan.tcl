@@ -235,8 +235,6 @@ proc chain_root {inst} {
     return none
 }
 
-# A layout may name chains that change domain once, as an ECO's settings do.
-set mixed_chains [expr {[info exists ::env(MIXED_CHAINS)] ? $::env(MIXED_CHAINS) : {}}]
 set chained {}
 set chain_faults {}
 set lengths {}
@@ -272,7 +270,7 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
     lappend lengths $length
     if {$length == 0} { lappend chain_faults "chain $index is empty"; continue }
     if {$length > $chain_limit} { lappend chain_faults "chain $index has $length flops" }
-    if {[dict size $roots] != 1 && $index ni $mixed_chains} { lappend chain_faults "chain $index spans [dict keys $roots]" }
+    if {[dict size $roots] != 1} { lappend chain_faults "chain $index spans [dict keys $roots]" }
 
     # The last flop reaches scan_out, at most through buffers
     set reached 0
@@ -298,7 +296,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $chained [$inst getName]]} continue
     if {![string match $reset_sync_flops [$inst getName]]} { lappend left_out [$inst getName] }
 }
-verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each[expr {[llength $mixed_chains] ? " but $mixed_chains" : ""}] ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
+verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
 verdict [expr {[llength $left_out] == 0}] "only reset synchronizers out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
 
 if {$failures} {
