@@ -20,8 +20,10 @@ TOP = $(BUILD_FLOW)/rtmr_top
 	ci-flow check-faults check-faults-top ci signoff bench
 
 help:
-	@echo "make ci                   the test command: function checks with mutants, the lane's flow checks"
-	@echo "make signoff              both levels to GDS, the whole sign-off and the own scripts"
+	@echo "make ci                   the test command: function checks with mutants of both levels, the lane's"
+	@echo "                          flow checks"
+	@echo "make signoff              release 1.2: both levels from rtl/ to GDS, the whole sign-off of each and the"
+	@echo "                          own scripts (releases 1.0 and 1.1 from their commits: README.rst)"
 	@echo "make bench                the testbench's runs on the RTL"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
@@ -34,15 +36,16 @@ help:
 	@echo "make top-gds              the routed top's GDS, with the lanes and the kit's cells merged"
 	@echo "make top-image            pictures of the routed top: its floorplan, its M8/M9 mesh and its M6/M7"
 	@echo "                          straps, in build/flow (doc/images keeps copies)"
-	@echo "make eco                  release 1.1: the patched RTL synthesized and copied into the released top"
-	@echo "                          by the ECO stages of eco/eco.mk, routed, repaired and written to GDS"
-	@echo "make eco-bench            release 1.1: the testbench's runs on the patched RTL"
-	@echo "make eco-checks           release 1.1: the own checks on the ECO layout"
-	@echo "make eco-equivalence      release 1.1: the ECO layout's netlist against the patched RTL"
 	@echo "make handoff              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the Gray-bus report,"
-	@echo "                          the bench's measurements and the timing model check, in build/handoff: the"
-	@echo "                          top of release 1.1 from the ECO layout, the lane of 1.0 (HANDOFF_TOP="
-	@echo "                          build/flow/rtmr_top HANDOFF=build/handoff-1.0 for the top of release 1.0)"
+	@echo "                          the bench's measurements and the timing model check, in build/handoff"
+	@echo "make eco ECO=NAME         an ECO on the routed top: the patches of eco/NAME/ applied to a copy of the"
+	@echo "                          RTL, bench and model, synthesized and copied into the top's layout by the ECO"
+	@echo "                          stages of eco/eco.mk, routed, repaired and written to GDS; not in make signoff"
+	@echo "                          or make ci (release 1.1 was one, at commit 70390ff)"
+	@echo "make eco-bench ECO=NAME   the testbench's runs on the ECO's patched RTL"
+	@echo "make eco-checks ECO=NAME  the own checks on the ECO layout"
+	@echo "make eco-equivalence ECO=NAME"
+	@echo "                          the ECO layout's netlist against the patched RTL"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
 	@echo "make check-floorplan-top  the placed top against its floorplan and scan targets"
 	@echo "make early-lane           sign-off's early checks on the placed lane"
@@ -171,22 +174,17 @@ check-faults-top: $(TOP)/6_place.odb
 clean-flow:
 	rm -rf $(BUILD_FLOW)
 
-# Continuous integration: the sign-off's function checks with coverage and mutants of the lane and
-# of the top's release 1.1 RTL, then the lane's flow through global placement with its own checks,
-# equivalence and early sign-off
-# The released top's RTL and bench are frozen, so its bench, coverage and mutants run in make signoff
-# only, which makes room for those of the patched RTL.
+# Continuous integration: the sign-off's function checks with coverage and mutants of both
+# levels on rtl/, then the lane's flow through global placement with its own checks, equivalence
+# and early sign-off
 ci:
 	signoff run signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
-	signoff run signoff/rtmr_top.toml --only lock,design --out build/ci/rtmr_top
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/rtmr_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top_eco
+	signoff run signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
 	$(MAKE) --no-print-directory ci-flow
 
-# Both levels and the release 1.1 ECO from a clean checkout to GDS, the whole sign-off of each,
-# then the own scripts on both top layouts and the ECO's equivalence
-# Every step runs even after one fails, and the verdicts are summed up at the end. SIGNOFF_ARGS
-# passes options such as --record to the three runs.
+# Both levels of release 1.2 from a clean checkout to GDS, the whole sign-off of each, then the
+# own scripts. Every step runs even after one fails, and the verdicts are summed up at the end.
+# SIGNOFF_ARGS passes options such as --record to both runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
 signoff:
@@ -197,20 +195,11 @@ signoff:
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-layout"; \
 	signoff run signoff/rtmr_top.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco-layout"; \
-	signoff run signoff/rtmr_top_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top_eco.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top_eco"; \
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory eco-checks 2>&1 | tee $(SIGNOFF_LOGS)/eco_checks.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed eco-checks"; \
-	$(MAKE) --no-print-directory eco-equivalence 2>&1 | tee $(SIGNOFF_LOGS)/eco_equivalence.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed eco-equivalence"; \
 	echo "== summary"; \
-	for log in rtmr_lane rtmr_top rtmr_top_eco checks eco_checks; do \
+	for log in rtmr_lane rtmr_top checks; do \
 	    line=$$(grep -h -E '^(SIGNOFF|checks:) ' $(SIGNOFF_LOGS)/$$log.log 2>/dev/null | tail -1); \
 	    echo "$${line:-$$log: no verdict}"; \
 	done; \
-	line=$$(grep -h -o 'Verdict: [A-Z ]* (exit [0-9]*)' $(SIGNOFF_LOGS)/eco_equivalence.log 2>/dev/null | tail -1); \
-	echo "eco equivalence: $${line:-no verdict}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"

@@ -1,15 +1,32 @@
-# Release 1.1: the mismatch trigger of the trace, an ECO on the released rtmr_top layout
+# The ECO flow: a change to the released top, copied into its routed layout
 #
-# rtl/, tb/ and model/ stay as released. The ECO's changes to them are patches, applied here to
-# a copy under build/eco, from which the ECO is synthesized, simulated and signed off.
+# make eco ECO=NAME applies the patches of eco/NAME/ to a copy of rtl/, tb/ and model/ under
+# build/eco/NAME, synthesizes the patched top, plans the change against the released top
+# (build/flow/rtmr_top, which make builds from rtl/ first if it is missing), copies the new logic
+# into that routed layout, routes the changed nets, repairs the touched paths and writes the GDS.
+# eco/NAME/ holds:
+#   *.patch         changes to rtl/, tb/ and model/, applied in name order by patch -p1
+#   settings.tcl    the ECO stages' settings: eco_prefix, eco_chains (the scan chain of each added
+#                   flop, one of its own clock domain) and eco_setup_margin
+#   design.json     sign-off's design file of the patched copy, whose files lie under build/eco/NAME
+# The ECO's sign-off configuration goes into signoff/, naming that design.json and the ECO layout.
+# Release 1.1 was the last ECO (commit 70390ff, run R10): eco/trace_mismatch/ and
+# signoff/rtmr_top_eco.toml of that commit show one. Nothing here runs in make signoff or make ci.
 
-ECO = trace_mismatch
+ECO ?=
 ECO_DIR = eco/$(ECO)
 ECO_BUILD = build/eco/$(ECO)
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_TREES = rtl tb model
+ECO_TARGETS = eco eco-layout eco-sources eco-bench eco-checks eco-check-floorplan eco-equivalence eco-session
 
-.PHONY: eco-sources eco-bench
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO)),)
+# Without a name, the ECO targets only say how to name one.
+$(ECO_TARGETS):
+	@echo "eco: name the ECO, as in make $@ ECO=NAME, with its patches, settings.tcl and design.json in eco/NAME/"; exit 1
+else
 
 # Patched copy of the sources
 eco-sources: $(ECO_BUILD)/sources.stamp
@@ -18,6 +35,8 @@ $(ECO_BUILD)/sources.key: $(foreach tree,$(ECO_TREES),$(wildcard $(tree)/*)) $(E
 	$(call update_key,$(filter-out FORCE,$^),$(ECO_TREES))
 
 $(ECO_BUILD)/sources.stamp: $(ECO_BUILD)/sources.key
+	@[ -n "$(ECO_PATCHES)" ] && [ -f $(ECO_DIR)/settings.tcl ] && [ -f $(ECO_DIR)/design.json ] \
+		|| { echo "eco: $(ECO_DIR) needs its patches, settings.tcl and design.json"; exit 1; }
 	@rm -rf $(addprefix $(ECO_BUILD)/,$(ECO_TREES))
 	@cp -r $(ECO_TREES) $(ECO_BUILD)/
 	@for patch in $(ECO_PATCHES); do \
@@ -26,10 +45,10 @@ $(ECO_BUILD)/sources.stamp: $(ECO_BUILD)/sources.key
 	@echo "eco: sources patched by $(notdir $(ECO_PATCHES))"
 	@touch $@
 
-# The bench's runs on the patched RTL
+# The bench's runs on the patched RTL: those of tb/bench.mk, or others by ECO_BENCH_RUNS
 ECO_BENCH_DIR = $(ECO_BUILD)/bench
 ECO_BENCH_BIN = $(ECO_BENCH_DIR)/rtmr_tb
-ECO_BENCH_RUNS = $(BENCH_RUNS) mismatch
+ECO_BENCH_RUNS ?= $(BENCH_RUNS)
 
 $(ECO_BENCH_BIN): $(ECO_BUILD)/sources.stamp
 	@mkdir -p $(ECO_BENCH_DIR)
@@ -93,7 +112,6 @@ $(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.key
 	$(call run_eco,eco/eco_edit.tcl,$(RELEASED_TOP)/final.odb,1_edit)
 
 # A session on an ECO checkpoint, for a look at its paths (make eco-session ECO_DB=... SCRIPT=...)
-.PHONY: eco-session
 eco-session:
 	@LEVEL=rtmr_top OUT=$(ECO_BUILD)/session SDC=constraints/rtmr_top.func.sdc OTHER_SDC=constraints/rtmr_top.shift.sdc \
 	LEFS="$(rtmr_top_LEFS)" LIBS="$(rtmr_top_LIBS)" $(if $(FAST),FAST_LIBS="$(rtmr_top_FAST_LIBS)") IN_DB=$(ECO_DB) \
@@ -124,46 +142,39 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(BUILD_FLOW)/rtmr_lane/final.gds
 		-rd abstracts="fakeram7_128x64" -rd out=$@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 
-.PHONY: eco eco-layout
 eco-layout: $(ECO_BUILD)/final.gds
 eco: eco-layout $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/reset_outputs.f
 
-# The scan chain list of the ECO layout: the released one, with the chains that gained flops
+# The scan chain list of the ECO layout: the released one, with the new lengths and last flops of
+# the chains that gained flops, each in its own domain
 $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb $(RELEASED_TOP)/scan_chains.txt
 	@awk -F '\t' -v OFS='\t' 'FNR == NR { if ($$1 == "chain") { count[$$2] = $$3; n = split($$5, names, " "); last[$$2] = names[n] } next } \
-		$$1 in count { $$2 = $$2 "+core"; $$3 = count[$$1]; $$5 = last[$$1] } { print }' \
+		$$1 in count { $$3 = count[$$1]; $$5 = last[$$1] } { print }' \
 		$(ECO_BUILD)/reports/eco_edit.txt $(RELEASED_TOP)/scan_chains.txt > $@
 
 # The own checks on the ECO layout, with the released lane, and the four-state reset check on
 # the patched RTL
-ECO_CHECKS_OUT = build/checks/rtmr_top_eco
-ECO_MIXED_CHAINS = 260
+ECO_CHECKS_OUT = build/checks/eco/$(ECO)
 $(ECO_BUILD)/reset_outputs.f: $(ECO_BUILD)/sources.stamp checks/reset_outputs.f
 	@{ sed 's#^#$(ECO_BUILD)/#' $(ECO_BUILD)/rtl/top.f > $(ECO_BUILD)/top.f; \
 	   sed 's#^-f rtl/top.f#-f $(ECO_BUILD)/top.f#' checks/reset_outputs.f; } > $@
 eco_checks = $(CHECKS_MAKE) TOP_FINAL=$(ECO_BUILD)/final CHECKS_OUT=$(ECO_CHECKS_OUT) RESET_OUTPUTS_FILES=$(ECO_BUILD)/reset_outputs.f
-.PHONY: eco-checks eco-check-floorplan
 eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/reset_outputs.f
 	@failed=; for target in check-flat-timing check-clock-tree check-channels check-gray-buses check-slvt check-scan-shift \
 	    check-reset-outputs eco-check-floorplan; do \
 	    echo "== $$target"; $(eco_checks) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: all passed"
-eco_floorplan = LEVEL=rtmr_top OUT=$(ECO_CHECKS_OUT) SDC=constraints/rtmr_top.func.sdc LEFS="$(rtmr_top_LEFS)" \
-	LIBS="$(rtmr_top_LIBS)" IN_DB=$(ECO_BUILD)/final.odb $(LAYOUT) flow/check_floorplan.tcl
-# The same check must fail on the ECO layout when the mixed chain is not named.
+# The floorplan and scan check on the ECO layout, which holds every chain to one clock domain
 eco-check-floorplan: $(ECO_BUILD)/final.odb
 	@mkdir -p $(ECO_CHECKS_OUT)
-	@if MIXED_CHAINS= $(eco_floorplan) > $(ECO_CHECKS_OUT)/floorplan_unnamed.log 2>&1; then \
-	    echo "eco-check-floorplan: chain $(ECO_MIXED_CHAINS) passed without being named"; exit 1; \
-	elif ! grep -q '^FAIL .*chain $(ECO_MIXED_CHAINS) spans' $(ECO_CHECKS_OUT)/floorplan_unnamed.log; then \
-	    echo "eco-check-floorplan: failed without the mixed chain named, but not on it"; exit 1; \
-	else echo "eco-check-floorplan: unnamed, chain $(ECO_MIXED_CHAINS) fails as it should"; fi
-	@MIXED_CHAINS="$(ECO_MIXED_CHAINS)" $(eco_floorplan) 2>&1 | grep -E '^(PASS|FAIL|      |check_floorplan|Error)'; \
-	exit $${PIPESTATUS[0]}
+	@LEVEL=rtmr_top OUT=$(ECO_CHECKS_OUT) SDC=constraints/rtmr_top.func.sdc LEFS="$(rtmr_top_LEFS)" \
+	    LIBS="$(rtmr_top_LIBS)" IN_DB=$(ECO_BUILD)/final.odb $(LAYOUT) flow/check_floorplan.tcl 2>&1 \
+	    | grep -E '^(PASS|FAIL|      |check_floorplan|Error)'; exit $${PIPESTATUS[0]}
 
 # Equivalence of the ECO layout's netlist with the patched RTL, the lanes compared at their pins
-.PHONY: eco-equivalence
 eco-equivalence: $(ECO_BUILD)/final.odb
 	@mkdir -p $(ECO_BUILD)/equivalence
 	$(call prove_equal,rtmr_top,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/stages,$(ECO_RTL),$(rtmr_top_SYNTH_LIBS),core_clk tx_clk hclk test_clk,rtmr_lane,$(realpath $(ECO_BUILD))/equivalence)
+
+endif
