@@ -14,6 +14,10 @@ include eco/eco.mk
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
 
+# The sign-off command, on THREADS cores where THREADS is given on the command line or in the
+# environment, else on the sign-off's own default, every core
+SIGNOFF_RUN = signoff run$(if $(filter file,$(origin THREADS)),, -j $(THREADS))
+
 .PHONY: help lane lane-synth lane-floorplan lane-place lane-timing lane-cts lane-route lane-gds lane-views lane-image \
 	top top-synth top-cts top-route top-gds top-image \
 	check-floorplan check-floorplan-top early-lane early-top equivalence-lane clean-flow bump-sources \
@@ -108,9 +112,9 @@ check-floorplan-top: $(TOP)/6_place.odb
 
 # Sign-off's early checks, on the placed DEF or else the synthesized netlist
 early-lane: $(LANE)/6_place.odb
-	signoff run signoff/rtmr_lane.toml --early $(LANE)/6_place.def
+	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --early $(LANE)/6_place.def
 early-top: $(TOP)/1_synth.v
-	signoff run signoff/rtmr_top.toml --early $(if $(wildcard $(TOP)/6_place.def),$(TOP)/6_place.def,$(TOP)/1_synth.v)
+	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(if $(wildcard $(TOP)/6_place.def),$(TOP)/6_place.def,$(TOP)/1_synth.v)
 
 # Equivalence of the last placed lane netlist with the RTL
 equivalence-lane: $(LANE)/7_repair.odb
@@ -129,8 +133,8 @@ ci-flow:
 	@$(MAKE) --no-print-directory $(LANE)/5_stitch.odb
 	@$(MAKE) --no-print-directory ci-equivalence
 	@$(MAKE) --no-print-directory LANE_VIEWS=$(CI_VIEWS) LANE_VIEWS_FROM=5_stitch lane-views top-synth
-	signoff run signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
-	signoff run signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
+	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
+	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
 	@$(call check_floorplan,rtmr_lane,5_stitch)
 	@$(MAKE) --no-print-directory check-faults
 
@@ -178,8 +182,8 @@ clean-flow:
 # levels on rtl/, then the lane's flow through global placement with its own checks, equivalence
 # and early sign-off
 ci:
-	signoff run signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
-	signoff run signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
+	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
+	$(SIGNOFF_RUN) signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
 	$(MAKE) --no-print-directory ci-flow
 
 # Both levels of release 1.2 from a clean checkout to GDS, the whole sign-off of each, then the
@@ -190,10 +194,10 @@ SIGNOFF_LOGS = build/signoff/logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); failed=; \
 	$(MAKE) --no-print-directory lane-gds lane-views || failed="$$failed lane-layout"; \
-	signoff run signoff/rtmr_lane.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_lane.log; \
+	$(SIGNOFF_RUN) signoff/rtmr_lane.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_lane.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_lane"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-layout"; \
-	signoff run signoff/rtmr_top.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top.log; \
+	$(SIGNOFF_RUN) signoff/rtmr_top.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top"; \
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks"; \
