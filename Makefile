@@ -28,7 +28,7 @@ help:
 	@echo "                          flow checks"
 	@echo "make signoff              release 1.2: both levels from rtl/ to GDS, the whole sign-off of each and the"
 	@echo "                          own scripts (releases 1.0 and 1.1 from their commits: README.rst)"
-	@echo "make bench                the testbench's runs on the RTL"
+	@echo "make bench                the testbench's runs on the RTL (built on THREADS cores)"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
 	@echo "make lane-route           the lane routed, checked for antennas and filled, with its final timing"

@@ -50,12 +50,8 @@ ECO_BENCH_DIR = $(ECO_BUILD)/bench
 ECO_BENCH_BIN = $(ECO_BENCH_DIR)/rtmr_tb
 ECO_BENCH_RUNS ?= $(BENCH_RUNS)
 
-$(ECO_BENCH_BIN): $(ECO_BUILD)/sources.stamp
-	@mkdir -p $(ECO_BENCH_DIR)
-	cd $(ECO_BUILD) && verilator --binary --timing -j 8 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-		--top-module rtmr_tb --Mdir bench/obj -o ../rtmr_tb \
-		model/asap7_cells.sv model/fakeram7_128x64.sv -f rtl/top.f -f tb/bench.f > bench/build.log 2>&1 \
-		|| (tail -40 bench/build.log; exit 1)
+$(ECO_BENCH_BIN): $(ECO_BUILD)/sources.stamp tb/bench.mk
+	$(call build_bench,$(ECO_BUILD),bench)
 
 eco-bench: $(ECO_BENCH_BIN)
 	@status=0; \

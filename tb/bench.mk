@@ -5,16 +5,51 @@ BENCH_BIN := $(BENCH_DIR)/rtmr_tb
 BENCH_RUNS := workload rate32 txslow resets fabric lanes armskew trace equalize tags relock mismatch
 BENCH_SOURCES := model/asap7_cells.sv model/fakeram7_128x64.sv $(shell cat rtl/top.f) $(shell cat tb/bench.f)
 
+# The build
+# Verilator inlines the bench's tasks into its processes, and a process is a coroutine, which it
+# cannot split: the bench's main process comes out as one function of 286,000 lines (22 MB of
+# C++), two others of 78,000 and 19,000. Verilator's generated makefile compiles them at -Os
+# (OPT_FAST), and GCC took about 45 minutes on the longest alone. So Verilator only writes the
+# C++ here, on THREADS cores, into an emptied folder, splitting the other long functions
+# (--output-split-cfuncs). The files that hold a process longer than BENCH_LONG_PROCESS lines
+# (three files of the bench's initial processes, nothing of the design) move to the classes that
+# the makefile compiles without optimization (OPT_SLOW); the design stays at -Os. The makefile
+# then builds the program on THREADS cores.
+# On 4 cores of a loaded 15-core machine the build took 48 min 51 s before (the old recipe at
+# -j 4) and 2 min 21 s after; the twelve runs, with the same output, took 52 s in all instead of
+# 36 s. (At -O1, those three files took 12.5 minutes, and the runs as long as before.)
+BENCH_LONG_PROCESS = 10000
+BENCH_SPLIT_FUNCTIONS = 1000
+# build_bench: the folder to build from (the project's root or a patched copy), the bench's folder
+# below it
+define build_bench
+	@rm -rf $(1)/$(2)/obj
+	@mkdir -p $(1)/$(2)
+	@echo "bench: verilating in $(1)/$(2)"
+	@cd $(1) && verilator --cc --exe --main --timing -j $(THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+		--output-split-cfuncs $(BENCH_SPLIT_FUNCTIONS) --top-module rtmr_tb --Mdir $(2)/obj -o ../rtmr_tb \
+		model/asap7_cells.sv model/fakeram7_128x64.sv -f rtl/top.f -f tb/bench.f > $(2)/build.log 2>&1 \
+		|| { tail -40 $(2)/build.log; exit 1; }
+	@cd $(1)/$(2)/obj && awk -v limit=$(BENCH_LONG_PROCESS) 'FNR == 1 { lines = 0 } \
+		/^VlCoroutine .*\) \{$$/ { lines = 1; next } \
+		lines && /^\}$$/ { if (lines > limit) { print FILENAME; lines = 0; nextfile } lines = 0 } \
+		lines { lines++ }' Vrtmr_tb___024root__*.cpp > long_processes.txt; \
+	for file in $$(cat long_processes.txt); do \
+	    class=$${file%.cpp}; \
+	    sed -i "/^  $$class \\\\$$/d" Vrtmr_tb_classes.mk; \
+	    echo "VM_CLASSES_SLOW += $$class" >> Vrtmr_tb_classes.mk; \
+	done; \
+	echo "bench: compiling, without optimization: $$(echo $$(cat long_processes.txt))"
+	@MAKEFLAGS= make -C $(1)/$(2)/obj -f Vrtmr_tb.mk -j $(THREADS) >> $(1)/$(2)/build.log 2>&1 \
+		|| { tail -40 $(1)/$(2)/build.log; exit 1; }
+endef
+
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) rtl/top.f tb/bench.f
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 8 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-		--top-module rtmr_tb --Mdir $(BENCH_DIR)/obj -o ../rtmr_tb \
-		model/asap7_cells.sv model/fakeram7_128x64.sv -f rtl/top.f -f tb/bench.f > $(BENCH_DIR)/build.log 2>&1 \
-		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
+$(BENCH_BIN): $(BENCH_SOURCES) rtl/top.f tb/bench.f tb/bench.mk
+	$(call build_bench,.,$(BENCH_DIR))
 
 bench: $(BENCH_BIN)
 	@status=0; \
