@@ -62,3 +62,9 @@ space := $(subst ,, )
 
 # Settings of the layout tool's own, which every layout stage sources
 export LAYOUT_HOOK = tools/layout_hook.tcl
+
+# The tools' own commands, which CI looks for before it runs
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
+.PHONY: tool-commands
+tool-commands:
+	@echo $(TOOL_COMMANDS)
