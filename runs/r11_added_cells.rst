@@ -168,11 +168,11 @@ longer needed them: 7,776 of the top's 9,961 are not called for by any check.
 
 The test clock in shift. Port budgets in shift count from the mean arrival at the column's
 registers, and the PHY receive inputs go straight into the lanes, whose registers the test clock
-reached 43 ps (SS) and 28 ps (FF) after that mean. Every one of the 1,088 receive inputs then
-needs delay in shift at FF. The balance of the test clock compared the column's late arrivals,
-taken with the fast corner loaded, against the lanes' pins plus their midway insertion, so it
-stopped short. The recovered clocks' insertion in functional mode is not a cause: the receive
-paths keep +218 ps of hold there.
+reached 35 ps (SS) and 24 ps (FF) after that mean, midway between early and late. Every one of the
+1,088 receive inputs then needs delay in shift at FF. The balance of the test clock compared the
+column's late arrivals, taken with the fast corner loaded, against the lanes' pins plus their
+midway insertion, so it stopped short. The recovered clocks' insertion in functional mode is not a
+cause: the receive paths keep +218 ps of hold there.
 
 SRAM pins. The abstract SRAM asks 50 ps of hold, and its clock pin hung on the nearest leaf came
 up to 43 ps after the registers that drive its inputs. That is a clock-tree cause, and what is
