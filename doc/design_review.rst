@@ -266,4 +266,98 @@ were written, E4 while the ECO's layout stages were.
      - They join the transmit chain (81 flops) after its last flop. The chain changes domain
        once, which shift mode times on ``test_clk``, and the floorplan check names it.
      - the scan shift check and the floorplan check on the ECO layout; shift hold in the
-       sign-off of the ECO configuration
+       sign-off of the ECO configuration; release 1.2 replaces the fix (H1)
+
+Release 1.2
+-----------
+
+G1 to G3 come from the review of release 1.1, and H1 to H8 were found while release 1.1's
+function was laid out again (runs R11 to R13). Each H row changes the design or its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The bench's build ran its compiler on eight cores whatever ``THREADS`` said, and took 25
+       to 48 minutes, nearly all of it in one function of 286,000 lines at ``-Os``.
+     - low
+     - The build follows ``THREADS`` and compiles the bench's three longest processes without
+       optimization: 2 min 21 s on four cores, with the same output.
+     - ``make bench``, and every CI run since
+   * - G2
+     - The floorplan document gave the plan's figures of R03 for the top, not the built ones.
+     - low
+     - The top's table gives the outline, lane origins, column and SRAM groups as built, with
+       their run.
+     - R13
+   * - G3
+     - The hand-off's model report did not repeat the level's sign-off slacks, and its latency
+       figures came from release 1.0's bench.
+     - medium
+     - The hand-off reads each level's sign-off report, which must be a passing whole run on
+       the same layout and RTL, and takes latency from the bench of ``rtl/``.
+     - ``make handoff`` after R13, and its runs on missing and foreign reports
+   * - H1
+     - Release 1.1's function has 3,003 core flops in the column. Ten chains of 300 take 3,000,
+       and with the transmit and fabric chains the twelve chain ports are spent, so one chain
+       must change domain (E4).
+     - medium
+     - The trace drops the register that held the timestamp for the next cycle's write, whose
+       value is the count less one (a write always follows its record by one cycle); 2,987 core
+       flops fill ten chains.
+     - all twelve bench runs, the floorplan and scan check and the scan shift check; the bench
+       does not catch a timestamp one or two cycles off (listed in the verification plan)
+   * - H2
+     - Repairs of slew, load, ports and setup took the HB delay cells as the smallest buffer:
+       5,000 of the top's 9,961 delay cells were buffers, and ports got SLVT delay cells.
+     - medium
+     - Delay cells are barred from every repair but hold's, and ports get a regular-Vt BUFx2.
+     - ``check-delay-cells`` and the classification of R13
+   * - H3
+     - Hold repair padded ends that already met its margin (2,234 delay cells behind one failing
+       end) and ran four times on estimates: 7,776 of the top's delay cells were called for by
+       no check.
+     - medium
+     - No padding; hold is repaired on the global routes at SS and FF, then once more on the
+       extracted routes at SS, TT and FF with every standing cell locked.
+     - sign-off's slack check and the flat timing check in R13
+   * - H4
+     - In shift the lanes' registers took the test clock 35 ps (SS) after the column's mean,
+       from which the inputs' budget counts, so every PHY receive input needed delay. The
+       balance had compared late arrivals mixed with the fast corner.
+     - medium
+     - The test clock is balanced at the slow corner alone, from arrivals midway between early
+       and late; about 19 ps remain from the placement's estimate of the column's clock wires.
+     - the classification of R12 and R13 (receive-input delay cells)
+   * - H5
+     - SRAM inputs need 50 ps of hold in the abstract, and an SRAM on its nearest leaf was
+       clocked up to 43 ps after the registers that drive it.
+     - low
+     - Each SRAM hangs on the earliest leaf within 40 um, and the column's tree aims at 30 ps of
+       skew. About 700 delay cells stay on SRAM inputs, a real requirement of the model.
+     - sign-off's slack check at FF in R13; the three tries in R12
+   * - H6
+     - The router's repair against switching neighbours put 8,794 buffers on nets over and into
+       the lanes, though no limit bounds crosstalk.
+     - low
+     - That repair is off. Slew, capacitance and timing stay repaired as before.
+     - sign-off's electrical and slack checks in R13; crosstalk itself is not analysed (no tool
+       or limit here judges it)
+   * - H7
+     - Sign-off times hold at TT too, where three receive inputs missed by 1.0 ps once the
+       padding was gone, and no repair or own check read TT.
+     - medium
+     - The last hold repair runs at TT as well, and the flat timing check reads TT.
+     - sign-off's slack check and ``check-flat-timing`` in R13
+   * - H8
+     - Flat timing counts the inputs' budget in shift from the mean of every register, the
+       lanes' included, and read the lanes' reset inputs at +4.4 ps against the 5 ps target.
+     - low
+     - The lane's last hold repair aims 10 ps in shift and 8 ps in functional mode.
+     - ``check-flat-timing`` in R13
