@@ -64,9 +64,9 @@ proc clock_root {inst} {
     return none
 }
 
-# A synchronizer's first stage: its data comes, at most through buffers, from an input port or
-# from a flop of another domain. It must not end a scan chain, because the crossing check allows
-# it no load but the next stage.
+# A synchronizer's first stage: its data comes, at most through buffers and inverters (the scan
+# flops have only QN), from an input port or from a flop of another domain. It must not end a
+# scan chain, because the crossing check allows it no load but the next stage.
 proc is_first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
@@ -74,7 +74,7 @@ proc is_first_stage {inst} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return 0 }
         set source [$driver getInst]
-        if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
             set net [[$source findITerm A] getNet]
             continue
         }
