@@ -5,9 +5,9 @@ The die is a strip about four times as wide as it is high. The eight lane partit
 upright across it, four on each side of a central column, so each lane meets its upstream PHY on
 the north edge and its downstream PHY on the south edge. The column holds the top's own logic and
 the sixteen trace SRAMs, and the PLL sits in a notch at the centre of the south edge, where the
-core and transmit clocks enter. The sizes below are those of run R02 (lane) and R03 (top) in
-runs/, and the floorplan scripts compute them from the synthesized netlist, so they follow the
-RTL.
+core and transmit clocks enter. The lane's sizing below is that of run R02, and the top's table
+that of R13, the build of release 1.2; the floorplan scripts compute the sizes from the
+synthesized netlist, so they follow the RTL until the outline was locked.
 
 Lane partition
 --------------
@@ -53,24 +53,29 @@ M5 only.
 Top
 ---
 
+The top's floorplan as built in run R13 (the same outline since release 1.0's R09):
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - R03
+     - R13
    * - die
-     - 576.72 x 144.00 um, aspect 4.00
+     - 608.256 x 151.830 um, aspect 4.01, 91,150 um2 without the notch
    * - notch
-     - 40 x 30.24 um at the centre of the south edge, kept free of cells and wires
+     - 39.744 x 30.24 um at the centre of the south edge (x = 284.256 to 324.000 um), kept free
+       of cells and wires
    * - lanes
-     - 0 to 3 west of the column in R0, 4 to 7 east of it in MY, 10 um channels between them
-       and beside the column, 5.04 um at the die's edges
+     - 47.25 x 141.75 um each, at y = 5.04 um; 0 to 3 in R0 from x = 5.04 um in steps of
+       57.264 um, 4 to 7 in MY from x = 384.102 um; channels 10.01 um between lanes, 10.06 and
+       10.12 um beside the column, 5.04 um at the die's edges
    * - central column
-     - 140 um wide, from x = 218.33 to 358.36 um
+     - 139.84 um wide, from x = 234.144 to 373.984 um
    * - SRAM groups
-     - two groups of eight, two wide and four high, in the column's upper part at its outer
-       edges, pins facing the column's centre (west group MY, east group R0), 6 um pin channel
+     - two groups of eight 16.72 x 21.6 um SRAMs, two wide and four high, from y = 57.168 to
+       146.784 um at the column's outer edges (west x = 234.144 to 273.328 um in MY, east x =
+       334.800 to 373.984 um in R0), pins facing the column's centre, 6 um pin channel
    * - column logic
      - record registers, comparison, pacing and trace between the groups, the AHB slave on the
        east side, clock muxes and reset synchronizers above the notch
