@@ -179,12 +179,17 @@ clean-flow:
 	rm -rf $(BUILD_FLOW)
 
 # Continuous integration: the sign-off's function checks with coverage and mutants of both
-# levels on rtl/, then the lane's flow through global placement with its own checks, equivalence
-# and early sign-off
+# levels on rtl/, and the lane's flow through global placement with its own checks, equivalence
+# and early sign-off. The three parts share nothing, so they run side by side, each log kept
+# whole.
 ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-lane ci-function-top ci-flow
+
+.PHONY: ci-function-lane ci-function-top
+ci-function-lane:
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
+ci-function-top:
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
-	$(MAKE) --no-print-directory ci-flow
 
 # Both levels of release 1.2 from a clean checkout to GDS, the whole sign-off of each, then the
 # own scripts. Every step runs even after one fails, and the verdicts are summed up at the end.
