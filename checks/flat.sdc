@@ -7,3 +7,7 @@ set_max_delay $lane_crossing_bound -ignore_clock_latency -from $receive_clocks -
 set_max_delay $lane_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $receive_clocks
 set_false_path -hold -from $receive_clocks -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to $receive_clocks
+
+# The lanes' chains, as in the lane's own functional constraints: a scan flop takes SI only while
+# scan_en is 1.
+set_false_path -hold -to [get_pins -hierarchical */SI]

@@ -94,3 +94,10 @@ set_max_delay $crossing_bound -from [get_ports scan_in*]
 set_max_delay $scan_out_bound -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# A scan flop takes SI only while scan_en is 1, and scan_en is 0 in functional operation, so the
+# chains' paths from flop to flop have no hold check here; shift mode times them. The equivalence
+# proofs, which hold scan_en at 0, show that no SI reaches a register's next state. The chains
+# are stitched after the floorplan, so before that there is no SI to name.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} { set_false_path -hold -to $scan_inputs }

@@ -129,10 +129,10 @@ in_shift = $(call with_fast,$(1)) $(call shift_mode,$(1))
 # Lane views for the top: the abstract and one timing view a corner, each from a session of its
 # own. The view's constraints hold both modes at once: the functional ones without their driving
 # cells, which the timing model would count into every arc, and without case analysis and the
-# scan ports' exceptions, then the test clock and the view's own additions.
+# scan exceptions, then the test clock and the view's own additions.
 $(LANE_VIEWS)/views.sdc: constraints/rtmr_lane.func.sdc constraints/rtmr_lane.shift.sdc constraints/rtmr_lane.views.sdc
 	@mkdir -p $(@D)
-	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*/d' constraints/rtmr_lane.func.sdc; \
+	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*\|scan_inputs/d' constraints/rtmr_lane.func.sdc; \
 	   sed -n '/^# Clocks/,/^$$/p' constraints/rtmr_lane.shift.sdc; cat constraints/rtmr_lane.views.sdc; } > $@
 
 # The views come from the routed lane and its extracted parasitics, or from an earlier
