@@ -271,7 +271,7 @@ were written, E4 while the ECO's layout stages were.
 Release 1.2
 -----------
 
-G1 to G3 come from the review of release 1.1, and H1 to H8 were found while release 1.1's
+G1 to G3 come from the review of release 1.1, and H1 to H10 were found while release 1.1's
 function was laid out again (runs R11 to R13). Each H row changes the design or its flow.
 
 .. list-table::
@@ -361,3 +361,22 @@ function was laid out again (runs R11 to R13). Each H row changes the design or 
      - low
      - The lane's last hold repair aims 10 ps in shift and 8 ps in functional mode.
      - ``check-flat-timing`` in R13
+   * - H9
+     - A Gray bit reaches its synchronizer's first stage through an inverter (the scan flops have
+       only QN), which the stitch took for logic, so lane chain 23 ended on
+       ``u_dn_buffer.g_read_pointer_sync[0].u_sync.stage_1`` and sign-off's crossing check failed.
+     - high
+     - The stitch and the floorplan and scan check trace a first stage through inverters too.
+     - sign-off's crossing check in R13; the floorplan and scan check fails on the placement of
+       the failed run (``chain 23 ends on the first stage``)
+   * - H10
+     - The scan input keeps its hold check in the library whatever scan_en holds, so functional
+       hold at FF put 727 delay cells on the lane's scan neighbours, and their count doubled when
+       one flop moved in one chain.
+     - medium
+     - The functional constraints drop the hold check on scan inputs, which a flop takes only
+       while scan_en is 1; shift mode times every chain, and the lane's timing views keep that
+       check for the top.
+     - the equivalence proofs with scan_en at 0, and sign-off's exceptions and slack checks in
+       R13
+

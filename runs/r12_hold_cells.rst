@@ -1,7 +1,7 @@
 R12: removing the added cells at their causes
 =============================================
 
-Eight development runs of both levels, from release 1.2's RTL, took the causes of R11 one at a
+Ten development runs of both levels, from release 1.2's RTL, took the causes of R11 one at a
 time. Each run rebuilt the lane and the top from the stage that changed (a level takes 3 to 4
 minutes to GDS on 8 threads), and was judged by sign-off's slack, electrical, clock and placement
 checks (``--only``) and by ``make classify-cells``. Figures are delay cells at the end of each
@@ -63,6 +63,19 @@ run; slacks are sign-off's worst over every mode and corner.
      - 1,446
      - 1,485
      - passes; lane +39.4 / +6.9 ps, top +114.6 / +8.1 ps; flat +86.0 / +8.8 ps
+   * - D9
+     - a synchronizer's first stage is found through inverters, so that no chain ends on one
+       (the first clean run had failed the crossing check on lane chain 23)
+     - 1,989
+     - n/a
+     - lane passes its crossing, slack and electrical checks; its cell area (4,178.6 um2) goes
+       over release 1.1's, and 727 delay cells sit on scan neighbours for functional hold
+   * - D10
+     - no hold check on scan inputs in functional mode, where scan_en is 0
+     - 1,534
+     - 1,288
+     - both levels pass slack, electrical, crossings and placement; the lane passes exceptions,
+       constrained and sdc; lane 4,152.3 um2, top 2,564.3 um2
 
 What each change did
 --------------------
@@ -100,14 +113,20 @@ register, the lanes' included, and read the lanes' reset inputs 2.5 ps lower tha
 (D7, +4.4 ps). The lane's last repair aims 10 ps in shift (D8), which costs 323 delay cells and
 brings the flat figure to +9.2 ps.
 
+Scan inputs in functional mode. Moving one flop off the end of one lane chain (D9) took the
+lane's delay cells from 1,446 to 1,989, 727 of them on scan neighbours for functional hold at FF,
+a check that the scan input keeps in the library whatever scan_en holds. A scan flop takes SI only
+while scan_en is 1, which is shift mode alone, so the functional constraints now drop that hold
+check (D10), with the equivalence proofs at scan_en 0 as the proof that no SI reaches a
+register's next state. Shift mode still times every chain, and the lane's timing views keep the
+scan inputs' hold for the top.
+
 What stays
 ----------
 
-At D8 the delay cells that the checks need (estimate at 5 ps) are 972 of 1,446 in the lane and
-1,181 of 1,485 at the top; the rest are held by the last repair's 8 to 10 ps, which covers the
-gap between its timing and sign-off's. The lane's remaining cells sit on scan neighbours (714
-called for, in shift and in functional mode, where the scan input keeps its hold check) and on
-its PHY receive inputs (184); the top's on the SRAM pins (770) and the receive inputs into the
-lanes (388).
+At D10 the lane's delay cells sit on scan neighbours in shift (851 called for, 411 more held
+by the last repair's 10 ps in shift) and on its PHY receive inputs (179); the top's on the SRAM
+pins (794) and the receive inputs into the lanes (39, with 170 held by the margin). The margins
+of 8 to 10 ps cover the gap between the last repair's timing and sign-off's.
 Restitching the chains after the trees, so that no chain steps from an early leaf to a late one,
 would take most of the scan cells and was not tried in this release.
