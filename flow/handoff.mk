@@ -47,7 +47,7 @@ endef
 # hold arcs, which shift mode checks, although the functional constraints take them away.
 $(HANDOFF_WORK)/rtmr_top.views.sdc: constraints/rtmr_top.func.sdc constraints/rtmr_top.shift.sdc constraints/rtmr_top.views.sdc
 	@mkdir -p $(@D)
-	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*/d' \
+	@{ sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' -e '/scan_in\*\|scan_out\*\|scan_inputs/d' \
 	       -e '/^set_false_path -hold -from $$reset_inputs/d' constraints/rtmr_top.func.sdc; \
 	   sed -n '/^# Clocks/,/^$$/p' constraints/rtmr_top.shift.sdc; cat constraints/rtmr_top.views.sdc; } > $@
 
