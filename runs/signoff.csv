@@ -3,50 +3,33 @@ rtmr_lane,bench_lane_skew_ns,0
 rtmr_lane,bench_latency_32g_ns,28.62
 rtmr_lane,bench_latency_ns,27.69
 rtmr_lane,bench_tx_word_rate_pct,100
-rtmr_lane,cell_area_um2,4167.45
+rtmr_lane,cell_area_um2,4152.27
 rtmr_lane,core_area_um2,6494.73
 rtmr_lane,die_area_um2,6697.69
-rtmr_lane,excepted_endpoints,908
-rtmr_lane,exceptions,20
-rtmr_lane,hold_slack_ns,0.00498
+rtmr_lane,excepted_endpoints,9063
+rtmr_lane,exceptions,21
+rtmr_lane,hold_slack_ns,0.006408
 rtmr_lane,max_delays_ns,1.3
 rtmr_lane,period_ns,0.8888
-rtmr_lane,power_mw,10.3672
-rtmr_lane,setup_slack_ns,0.027135
+rtmr_lane,power_mw,9.96763
+rtmr_lane,setup_slack_ns,0.030784
 rtmr_lane,synth_cells,15759
 rtmr_lane,timed_endpoints,33390
-rtmr_lane,wire_length_um,134815
+rtmr_lane,wire_length_um,130348
 rtmr_top,bench_lane_skew_ns,0
 rtmr_top,bench_latency_32g_ns,28.62
 rtmr_top,bench_latency_ns,27.69
 rtmr_top,bench_tx_word_rate_pct,100
-rtmr_top,cell_area_um2,4212.37
+rtmr_top,cell_area_um2,2564.33
 rtmr_top,core_area_um2,92296.8
 rtmr_top,die_area_um2,92351.5
-rtmr_top,excepted_endpoints,1478
-rtmr_top,exceptions,20
-rtmr_top,hold_slack_ns,0.008106
+rtmr_top,excepted_endpoints,4697
+rtmr_top,exceptions,21
+rtmr_top,hold_slack_ns,0.006821
 rtmr_top,max_delays_ns,0.8
 rtmr_top,period_ns,0.8888
-rtmr_top,power_mw,207.742
-rtmr_top,setup_slack_ns,0.054713
-rtmr_top,synth_cells,11211
-rtmr_top,timed_endpoints,22094
-rtmr_top,wire_length_um,620983
-rtmr_top_eco,bench_lane_skew_ns,0
-rtmr_top_eco,bench_latency_32g_ns,28.62
-rtmr_top_eco,bench_latency_ns,27.69
-rtmr_top_eco,bench_tx_word_rate_pct,100
-rtmr_top_eco,cell_area_um2,4217.02
-rtmr_top_eco,core_area_um2,92296.8
-rtmr_top_eco,die_area_um2,92351.5
-rtmr_top_eco,excepted_endpoints,1482
-rtmr_top_eco,exceptions,20
-rtmr_top_eco,hold_slack_ns,0.008118
-rtmr_top_eco,max_delays_ns,0.8
-rtmr_top_eco,period_ns,0.8888
-rtmr_top_eco,power_mw,207.75
-rtmr_top_eco,setup_slack_ns,0.053582
-rtmr_top_eco,synth_cells,11173
-rtmr_top_eco,timed_endpoints,22110
-rtmr_top_eco,wire_length_um,622035
+rtmr_top,power_mw,203.44
+rtmr_top,setup_slack_ns,0.051144
+rtmr_top,synth_cells,11208
+rtmr_top,timed_endpoints,22046
+rtmr_top,wire_length_um,536334
