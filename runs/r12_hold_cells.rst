@@ -1,7 +1,7 @@
 R12: removing the added cells at their causes
 =============================================
 
-Ten development runs of both levels, from release 1.2's RTL, took the causes of R11 one at a
+Eleven development runs, from release 1.2's RTL, took the causes of R11 one at a
 time. Each run rebuilt the lane and the top from the stage that changed (a level takes 3 to 4
 minutes to GDS on 8 threads), and was judged by sign-off's slack, electrical, clock and placement
 checks (``--only``) and by ``make classify-cells``. Figures are delay cells at the end of each
@@ -76,6 +76,13 @@ run; slacks are sign-off's worst over every mode and corner.
      - 1,288
      - both levels pass slack, electrical, crossings and placement; the lane passes exceptions,
        constrained and sdc; lane 4,152.3 um2, top 2,564.3 um2
+   * - D11
+     - after the last hold repair, each SLVT cell outside the clock trees takes its LVT twin
+       while its worst setup slack stays over 25 ps (lane only, after R13)
+     - 1,534
+     - n/a
+     - 217 of 220 cells swapped; SLVT share 4.24% against R13's 5.36%; the flow's own final
+       setup +27.9 ps; sign-off not run, and not in release 1.2
 
 What each change did
 --------------------
@@ -120,6 +127,10 @@ while scan_en is 1, which is shift mode alone, so the functional constraints now
 check (D10), with the equivalence proofs at scan_en 0 as the proof that no SI reaches a
 register's next state. Shift mode still times every chain, and the lane's timing views keep the
 scan inputs' hold for the top.
+
+SLVT. R13 found the lane's SLVT share at 5.36%, over release 1.1's 4.59%: the delay cells that
+left were RVT, and setup repair had left about 200 logic cells in SLVT. D11 swapped those back to
+LVT where setup allowed and read 4.24%, too late for release 1.2 (``signoff/pending``).
 
 What stays
 ----------
