@@ -155,6 +155,33 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - SIGNOFF PASS at all three; every own script passes on both top layouts
+   * - R11
+     - both
+     - classification of the cells that layout added to R10's lane and ECO top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 2,617 and top 9,961 delay cells; 7,776 of the top's called for by no check
+   * - R12
+     - both
+     - eleven development runs to GDS (D1 to D11), judged by sign-off's timing checks
+     - lane +39 to +46, top +43 to +117
+     - 0
+     - lane +5 to +8, top -6 to +8
+     - 0
+     - 0
+     - delay cells lane 1,120 to 1,989, top 953 to 3,501
+   * - R13
+     - both
+     - clean ``make signoff --record``, commit ``c668025``: release 1.2
+     - lane +31, top +51
+     - 0
+     - lane +6, top +7
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes; lane 4,152 and top 2,564 um2 of cells
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
