@@ -97,7 +97,8 @@ and every lane adds the same internal tree. The insertion budget from the notch 
 shared as at most 300 ps for the trunk and 250 ps for a lane's tree, and the skew across lanes
 may be at most 100 ps. Each recovered clock has its own tree inside its lane, at most 350 ps from
 the lane pin with at most 80 ps of skew. SRAM clock pins hang on the column's register tree, not
-on a separate macro tree, so the SRAMs and the trace registers that feed them see one clock.
+on a separate macro tree, so the SRAMs and the trace registers that feed them see one clock. Each
+SRAM takes the earliest leaf within 40 um of its clock pin, since its inputs need 50 ps of hold.
 
 The lane's trees of run R02, at SS with 5% OCV:
 
