@@ -9,10 +9,12 @@ on its east edge. This page gives what the chip needs to place, connect, power a
 block. The behaviour behind the ports is in :doc:`specification` and every port and register is
 in :doc:`interface`.
 
-Figures marked R09 come from the clean sign-off of commit ``a7a7cbf``, recorded in ``runs/``, in
-which both levels passed. That is release 1.0's layout. Release 1.2 lays both levels out again
-(see `Views`_), and no figure of its layout exists yet: every R09 figure on this page is release
-1.0's until it is measured again. What remains open is listed at the end of this page.
+The block as handed over is release 1.2 (see `Views`_). Figures marked R13 come from run R13, a
+clean ``make signoff`` of commit ``c668025`` from a fresh checkout, which built both levels of
+release 1.2 to GDS and ran their sign-off and the project's own checks. Both levels passed their
+whole sign-off, and every one of the project's own checks passed. Figures of releases 1.0 and 1.1
+appear only where the page compares releases, and are marked as such. What remains open is
+listed at the end of this page.
 
 Outline
 -------
@@ -25,7 +27,7 @@ and test pins sit on its upper edge.
    :header-rows: 1
    :widths: 50 50
 
-   * - item (R09)
+   * - item (R13)
      - value
    * - die, bounding box
      - 608.256 x 151.830 um, 92,352 um2
@@ -70,7 +72,7 @@ Pins
 ----
 
 Every pin of the block is on one of four edges. The west edge has none. Exact pin positions are
-those of the top's final DEF.
+those of the top's final DEF of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +120,26 @@ those of the top's final DEF.
 
 Each lane has 170 pins on each PHY edge (138 PHY pins and 32 scan pins) within its 47.25 um. The
 north edge carries 1,384 pins, the south edge 1,360, the east edge 115 and the notch 7.
+
+R13's top keeps every PHY pin, every lane scan pin, the column's scan inputs and the notch pins
+where release 1.0 had them. Two groups moved along their edges, within the ranges above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pins
+     - moved
+     - largest move against release 1.0
+   * - AHB-Lite, east edge
+     - 74 of 115
+     - 11.04 um (``hrdata[27]``)
+   * - column's ``scan_out[267:256]``, north edge
+     - 12 of 12
+     - 1.344 um (``scan_out[265]``)
+
+A chip floorplan that took its pin positions from release 1.0 must take these again from release
+1.2's DEF.
 
 The notch pins are 0.024 x 0.288 um shapes on M5. They start 0.144 um above the notch's edge, an
 end-of-line space, because the router takes the notch for an obstruction. A chip wire reaches
@@ -190,21 +212,21 @@ and counts, so any phase works, even one that differs from one reset to the next
    :header-rows: 1
    :widths: 30 20 20 30
 
-   * - figure (R09)
+   * - figure (R13)
      - ``core_clk``
      - ``tx_clk``
      - limit
    * - insertion from the notch pin to the registers, worst
-     - 392.1 ps
-     - 318.6 ps
+     - 393.0 ps
+     - 336.5 ps
      - 600 ps
    * - skew across the partitions, every sink (lanes, column, SRAMs)
-     - 86.3 ps
-     - 29.0 ps
+     - 76.3 ps
+     - 36.9 ps
      - 100 ps
    * - skew within the column
-     - 58.9 ps
-     - 7.2 ps
+     - 44.9 ps
+     - 16.8 ps
      - 80 ps
 
 Recovered clocks
@@ -221,14 +243,14 @@ lanes keep forwarding.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (R09)
+   * - figure (R13)
      - value
      - limit
    * - insertion from the lane pin, worst of all recovered clocks
-     - 182.2 ps
+     - 153.9 ps
      - 350 ps
    * - skew of any clock within a lane, worst
-     - 39.2 ps
+     - 50.9 ps
      - 80 ps
 
 Resets
@@ -296,8 +318,8 @@ the only flops left out. No capture mode is constrained.
      - 268: 32 in each lane (``scan_in[32N+31:32N]`` for lane N) and 12 in the column
        (``scan_in[267:256]``)
    * - length
-     - at most 300 flops, listed for each chain in ``scan_chains.txt`` of each level's layout
-       build
+     - at most 300 flops (78 to 299 in R13), listed for each chain in ``scan_chains.txt`` of
+       each level's layout build
    * - shift clock
      - ``test_clk``, 100 MHz, at the notch
    * - ``test_mode``
@@ -311,7 +333,7 @@ the only flops left out. No capture mode is constrained.
        directly
    * - tester budget
      - input and output delay 4 ns (40% of the test period) on every port
-   * - shift through every chain (R09)
+   * - shift through every chain (R13)
      - 268 of 268 chains through the top, 32 of 32 through the lane
 
 Power
@@ -355,20 +377,20 @@ ideal sources at the bump sites, so the package and the chip's own bump network 
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (R09)
+   * - static IR drop (R13)
      - measured
      - limit
      - state
    * - lane, inside its own rails
-     - 0.50%
+     - 0.36% VDD, 0.32% VSS
      - 1%
      - met
    * - top, VDD
-     - 1.34% (estimate: abstract SRAM model)
+     - 1.29% (estimate: abstract SRAM model)
      - 2%
      - met
    * - top, VSS
-     - 1.14% (estimate: abstract SRAM model)
+     - 1.10% (estimate: abstract SRAM model)
      - 2%
      - met
 
@@ -410,7 +432,8 @@ Case analysis sets the mode. In ``func``, ``test_mode``, ``scan_en`` and ``test_
 a 5% derate each way, and the SRAMs, which have a typical view only, get 10%.
 
 Each exception below covers only the clock pairs that have crossings at that level. No clock
-groups, multicycle paths or false paths inside one clock are used.
+groups or multicycle paths are used. The only false path inside one clock is the hold check on
+the scan flops' ``SI`` inputs in the last row, which release 1.2 adds.
 
 .. list-table::
    :header-rows: 1
@@ -444,32 +467,41 @@ groups, multicycle paths or false paths inside one clock are used.
        on its D input; the top's bound on a lane's scan output counts from the top's clock pin,
        so the lane keeps 800 ps less the top's trunk (up to 190 ps) and its buffers to the port
        (up to 95 ps)
+   * - top, lane
+     - to the ``SI`` pin of every scan flop: ``set_false_path -hold``
+     - a scan flop takes ``SI`` only while ``scan_en`` is 1, so the chains' paths from flop to flop
+       are timed in shift mode alone. The equivalence checks hold ``scan_en`` at 0 and find every
+       register's next state equal to the RTL's, which shows that no ``SI`` reaches one.
 
 The lane's views are written from one set of constraints for both modes, with ``test_mode`` free.
 ``constraints/rtmr_lane.views.sdc`` therefore disables the test bypass of the lane's reset
-synchronizers, a path that exists only in test mode.
+synchronizers, a path that exists only in test mode. The timing views of both levels leave out
+the scan exceptions, the one on ``SI`` included, so a model keeps the hold arcs that shift mode
+checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - worst slack (R09)
+   * - worst slack (R13)
      - lane
      - top
      - flat
    * - setup, SS with 5% OCV
-     - +27.1 ps
-     - +54.7 ps
-     - +27.8 ps
-   * - hold, SS and FF
-     - +5.0 ps
-     - +8.1 ps
-     - +8.0 ps
+     - +30.8 ps
+     - +51.1 ps
+     - +39.4 ps
+   * - hold, SS, TT and FF
+     - +6.4 ps
+     - +6.8 ps
+     - +9.1 ps
 
-The lane and top figures are the sign-off's, over both modes and every corner. The flat figures
-are the project's own timing across both levels, with setup at SS in functional mode and hold at
-FF in both modes. The top's slacks include the paths to and from the SRAMs, so they too are
-estimates that rest on the abstract SRAM model.
+The lane and top figures are the sign-off's, over both modes at SS, TT and FF. The flat figures
+are the project's own timing across both levels in the same modes and corners, with the worst
+setup at SS in functional mode and the worst hold at FF. The top's slacks include the paths to and
+from the SRAMs, so they too are estimates that rest on the abstract SRAM model. In R13 the
+closest setup path of the top, and of flat timing, ends at an SRAM's write data
+(``u_trace.timestamp[0]`` to ``u_sram_11``).
 
 Trace SRAMs
 -----------
@@ -537,12 +569,12 @@ No ECO layout goes over.
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and release 1.2 has the same ports. The outline and pin tables
-above are those of release 1.0's layout (R09), which the 1.2 layout, not built yet, has still to
-confirm. The variable ``HANDOFF_TOP`` names the top's routed layout
-(``build/flow/rtmr_top`` by default); another layout needs its own sign-off report in
-``handoff_signoff_rtmr_top``. The hand-off of an earlier release is written from that release's
-commit.
+Release 1.1 changed no port, and release 1.2 has the same ports. R13's top has the outline and the
+lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_ moved.
+
+The variable ``HANDOFF_TOP`` names the top's routed layout (``build/flow/rtmr_top`` by default).
+Another layout needs its own sign-off report in ``handoff_signoff_rtmr_top``. The hand-off of an
+earlier release is written from that release's commit.
 
 Each timing view is written in a session of its own for its corner, from the routed database and
 its extracted parasitics, and from constraints without driving cells.
@@ -594,40 +626,55 @@ hand-off does not read them.
 The model check times each view in a session of its own, per mode and corner, and compares the
 paths that a model stands for with the netlist and parasitics behind it: the top with the lane's
 models against flat timing of every level, and each level's model against its own netlist at its
-ports. The 1.2 hand-off has not run yet, since its layouts are not built. The figures below are
-those of the earlier releases. The 1.1 hand-off run (``make handoff THREADS=4``, 30 minutes with
-the bench's build and runs) wrote all 28 files, and the check passed. The ECO layout that it read
-is byte for byte that of the clean run R10 (DEF, SPEF and GDS). Its measurements came from the
-RTL of release 1.0. The release 1.0 figures come from the ``make handoff`` of a fresh clone of
-commit ``a7a7cbf``, the design of R09.
+ports.
+
+The 1.2 hand-off, ``make handoff`` on the layouts of R13, took 11 minutes. It wrote the views of
+both levels, the Gray-bus report and the measurements, but its model check failed, so it stopped
+before ``manifest.sha256``. Two of the 72 comparisons differ by more than 5 ps: the register
+paths into the lanes at setup in functional mode, at SS and at TT. There the top with the lane's
+model reads 5.5 ps less slack than flat timing (175.8 against 181.3 ps at SS). The model is
+therefore pessimistic on these paths, by 0.5 ps more than the check allows.
+
+The earlier releases are given for comparison. The 1.1 hand-off run (``make handoff THREADS=4``,
+30 minutes with the bench's build and runs) wrote all 28 files, and the check passed. The ECO
+layout that it read is byte for byte that of the clean run R10 (DEF, SPEF and GDS). Its
+measurements came from the RTL of release 1.0. The release 1.0 figures come from the
+``make handoff`` of a fresh clone of commit ``a7a7cbf``, the design of R09.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 31 23 23 23
 
    * - model check
+     - 1.2 hand-off (R13 layouts)
      - 1.1 hand-off run
      - release 1.0 hand-off
    * - comparisons within 5 ps
+     - 70 of 72 (failed)
      - 72 of 72
      - 72 of 72
    * - largest difference
+     - 5.5 ps (top, func, SS and TT, into the lanes, setup)
      - 2.7 ps (top, shift, SS, to the outputs)
      - 2.7 ps
    * - top's sign-off slacks in the report
+     - setup +51.1 ps, hold +6.8 ps (R13)
      - not checked, since the ECO layout had no sign-off report
      - setup +54.7 ps, hold +8.1 ps (R09)
 
 Reset and crossing bounds into a lane are not compared: they leave out the clock latency that the
 lane's model counts into its arcs, so the model reads them up to about 130 ps better than flat
-timing does (func, SS, in the 1.1 hand-off run as in 1.0: +236.5 against +107.1 ps). Only the
-project's flat timing checks those paths; use the netlists and SPEF, not the lane's model, for
-them.
+timing does. At SS in functional mode the closest of these paths reads +147.5 ps in the model
+against +59.1 ps in flat timing in the 1.2 hand-off (R13), from ``core_rst_n`` to
+``u_lane_7/u_core_reset_in_us_rx``, and +236.5 against +107.1 ps in the 1.1 and 1.0 hand-offs.
+Only the project's flat timing checks those paths, so use the netlists and SPEF, not the lane's
+model, for them.
 
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels pass their whole sign-off, with nothing open (R09).
-Release 1.2's layouts, sign-off and hand-off have not run yet.
+``signoff/pending`` is empty: both levels of release 1.2 pass their whole sign-off, with nothing
+open (R13). The 1.2 hand-off is not complete, because its timing model check failed on two
+comparisons by 0.5 ps over the limit and ``make handoff`` wrote no manifest (see `Views`_).
 The weaknesses that remain are listed in :doc:`verification` (mutants that no sequence at the
 ports and registers can tell apart) and in the run records.
