@@ -673,8 +673,10 @@ model, for them.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels of release 1.2 pass their whole sign-off, with nothing
-open (R13). The 1.2 hand-off is not complete, because its timing model check failed on two
-comparisons by 0.5 ps over the limit and ``make handoff`` wrote no manifest (see `Views`_).
+Both levels of release 1.2 pass their whole sign-off (R13). ``signoff/pending`` lists two of the
+project's own items: the lane's SLVT share, 5.36% against release 1.1's 4.59% (within the
+specification's 25%), and the hand-off, which is not complete because its timing model check
+failed on two comparisons by 0.5 ps over the limit and ``make handoff`` wrote no manifest (see
+`Views`_).
 The weaknesses that remain are listed in :doc:`verification` (mutants that no sequence at the
 ports and registers can tell apart) and in the run records.
