@@ -44,6 +44,38 @@ at the top. The own scripts' lines::
     PASS  rtmr_lane: 1036 of 19315 cells SLVT (5.36%), at most 25%
     PASS  rtmr_top: 734 of 19532 cells SLVT (3.76%), at most 25%
 
+The release runs followed on R13's build, each a whole run in the project's checkout after the
+record, the lane's while R13's own scripts ran and the top's after them:
+
+::
+
+    SIGNOFF PASS rtmr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+RELEASE_TOP_LINE
+
+The flow's own checks, each on its bad input (``make check-cases`` on R13's build), all failed as
+they must, the new delay-cell check among them::
+
+    check-cases: delay_cells failed: FAIL  rtmr_lane: 1534 delay cells, at most 100
+
+``make handoff`` on R13's build (10 minutes) wrote every view of both levels, the Gray-bus report,
+the bench's measurements on ``rtl/`` (27.69 ns, 28.62 ns at 32 GT/s, 100.00% word rate, 0.000 ns
+of skew) and a model report that repeats each level's sign-off slacks. Its timing model check
+passed 22 of 24 comparisons and failed two by 0.5 ps over the 5 ps bound::
+
+    FAIL  func slow into the lanes, setup: model 175.8 ps, reference 181.3 ps, difference -5.5, at most 5
+    FAIL  func typical into the lanes, setup: model 410.9 ps, reference 416.4 ps, difference -5.5, at most 5
+
+The model is pessimistic there: the path runs from ``cfg_eq[24]`` into lane 7's ``cfg_eq[2]``,
+whose port buffer (a BUFx2 since release 1.2) drives a long wire to its register (81 ps at SS),
+and the lane's timing arc at that pin is 5.5 ps more pessimistic than the flat path; why the arc
+reads more was not found in this release. The hand-off
+wrote no manifest and stands in ``signoff/pending``.
+
+CI (``.ci/run`` on a fresh clone of ``0340199`` with no ``HOME``) passed in 14 minutes beside the
+top's release run, with the top's bench, coverage and mutants on ``rtl/`` again; its three parts
+now run side by side. A run before the pending list's keys were mended stopped at once: the
+sign-off refuses a row under a configuration's name that names none of its checks.
+
 Two earlier clean runs of the same flow did not finish. The first (commit ``4aeebaa``) failed the
 lane's crossing check, because a chain ended on a synchronizer's first stage that the stitch did
 not see behind an inverter (review row H9); the floorplan and scan check, fixed, fails on that
@@ -185,3 +217,5 @@ What is missed or not checked
   rest are held by the last repair's 8 to 10 ps margins (R12).
 - No check bounds crosstalk, now that the router no longer buffers against it.
 - The bench does not tell a timestamp one or two cycles off (verification plan).
+- The hand-off's timing model check fails two of 24 comparisons by 0.5 ps (above), so the 1.2
+  hand-off has no manifest.
