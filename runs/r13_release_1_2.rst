@@ -50,7 +50,7 @@ record, the lane's while R13's own scripts ran and the top's after them:
 ::
 
     SIGNOFF PASS rtmr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-RELEASE_TOP_LINE
+    SIGNOFF PASS rtmr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The flow's own checks, each on its bad input (``make check-cases`` on R13's build), all failed as
 they must, the new delay-cell check among them::
