@@ -50,6 +50,13 @@ foreach {third index} $thirds {
     puts "Thirds: [dict size $members] cells fenced in the $third third"
 }
 
+# Port buffer bands, kept free through placement (removed where the port buffers go in)
+if {[info exists port_buffer_band]} {
+    set bands [port_band_boxes $port_buffer_band]
+    foreach box $bands { odb::dbBlockage_create $block {*}$box }
+    puts "Port buffer bands: [llength $bands] boxes of $port_buffer_band um"
+}
+
 set_routing_layers -signal $bottom_layer-$top_layer
 global_placement -timing_driven -routability_driven -density $placement_density
 

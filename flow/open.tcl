@@ -99,3 +99,96 @@ proc register_arrivals {name} {
     list [llength $arrivals] [tcl::mathfunc::min {*}$lows] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
         [tcl::mathfunc::max {*}$highs]
 }
+
+# Port buffer bands
+# Strips of the core, width um deep, along each edge that holds signal pins, over the pins' extent
+# and a micron beyond, cut into one box a row around the fixed cells (end caps and taps), as
+# {xMin yMin xMax yMax} in database units. They stay free of cells until the port buffers are
+# inserted, so that each buffer finds a site at its pin and the port's own wire stays a short stub.
+proc port_band_boxes {width} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set depth [expr {round($width * $dbu)}]
+    set reach $dbu
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x <= [$core xMin]} {
+                    set edge left
+                    set along $y
+                } elseif {$x >= [$core xMax]} {
+                    set edge right
+                    set along $y
+                } elseif {$y <= [$core yMin]} {
+                    set edge bottom
+                    set along $x
+                } elseif {$y >= [$core yMax]} {
+                    set edge top
+                    set along $x
+                } else {
+                    continue
+                }
+                if {[dict exists $spans $edge]} {
+                    lassign [dict get $spans $edge] low high
+                    dict set spans $edge [list [expr {min($low, $along)}] [expr {max($high, $along)}]]
+                } else {
+                    dict set spans $edge [list $along $along]
+                }
+            }
+        }
+    }
+    set strips {}
+    foreach edge {left right bottom top} {
+        if {![dict exists $spans $edge]} continue
+        lassign [dict get $spans $edge] low high
+        if {$edge in {left right}} {
+            set low [expr {max([$core yMin], $low - $reach)}]
+            set high [expr {min([$core yMax], $high + $reach)}]
+            set x [expr {$edge eq "left" ? [$core xMin] : [$core xMax] - $depth}]
+            lappend strips [list $x $low [expr {$x + $depth}] $high]
+        } else {
+            set low [expr {max([$core xMin], $low - $reach)}]
+            set high [expr {min([$core xMax], $high + $reach)}]
+            set y [expr {$edge eq "bottom" ? [$core yMin] : [$core yMax] - $depth}]
+            lappend strips [list $low $y $high [expr {$y + $depth}]]
+        }
+    }
+
+    # Fixed cells by row
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set boxes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_low [$box yMin]
+        set row_high [$box yMax]
+        foreach strip $strips {
+            lassign $strip x1 y1 x2 y2
+            if {$row_low < $y1 || $row_high > $y2} continue
+            set x1 [expr {max($x1, [$box xMin])}]
+            set x2 [expr {min($x2, [$box xMax])}]
+            set cuts {}
+            foreach cell $fixed {
+                lassign $cell cx1 cy1 cx2 cy2
+                if {$cy2 <= $row_low || $cy1 >= $row_high || $cx2 <= $x1 || $cx1 >= $x2} continue
+                lappend cuts [list $cx1 $cx2]
+            }
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut cx1 cx2
+                if {$cx1 > $x1} { lappend boxes [list $x1 $row_low $cx1 $row_high] }
+                set x1 [expr {max($x1, $cx2)}]
+            }
+            if {$x2 > $x1} { lappend boxes [list $x1 $row_low $x2 $row_high] }
+        }
+    }
+    return $boxes
+}

@@ -5,8 +5,77 @@ set_routing_layers -signal $bottom_layer-$top_layer
 estimate_parasitics -placement
 
 # Every switching port meets a buffer, not logic or a block's pin, so that its load and drive
-# stay those of the budget. Clock ports get theirs with the tree.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+# stay those of the budget. Clock ports get theirs with the tree. The port buffer bands, kept free
+# through placement, open for them first, so that each buffer lands next to its pin. Outputs may
+# take a cell of their own.
+if {[info exists port_buffer_band]} {
+    set bands [port_band_boxes $port_buffer_band]
+    set opened 0
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $bands} {
+            odb::dbBlockage_destroy $blockage
+            incr opened
+        }
+    }
+    if {$opened != [llength $bands]} { error "port buffer bands: $opened of [llength $bands] found" }
+}
+if {[info exists output_buffer_cell]} {
+    buffer_ports -inputs -buffer_cell $port_buffer_cell
+    buffer_ports -outputs -buffer_cell $output_buffer_cell
+} else {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
+
+# A fenced region is closed to cells outside its group, so a port buffer whose pin stands on the
+# region's stretch of the edge joins it. Left out, the lane's middle third pushed those buffers
+# to its ends, up to 34 um from their pins (R13).
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return NULL }
+    set inst [[lindex $iterms 0] getInst]
+    set masters [list $::port_buffer_cell]
+    if {[info exists ::output_buffer_cell]} { lappend masters $::output_buffer_cell }
+    expr {[[$inst getMaster] getName] in $masters ? $inst : "NULL"}
+}
+set joined 0
+foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set inst [port_buffer $bterm]
+        if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} continue
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach boundary [$region getBoundaries] {
+            if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+}
+puts "Port buffers: $joined joined the fenced regions of their pins"
+
+# The output buffers keep their cell, since the repair sizes them for the port's budget load (a
+# BUFx2 for 4 fF), while at the top each drives a wire to the column.
+if {[info exists output_buffer_cell]} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $output_buffer_cell} continue
+        [$driver getInst] setDoNotTouch 1
+        incr kept
+    }
+    puts "Port buffers: $kept output buffers kept as $output_buffer_cell"
+}
 repair_design
 repair_timing -setup
 detailed_placement

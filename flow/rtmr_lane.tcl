@@ -47,6 +47,15 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Ports get a regular-Vt BUFx2, since the repair's own choice is the smallest buffer of the
 # fastest flavour.
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# Outputs drive the top's wires to the column. Behind a BUFx2, up to 80 ps long, the lane's timing
+# model, which takes the top's wire for one lumped load, read paths out of the lanes up to 5.7 ps
+# slower than flat timing; behind a BUFx4 at most 4.0 (development runs of R14).
+set output_buffer_cell BUFx4_ASAP7_75t_R
+# A band this deep (um) along each edge with pins stays free of cells through placement and takes
+# the port buffers. Without it the edges filled up, a tenth of the port buffers stood 20 to 34 um
+# from their pins, and the router took some port wires 60 um round (R13), which the lane's timing
+# model counts as a lumped load at its pin.
+set port_buffer_band 1.08
 set reset_sync_flops {u_*_reset_sync.*}
 
 # Placement
