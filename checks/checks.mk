@@ -20,6 +20,9 @@ SLVT_PCT = 25
 # the top
 DELAY_CELLS_rtmr_lane = 1744
 DELAY_CELLS_rtmr_top = 4000
+# and no larger SLVT share than release 1.1's (R10), under the specification's 25%
+SLVT_PCT_rtmr_lane = 4.59
+SLVT_PCT_rtmr_top = 15.87
 
 # Designs under check
 # The routed databases with their netlists and extracted parasitics, or earlier checkpoints by
@@ -105,7 +108,7 @@ gray-buses-%:
 	$(call run_check,checks/gray_buses.tcl,$(CHECKS_OUT)/$*/gray_buses.log,\
 		$(call level_files,$*) IN_DB=$(DB).odb SPEF="$($*_PARASITICS)" $(gray_limits))
 
-slvt_limits = SLVT_CELLS='*_ASAP7_75t_SL' SLVT_PCT=$(SLVT_PCT)
+slvt_limits = SLVT_CELLS='*_ASAP7_75t_SL'
 check-slvt:
 	@failed=0; \
 	$(CHECKS_MAKE) slvt-rtmr_lane DB=$(LANE_FINAL) || failed=1; \
@@ -113,7 +116,7 @@ check-slvt:
 	exit $$failed
 slvt-%:
 	$(call run_check,checks/slvt.tcl,$(CHECKS_OUT)/$*/slvt.log,\
-		$(call level_files,$*) IN_DB=$(DB).odb $(slvt_limits))
+		$(call level_files,$*) IN_DB=$(DB).odb $(slvt_limits) SLVT_PCT=$(SLVT_PCT_$*))
 
 # Delay cells of each level, from the classification of the cells that layout added
 check-delay-cells: classify-cells
@@ -188,7 +191,7 @@ check-cases: parasitics-estimate
 		$(gray_limits) CASE=tests/cases/slow_gray_bit.tcl $(CHECK_LAYOUT) checks/gray_buses.tcl,\
 		$(CASES_OUT)/gray_buses.log,^FAIL +u_dn_buffer.write_gray)
 	$(call expect_case_failure,slvt,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_FINAL).odb \
-		$(slvt_limits) CASE=tests/cases/slvt_swap.tcl $(CHECK_LAYOUT) checks/slvt.tcl,\
+		$(slvt_limits) SLVT_PCT=$(SLVT_PCT) CASE=tests/cases/slvt_swap.tcl $(CHECK_LAYOUT) checks/slvt.tcl,\
 		$(CASES_OUT)/slvt.log,^FAIL +rtmr_lane: .* SLVT)
 	$(call expect_case_failure,scan_shift,python3 checks/scan_shift.py $(scan_lane) --libs $(slow_libs) \
 		--case tests/cases/stuck_scan_input.sv --out $(CASES_OUT)/scan_shift --timeout $(CHECK_TIMEOUT),$(CASES_OUT)/scan_shift.log,\

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 # Trees
 # Each domain's tree starts at its clock mux, so the test clock shares the trees of the
 # functional clocks behind the muxes.
-clock_tree_synthesis -max_skew $clock_skew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
+set tree_options {}
+if {[info exists clock_gate_copies] && !$clock_gate_copies} { lappend tree_options -no_gate_clones }
+clock_tree_synthesis -max_skew $clock_skew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Repair against the trees

@@ -94,6 +94,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
 set test_trunk ""
 set test_pad_buffer BUFx4_ASAP7_75t_SL
+# No copies of the clock muxes: each copy split its domain's registers into a tree of their own,
+# which took 685 leaf buffers (all SLVT) where one tree behind each mux takes about 530; the core
+# tree then ends at most 212 ps after the pin, in the 250 of the plan (development runs of R14).
+set clock_gate_copies 0
 set shift_buffer_percent 40
 set shift_hold_margin 8
 set reset_sink_limit 16
@@ -111,3 +115,7 @@ set hold_margin 5
 # reset inputs' hold into the lane 2.5 ps lower than the lane alone.
 set route_hold_margin 8
 set route_shift_hold_margin 10
+# After the last hold repair, SLVT data cells go back to LVT where setup keeps this slack (ps),
+# which stands 10 ps over the target's 20: sign-off read the lane's setup 4 ps under the flow's
+# final timing (R13), and the flow's own figure is at the slow corner alone.
+set vt_recovery_slack 30
