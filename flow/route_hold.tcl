@@ -33,8 +33,10 @@ set_propagated_clock [all_clocks]
 read_parasitics $out/13_hold.spef
 repair_hold -hold_margin $route_shift_hold_margin {*}$routed_repair_options
 
-# A delay cell that took a long wire can break the slew limit at the slow corner.
-read_checked_sdc $::env(SDC)
+# A delay cell that took a long wire can break the slew limit at the slow corner. The functional
+# constraints come back as a mode of their own, since read into the shift mode they would be
+# timed together with it.
+read_checked_sdc $::env(SDC) -mode [mode_of $::env(SDC)]
 set_propagated_clock [all_clocks]
 read_parasitics $out/13_hold.spef
 repair_design
