@@ -57,7 +57,7 @@ help:
 	@echo "make equivalence-lane     the last placed lane netlist against the RTL"
 	@echo "make lane-image           a picture of the routed lane"
 	@echo "make bump-sources         the top's bump sources in its sign-off configuration"
-	@echo "make ci-flow              the lane through global placement, equivalence, early checks, floorplan check"
+	@echo "make ci-flow              the lane through detailed placement, equivalence, early checks, floorplan check"
 	@echo "make check-faults         the flow's own checks, each on a bad input that it must stop"
 	@echo "make check-faults-top     the same for the top's floorplan check"
 
@@ -121,21 +121,23 @@ equivalence-lane: $(LANE)/7_repair.odb
 	$(call prove_equal,rtmr_lane,$(LANE)/7_repair.v,$(LANE)/synth/stages,$(rtmr_lane_RTL),$(rtmr_lane_LIBS),core_clk tx_clk us_rx_clk ds_rx_clk test_clk)
 
 # Continuous integration
-# The lane goes through global placement and its scan stitch, where the flow's own checks stop it
-# on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply. Its netlist is then proved equal to the RTL, both levels get sign-off's
-# early checks (the top on its synthesized netlist, with views of this lane), and the placed lane
-# is held to its floorplan and scan targets.
+# The lane goes through global placement, its scan stitch and detailed placement, where the flow's
+# own checks stop it on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply. Its stitched netlist is then proved equal to the RTL, both
+# levels get sign-off's early checks (the top on its synthesized netlist, with views of this
+# lane), and the legalized lane is held to its floorplan and scan targets: the keep-outs bind
+# legal cells only, so the globally placed lane, with cells across the port bands, is one of the
+# bad inputs that the check must stop.
 CI_VIEWS = $(LANE)/global_views
 # The equivalence runs in a make of its own, so that its work folder is named after build/flow
 # exists; in a fresh checkout this make expands its recipe before that.
 ci-flow:
-	@$(MAKE) --no-print-directory $(LANE)/5_stitch.odb
+	@$(MAKE) --no-print-directory $(LANE)/6_place.odb
 	@$(MAKE) --no-print-directory ci-equivalence
 	@$(MAKE) --no-print-directory LANE_VIEWS=$(CI_VIEWS) LANE_VIEWS_FROM=5_stitch lane-views top-synth
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
-	@$(call check_floorplan,rtmr_lane,5_stitch)
+	@$(call check_floorplan,rtmr_lane,6_place)
 	@$(MAKE) --no-print-directory check-faults
 
 .PHONY: ci-equivalence
@@ -158,7 +160,7 @@ define expect_failure
 	    echo "check-faults: $(1) stopped: $$(grep -m1 '$(5)' $(FAULTS)/$(1).log)"; \
 	fi
 endef
-check-faults: $(LANE)/2_floorplan.odb $(LANE)/5_stitch.odb
+check-faults: $(LANE)/2_floorplan.odb $(LANE)/5_stitch.odb $(LANE)/6_place.odb
 	@mkdir -p $(FAULTS)
 	@LEVEL=rtmr_lane OUT=$(FAULTS) SDC=constraints/rtmr_lane.func.sdc OTHER_SDC=constraints/rtmr_lane.shift.sdc \
 	    LEFS="$(rtmr_lane_LEFS)" LIBS="$(rtmr_lane_LIBS)" IN_DB=$(LANE)/2_floorplan.odb \
@@ -167,7 +169,8 @@ check-faults: $(LANE)/2_floorplan.odb $(LANE)/5_stitch.odb
 	$(call expect_failure,unconstrained_output,flow/check_case.tcl,2_floorplan,SDC=tests/cases/unconstrained_output.sdc,endpoints: .* have no timing constraint)
 	$(call expect_failure,illegal_macro,flow/check_case.tcl,2_floorplan,CASE=tests/cases/illegal_macro.tcl,macros: u_stray_sram reaches outside the die)
 	$(call expect_failure,unconnected_supply,flow/check_case.tcl,2_floorplan,CASE=tests/cases/unconnected_supply.tcl,supplies: VDD is not in one piece)
-	$(call expect_failure,pin_off_side,flow/check_floorplan.tcl,5_stitch,CASE=tests/cases/pin_off_side.tcl,FAIL  pins on their sides)
+	$(call expect_failure,pin_off_side,flow/check_floorplan.tcl,6_place,CASE=tests/cases/pin_off_side.tcl,FAIL  pins on their sides)
+	$(call expect_failure,unlegalized_keep_out,flow/check_floorplan.tcl,5_stitch,,FAIL  no cell in .* keep-outs)
 
 # The top's own bad input: bump sources left off their straps
 check-faults-top: $(TOP)/6_place.odb
@@ -179,7 +182,7 @@ clean-flow:
 	rm -rf $(BUILD_FLOW)
 
 # Continuous integration: the sign-off's function checks with coverage and mutants of both
-# levels on rtl/, and the lane's flow through global placement with its own checks, equivalence
+# levels on rtl/, and the lane's flow through detailed placement with its own checks, equivalence
 # and early sign-off. The three parts share nothing, so they run side by side, each log kept
 # whole.
 ci:
