@@ -271,8 +271,8 @@ were written, E4 while the ECO's layout stages were.
 Release 1.2
 -----------
 
-G1 to G3 come from the review of release 1.1, and H1 to H10 were found while release 1.1's
-function was laid out again (runs R11 to R13). Each H row changes the design or its flow.
+G1 to G3 come from the review of release 1.1, and H1 to H14 were found while release 1.1's
+function was laid out again (runs R11 to R14). Each H row changes the design or its flow.
 
 .. list-table::
    :header-rows: 1
@@ -379,4 +379,40 @@ function was laid out again (runs R11 to R13). Each H row changes the design or 
        check for the top.
      - the equivalence proofs with scan_en at 0, and sign-off's exceptions and slack checks in
        R13
-
+   * - H11
+     - The lane's middle third is a fenced region, which the placer closes to cells outside its
+       group, and the port buffers joined none: the buffers of the pins on that stretch of the
+       edge were pushed to the region's ends, a tenth of all port buffers 20 to 34 um from their
+       pins, and the router took some port wires 60 um round. The lane's timing model counts a
+       port's wire as one load at its pin, so the hand-off's model check read setup into the
+       lanes 5.5 ps lower than flat timing (R13).
+     - medium
+     - Each port buffer joins the fenced region of its pin, and a band 1.08 um deep along each
+       edge with pins stays free of cells through placement and opens for the port buffers.
+     - the floorplan and scan check (no cell in the bands at placement) and the hand-off's model
+       check in R14; a development run with the band alone left the buffers where they were
+   * - H12
+     - The lane's outputs drive the top's wires to the column behind a BUFx2, up to 80 ps a
+       stage, and the lane's timing model, which takes the top's wire for one lumped load, read
+       paths out of the lanes up to 5.7 ps slower than flat timing.
+     - low
+     - The outputs get a BUFx4, which repair keeps.
+     - the hand-off's model check in R14
+   * - H13
+     - The lane's SLVT share rose over release 1.1's (5.36% against 4.59%, R13): the clock
+       trees copied each clock mux, and each copy's registers got a tree of their own, 685 leaf
+       buffers in all, every one SLVT; and setup repair left data cells in SLVT where later
+       changes gave their paths room again.
+     - low
+     - The lane's trees take no copies of the clock muxes, and after the last hold repair each
+       SLVT data cell takes its LVT twin where setup at the slow corner keeps 30 ps. The share
+       is held to release 1.1's by the SLVT check.
+     - the SLVT check (release 1.2's limits) and sign-off's slack, clocks and goals in R14
+   * - H14
+     - After the shift repair, the last hold stage read the functional constraints into the shift
+       mode, so its last repair of slew and load timed both modes at once (a probe that read the
+       constraints in that order on R13's routed lane timed its setup at -4,222 ps).
+     - low
+     - The functional constraints are read as a mode of their own there.
+     - development runs of R14 (the lane came out identical, the top's slack at its final stage
+       rose from +53.6 to +68.5 ps)

@@ -48,7 +48,10 @@ downstream PHY. The middle third holds the core-domain logic of both directions 
 equalization tracker, in a placement region of its own. Receive pins sit west of transmit pins
 on each PHY edge. The top interface, the core, transmit and test clocks, the resets and the scan
 ports sit in the middle of the east edge, which faces the column in R0. The lane routes on M1 to
-M5 only.
+M5 only. A band 1.08 um deep along each edge with pins stays free of cells through placement, 197
+keep-outs cut around the end caps and taps, and opens for the port buffers, so that each buffer
+stands next to its pin; the buffers of the east edge's pins join the middle third's region (since
+R14).
 
 Top
 ---
@@ -99,6 +102,8 @@ may be at most 100 ps. Each recovered clock has its own tree inside its lane, at
 the lane pin with at most 80 ps of skew. SRAM clock pins hang on the column's register tree, not
 on a separate macro tree, so the SRAMs and the trace registers that feed them see one clock. Each
 SRAM takes the earliest leaf within 40 um of its clock pin, since its inputs need 50 ps of hold.
+Since R14 the lane's trees take no copies of the clock muxes: one tree stands behind each mux,
+with 601 leaf buffers in R14 where copies took 685 (development run D15).
 
 The lane's trees of run R02, at SS with 5% OCV:
 

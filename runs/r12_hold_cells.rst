@@ -82,7 +82,8 @@ run; slacks are sign-off's worst over every mode and corner.
      - 1,534
      - n/a
      - 217 of 220 cells swapped; SLVT share 4.24% against R13's 5.36%; the flow's own final
-       setup +27.9 ps; sign-off not run, and not in release 1.2
+       setup +27.9 ps; sign-off not run, and not in R13's build (the final stage does it since
+       R14)
 
 What each change did
 --------------------
@@ -130,7 +131,7 @@ scan inputs' hold for the top.
 
 SLVT. R13 found the lane's SLVT share at 5.36%, over release 1.1's 4.59%: the delay cells that
 left were RVT, and setup repair had left about 200 logic cells in SLVT. D11 swapped those back to
-LVT where setup allowed and read 4.24%, too late for release 1.2 (``signoff/pending``).
+LVT where setup allowed and read 4.24%, too late for R13; R14 puts it in the flow's final stage.
 
 What stays
 ----------
