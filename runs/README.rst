@@ -182,6 +182,25 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - SIGNOFF PASS both; every own script passes; lane 4,152 and top 2,564 um2 of cells
+   * - R14
+     - both
+     - nine development runs of the lane (D12 to D20), to GDS, some with the top and the model check
+     - lane +11 to +47 (flow), +35 (sign-off, D20)
+     - 0
+     - lane +7 (sign-off, D20)
+     - 0
+     - 0
+     - lane SLVT 3.62 to 4.73%; worst model check -5.7 to -3.5 ps
+   * - R14
+     - both
+     - clean ``make signoff --record``, commit ``aba31a5``: release 1.2
+     - lane +35, top +88
+     - 0
+     - lane +7, top +7
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes; lane 4,131 and top 2,536 um2 of cells; model
+       check within 4.0 ps
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
