@@ -6,7 +6,7 @@ upright across it, four on each side of a central column, so each lane meets its
 the north edge and its downstream PHY on the south edge. The column holds the top's own logic and
 the sixteen trace SRAMs, and the PLL sits in a notch at the centre of the south edge, where the
 core and transmit clocks enter. The lane's sizing below is that of run R02, and the top's table
-that of R13, the build of release 1.2; the floorplan scripts compute the sizes from the
+that of R14, the build of release 1.2; the floorplan scripts compute the sizes from the
 synthesized netlist, so they follow the RTL until the outline was locked.
 
 Lane partition
@@ -56,14 +56,15 @@ R14).
 Top
 ---
 
-The top's floorplan as built in run R13 (the same outline since release 1.0's R09):
+The top's floorplan as built in run R14 (the same outline since release 1.0's R09, and the same
+placement of lanes and SRAMs as in R13):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - R13
+     - R14
    * - die
      - 608.256 x 151.830 um, aspect 4.01, 91,150 um2 without the notch
    * - notch
@@ -103,7 +104,8 @@ the lane pin with at most 80 ps of skew. SRAM clock pins hang on the column's re
 on a separate macro tree, so the SRAMs and the trace registers that feed them see one clock. Each
 SRAM takes the earliest leaf within 40 um of its clock pin, since its inputs need 50 ps of hold.
 Since R14 the lane's trees take no copies of the clock muxes: one tree stands behind each mux,
-with 601 leaf buffers in R14 where copies took 685 (development run D15).
+with 601 leaf buffers in R14 where copies took 685 (development run D15), as the tree builder
+counts them.
 
 The lane's trees of run R02, at SS with 5% OCV:
 

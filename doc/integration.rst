@@ -9,8 +9,8 @@ on its east edge. This page gives what the chip needs to place, connect, power a
 block. The behaviour behind the ports is in :doc:`specification` and every port and register is
 in :doc:`interface`.
 
-The block as handed over is release 1.2 (see `Views`_). Figures marked R13 come from run R13, a
-clean ``make signoff`` of commit ``c668025`` from a fresh checkout, which built both levels of
+The block as handed over is release 1.2 (see `Views`_). Figures marked R14 come from run R14, a
+clean ``make signoff`` of commit ``aba31a5`` from a fresh checkout, which built both levels of
 release 1.2 to GDS and ran their sign-off and the project's own checks. Both levels passed their
 whole sign-off, and every one of the project's own checks passed. Figures of releases 1.0 and 1.1
 appear only where the page compares releases, and are marked as such. What remains open is
@@ -27,7 +27,7 @@ and test pins sit on its upper edge.
    :header-rows: 1
    :widths: 50 50
 
-   * - item (R13)
+   * - item (R14)
      - value
    * - die, bounding box
      - 608.256 x 151.830 um, 92,352 um2
@@ -121,7 +121,7 @@ those of the top's final DEF of release 1.2.
 Each lane has 170 pins on each PHY edge (138 PHY pins and 32 scan pins) within its 47.25 um. The
 north edge carries 1,384 pins, the south edge 1,360, the east edge 115 and the notch 7.
 
-R13's top keeps every PHY pin, every lane scan pin, the column's scan inputs and the notch pins
+R14's top keeps every PHY pin, every lane scan pin, the column's scan inputs and the notch pins
 where release 1.0 had them. Two groups moved along their edges, within the ranges above:
 
 .. list-table::
@@ -212,21 +212,21 @@ and counts, so any phase works, even one that differs from one reset to the next
    :header-rows: 1
    :widths: 30 20 20 30
 
-   * - figure (R13)
+   * - figure (R14)
      - ``core_clk``
      - ``tx_clk``
      - limit
    * - insertion from the notch pin to the registers, worst
-     - 393.0 ps
-     - 336.5 ps
+     - 401.7 ps
+     - 336.3 ps
      - 600 ps
    * - skew across the partitions, every sink (lanes, column, SRAMs)
-     - 76.3 ps
-     - 36.9 ps
+     - 67.4 ps
+     - 37.6 ps
      - 100 ps
    * - skew within the column
-     - 44.9 ps
-     - 16.8 ps
+     - 47.4 ps
+     - 4.0 ps
      - 80 ps
 
 Recovered clocks
@@ -243,14 +243,14 @@ lanes keep forwarding.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (R13)
+   * - figure (R14)
      - value
      - limit
    * - insertion from the lane pin, worst of all recovered clocks
-     - 153.9 ps
+     - 197.7 ps
      - 350 ps
    * - skew of any clock within a lane, worst
-     - 50.9 ps
+     - 39.5 ps
      - 80 ps
 
 Resets
@@ -318,7 +318,7 @@ the only flops left out. No capture mode is constrained.
      - 268: 32 in each lane (``scan_in[32N+31:32N]`` for lane N) and 12 in the column
        (``scan_in[267:256]``)
    * - length
-     - at most 300 flops (78 to 299 in R13), listed for each chain in ``scan_chains.txt`` of
+     - at most 300 flops (78 to 299 in R14), listed for each chain in ``scan_chains.txt`` of
        each level's layout build
    * - shift clock
      - ``test_clk``, 100 MHz, at the notch
@@ -333,7 +333,7 @@ the only flops left out. No capture mode is constrained.
        directly
    * - tester budget
      - input and output delay 4 ns (40% of the test period) on every port
-   * - shift through every chain (R13)
+   * - shift through every chain (R14)
      - 268 of 268 chains through the top, 32 of 32 through the lane
 
 Power
@@ -377,12 +377,12 @@ ideal sources at the bump sites, so the package and the chip's own bump network 
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (R13)
+   * - static IR drop (R14)
      - measured
      - limit
      - state
    * - lane, inside its own rails
-     - 0.36% VDD, 0.32% VSS
+     - 0.44% VDD, 0.42% VSS
      - 1%
      - met
    * - top, VDD
@@ -483,25 +483,27 @@ checks.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - worst slack (R13)
+   * - worst slack (R14)
      - lane
      - top
      - flat
    * - setup, SS with 5% OCV
-     - +30.8 ps
-     - +51.1 ps
-     - +39.4 ps
+     - +34.7 ps
+     - +87.6 ps
+     - +34.9 ps
    * - hold, SS, TT and FF
-     - +6.4 ps
-     - +6.8 ps
+     - +7.4 ps
+     - +6.6 ps
      - +9.1 ps
 
 The lane and top figures are the sign-off's, over both modes at SS, TT and FF. The flat figures
 are the project's own timing across both levels in the same modes and corners, with the worst
 setup at SS in functional mode and the worst hold at FF. The top's slacks include the paths to and
-from the SRAMs, so they too are estimates that rest on the abstract SRAM model. In R13 the
-closest setup path of the top, and of flat timing, ends at an SRAM's write data
-(``u_trace.timestamp[0]`` to ``u_sram_11``).
+from the SRAMs, so they too are estimates that rest on the abstract SRAM model. In R14 the
+closest setup path of the top ends at an SRAM's write data (``u_trace.timestamp[1]`` to
+``u_sram_1``), and that of flat timing lies inside a lane (``u_up_modifier.hold_words[8][2]`` to
+``u_up_modifier.first_parity`` of lane 1, +34.9 ps; the lane's own sign-off reads +34.7 ps on
+another path).
 
 Trace SRAMs
 -----------
@@ -569,7 +571,7 @@ No ECO layout goes over.
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and release 1.2 has the same ports. R13's top has the outline and the
+Release 1.1 changed no port, and release 1.2 has the same ports. R14's top has the outline and the
 lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_ moved.
 
 The variable ``HANDOFF_TOP`` names the top's routed layout (``build/flow/rtmr_top`` by default).
@@ -628,12 +630,13 @@ paths that a model stands for with the netlist and parasitics behind it: the top
 models against flat timing of every level, and each level's model against its own netlist at its
 ports.
 
-The 1.2 hand-off, ``make handoff`` on the layouts of R13, took 11 minutes. It wrote the views of
-both levels, the Gray-bus report and the measurements, but its model check failed, so it stopped
-before ``manifest.sha256``. Two of the 72 comparisons differ by more than 5 ps: the register
-paths into the lanes at setup in functional mode, at SS and at TT. There the top with the lane's
-model reads 5.5 ps less slack than flat timing (175.8 against 181.3 ps at SS). The model is
-therefore pessimistic on these paths, by 0.5 ps more than the check allows.
+The 1.2 hand-off, ``make handoff`` on the layouts of R14, took 8 minutes. It wrote the views of
+both levels, the Gray-bus report, the measurements and the model report, whose 72 comparisons
+all lie within 4.0 ps, and then ``manifest.sha256``. The largest differences, 4.0 ps, are the
+top with the lane's model against flat timing in shift at SS, on hold into the lanes and on
+setup out of them, where the model is pessimistic. A first build of release 1.2 (R13) failed two
+comparisons by 0.5 ps: its lane's port buffers stood up to 34 um from their pins, which the
+model takes as one load at the pin; they now stand next to them (:doc:`design_review`, H11).
 
 The earlier releases are given for comparison. The 1.1 hand-off run (``make handoff THREADS=4``,
 30 minutes with the bench's build and runs) wrote all 28 files, and the check passed. The ECO
@@ -646,37 +649,34 @@ measurements came from the RTL of release 1.0. The release 1.0 figures come from
    :widths: 31 23 23 23
 
    * - model check
-     - 1.2 hand-off (R13 layouts)
+     - 1.2 hand-off (R14 layouts)
      - 1.1 hand-off run
      - release 1.0 hand-off
    * - comparisons within 5 ps
-     - 70 of 72 (failed)
+     - 72 of 72
      - 72 of 72
      - 72 of 72
    * - largest difference
-     - 5.5 ps (top, func, SS and TT, into the lanes, setup)
+     - 4.0 ps (top, shift, SS, into the lanes, hold, and out of them, setup)
      - 2.7 ps (top, shift, SS, to the outputs)
      - 2.7 ps
    * - top's sign-off slacks in the report
-     - setup +51.1 ps, hold +6.8 ps (R13)
+     - setup +87.6 ps, hold +6.6 ps (R14)
      - not checked, since the ECO layout had no sign-off report
      - setup +54.7 ps, hold +8.1 ps (R09)
 
 Reset and crossing bounds into a lane are not compared: they leave out the clock latency that the
-lane's model counts into its arcs, so the model reads them up to about 130 ps better than flat
-timing does. At SS in functional mode the closest of these paths reads +147.5 ps in the model
-against +59.1 ps in flat timing in the 1.2 hand-off (R13), from ``core_rst_n`` to
-``u_lane_7/u_core_reset_in_us_rx``, and +236.5 against +107.1 ps in the 1.1 and 1.0 hand-offs.
+lane's model counts into its arcs, so the model reads them up to about 135 ps better than flat
+timing does. At SS in functional mode the closest of these paths reads +394.6 ps in the model
+against +260.2 ps in flat timing in the 1.2 hand-off (R14), and +236.5 against +107.1 ps in the
+1.1 and 1.0 hand-offs.
 Only the project's flat timing checks those paths, so use the netlists and SPEF, not the lane's
 model, for them.
 
 Open items
 ----------
 
-Both levels of release 1.2 pass their whole sign-off (R13). ``signoff/pending`` lists two of the
-project's own items: the lane's SLVT share, 5.36% against release 1.1's 4.59% (within the
-specification's 25%), and the hand-off, which is not complete because its timing model check
-failed on two comparisons by 0.5 ps over the limit and ``make handoff`` wrote no manifest (see
-`Views`_).
+Both levels of release 1.2 pass their whole sign-off (R14) and their release runs, and
+``signoff/pending`` is empty. No check bounds crosstalk.
 The weaknesses that remain are listed in :doc:`verification` (mutants that no sequence at the
 ports and registers can tell apart) and in the run records.
