@@ -78,6 +78,14 @@ The delay cells of shift vary with the trees: D18 and D20 differ only in the out
 the shift repair found 300 and 949 scan inputs short of hold. Both stay under release 1.2's limit
 of 1,744.
 
+The RTL
+-------
+
+``rtl/``, ``tb/`` and ``model/`` are those of R13: ``git diff c668025 aba31a5 -- rtl tb model``
+prints nothing, so ``rtl/`` still equals release 1.1's patched RTL but for the timestamp register
+that R13 records, and the bench and model equal the locked ones (``lock`` passed at both levels).
+Every change of this run is in the flow and its checks.
+
 The clean run
 -------------
 
