@@ -88,7 +88,7 @@ set_false_path -hold -from $reset_inputs
 # Scan data moves only in shift mode. In functional operation the scan ports are idle, and are
 # bounded like an asynchronous port. A lane's scan outputs are the top's, whose bound counts from
 # the top's clock pins: the top's trunk reaches the lane's clock pins in up to 190 ps and its
-# buffers carry the output to the port in up to 95 ps, so the lane keeps the rest, 500 ps.
+# buffers carry the output to the port in up to 95 ps (R09), so the lane keeps the rest, 500 ps.
 set scan_out_bound 500
 set_max_delay $crossing_bound -from [get_ports scan_in*]
 set_max_delay $scan_out_bound -to [get_ports scan_out*]

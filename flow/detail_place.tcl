@@ -1,5 +1,6 @@
 # Detailed placement of the stitched scan netlist
 source $::env(FLOW)/open.tcl
+source $::env(FLOW)/spares.tcl
 
 detailed_placement
 optimize_mirroring
@@ -20,12 +21,16 @@ set report [open $out/utilization.txt w]
 puts $report [format "cell_area_um2 %.2f\ncore_area_um2 %.2f\nutilization_pct %.2f" $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
 close $report
 
-# Cells by kind, threshold flavour and clock domain
+# Cells by kind, threshold flavour and clock domain, with the spares apart
 set counts {}
 set domains {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+        continue
+    }
     set name [$master getName]
     dict incr counts cells
     if {[regexp {^(BUF|TIE|HB)} $name]} { dict incr counts buffers_and_ties }

@@ -98,6 +98,7 @@ $(call stage_rules,$(1),scan,scan_swap,2_floorplan,3_scan)
 $(call stage_rules,$(1),global,global_place,3_scan,4_global)
 $(call stage_rules,$(1),stitch,scan_stitch,4_global,5_stitch)
 $(call stage_rules,$(1),place,detail_place,5_stitch,6_place)
+$(BUILD_FLOW)/$(1)/place.key: flow/spares.tcl
 $(call stage_rules,$(1),repair,repair_timing,6_place,7_repair)
 endef
 

@@ -61,8 +61,8 @@ set reset_sync_flops {u_*_reset_sync.*}
 # Placement
 # The receive ports stay on their PHY's edge and the core logic in the middle third. The fence
 # takes the units' registers and the gates that mostly meet them (join_passes rounds, nets of at
-# most join_fanout pins), since a fence of registers alone shut their logic out and left the
-# third's edges 70% over the vertical tracks at global route.
+# most join_fanout pins), since a fence of registers alone shut their logic out and crowded the
+# third's edges at global route.
 set unit_thirds {u_dn_rx_port north u_up_rx_port south u_dn_parser middle u_up_parser middle
     u_dn_modifier middle u_up_modifier middle u_eq_tracker middle}
 set fenced_thirds {middle}
@@ -70,6 +70,35 @@ set join_passes 6
 set join_fanout 32
 set placement_density 0.65
 set report_paths 20
+
+# Spare cells
+# One island holds a change of release 1.1's size (floorplan notes), so two islands in reach hold
+# it twice over. Islands go where the registers of their domain gather.
+set spare_islands {us_rx_clk u_us_rx_clock_mux.u_select 1 ds_rx_clk u_ds_rx_clock_mux.u_select 1
+    core_clk u_core_clock_mux.u_select 2 tx_clk u_tx_clock_mux.u_select 2}
+set spare_mix {
+    sdfh SDFHx1_ASAP7_75t_R 8
+    nand2 NAND2xp33_ASAP7_75t_R 8
+    nor2 NOR2xp33_ASAP7_75t_R 8
+    aoi21 AOI21xp33_ASAP7_75t_R 5
+    oai21 OAI21xp33_ASAP7_75t_R 5
+    aoi22 AOI22xp33_ASAP7_75t_R 4
+    oai22 OAI22xp33_ASAP7_75t_R 5
+    inv INVx1_ASAP7_75t_R 10
+    xor2 XOR2xp5_ASAP7_75t_R 3
+    xnor2 XNOR2xp5_ASAP7_75t_R 2
+    oa222 OA222x2_ASAP7_75t_R 3
+    ao32 AO32x1_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 20
+    bufx4 BUFx4_ASAP7_75t_R 4
+    delay HB1xp67_ASAP7_75t_R 6
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+set spare_rows 6
+set spare_search 12.0
+set spare_search_step 1
+set spare_macro_margin 0.0
 
 # Routing
 # Cell pins are on M1, which signal wires reach only by vias. Clock wires stay on M4 and M5.
@@ -95,8 +124,9 @@ set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
 set test_trunk ""
 set test_pad_buffer BUFx4_ASAP7_75t_SL
 # No copies of the clock muxes: each copy split its domain's registers into a tree of their own,
-# which took 685 leaf buffers (all SLVT) where one tree behind each mux takes about 530; the core
-# tree then ends at most 212 ps after the pin, in the 250 of the plan (development runs of R14).
+# which took 685 leaf buffers (all SLVT, development run D15) where one tree behind each mux takes
+# 601 (R14). R14's core tree reaches its registers 159 to 227 ps after the pin on the extracted
+# routes, in the 250 of the plan, but 194 to 257 ps on the tree stage's own estimate.
 set clock_gate_copies 0
 set shift_buffer_percent 40
 set shift_hold_margin 8
@@ -110,12 +140,12 @@ set route_shift_hold 0
 set reset_ports {}
 set hold_margin 5
 # The last hold repair, on the extracted routes, aims 8 ps for the target's 5, since sign-off read
-# up to 2.4 ps less than this repair's own timing. In shift it aims 10 ps: flat timing of the top
-# counts the inputs' budget from the mean over every register, the lanes' too, which read the
-# reset inputs' hold into the lane 2.5 ps lower than the lane alone.
+# up to 2.7 ps less than this repair's own timing (R14, shift at FF). In shift it aims 10 ps: flat
+# timing of the top counts the inputs' budget from the mean over every register, the lanes' too,
+# which read the reset inputs' hold into the lane 2.5 ps lower than the lane alone (R12).
 set route_hold_margin 8
 set route_shift_hold_margin 10
 # After the last hold repair, SLVT data cells go back to LVT where setup keeps this slack (ps),
-# which stands 10 ps over the target's 20: sign-off read the lane's setup 4 ps under the flow's
-# final timing (R13), and the flow's own figure is at the slow corner alone.
+# 10 ps over the target's 20, since the flow's own figure is at the slow corner alone: sign-off
+# read the lane's setup from 4 ps under it (R13) to 2.5 ps over it (R14).
 set vt_recovery_slack 30

@@ -145,10 +145,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clocks
-# An SRAM's inputs need 50 ps of hold, and on the nearest leaf its clock came up to 40 ps after
-# the registers that drive them, which cost 640 delay cells at the fast corner. Each SRAM moves
-# to the earliest leaf within reach of its clock pin, which also gives its read data more time.
-# Leaves further off, or nets above the leaves, came later once routed.
+# An SRAM's inputs need 50 ps of hold, and on the nearest leaf its clock came up to 43 ps after
+# the registers that drive them (R11). Each SRAM moves to the earliest leaf within reach of its
+# clock pin, which gives its read data more time, but its inputs still took about 760 delay cells
+# at the fast corner (R14). Leaves further off, or nets above the leaves, came later once routed.
 foreach item $srams {
     lassign $item iterm root
     lassign [location $iterm] x y

@@ -56,7 +56,8 @@ set channel_limit 12.0
 # Power grid
 # The M9 straps run at 10 um a rail over the whole die and the M8 straps at 5 um, so that every
 # lane strap is joined from M8 every 5 um. The column's M6/M7 straps run at 5.4 um a rail and the
-# SRAMs' M5 grid at 1.488 um, because the SRAMs draw three times the current density of the logic.
+# SRAMs' M5 grid at 1.488 um, because the SRAMs draw about three times the current density of the
+# column's logic (R06).
 # Bumps sit on the M9 straps at 40 um a rail, and at 20 um over the column.
 set rail_width 0.018
 set rail_pitch 0.54
@@ -96,6 +97,35 @@ set fenced_thirds {}
 set placement_density 0.45
 set report_paths 20
 
+# Spare cells
+# One island holds a change of release 1.1's size (floorplan notes), so two islands in reach hold
+# it twice over. Islands go where the registers of their domain gather.
+set spare_islands {core_clk u_core_clock_mux.u_select 6 tx_clk u_tx_clock_mux.u_select 1
+    hclk u_hclk_clock_mux.u_select 1}
+set spare_mix {
+    sdfh SDFHx1_ASAP7_75t_R 8
+    nand2 NAND2xp33_ASAP7_75t_R 8
+    nor2 NOR2xp33_ASAP7_75t_R 8
+    aoi21 AOI21xp33_ASAP7_75t_R 5
+    oai21 OAI21xp33_ASAP7_75t_R 5
+    aoi22 AOI22xp33_ASAP7_75t_R 4
+    oai22 OAI22xp33_ASAP7_75t_R 4
+    inv INVx1_ASAP7_75t_R 10
+    xor2 XOR2xp5_ASAP7_75t_R 3
+    xnor2 XNOR2xp5_ASAP7_75t_R 2
+    ao32 AO32x1_ASAP7_75t_R 4
+    ao221 AO221x1_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 20
+    bufx4 BUFx4_ASAP7_75t_R 4
+    delay HB1xp67_ASAP7_75t_R 6
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+set spare_rows 8
+set spare_search 60.0
+set spare_search_step 4
+set spare_macro_margin 0.0
+
 # Routing
 # Signal wires cross the lanes on M6 and M7; M8 and M9 carry only the mesh.
 set bottom_layer M2
@@ -127,7 +157,7 @@ set reset_delay_cell HB4xp67_ASAP7_75t_R
 set reset_delay_cells 2
 # Setup repair before detailed routing aims at no margin and neither sizes down nor unbuffers:
 # otherwise it reworked up to 9,206 cells on paths that met, took hold cells off the SRAMs' data
-# pins (-19.6 ps of hold at FF) and slowed the scan outputs from the lanes, which detailed
+# pins (-19.6 ps of hold at FF, R09) and slowed the scan outputs from the lanes, which detailed
 # routing then slowed more.
 set route_setup_margin 0
 set route_setup_options {-skip_size_down -skip_buffer_removal}
@@ -153,7 +183,7 @@ set lane_skew_limit 100
 set insertion_limit 600
 set hold_margin 5
 # The last hold repair, on the extracted routes, aims 9 ps for the target's 5, since sign-off read
-# up to 3.1 ps less than this repair's own timing. Shift's hold after the routing stage's setup
-# repair is left to it too.
+# up to 3.1 ps less than this repair's own timing (development runs of R12; 2.5 ps in R14).
+# Shift's hold after the routing stage's setup repair is left to it too.
 set route_hold_margin 9
 set route_shift_hold_margin 9
