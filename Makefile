@@ -138,6 +138,7 @@ ci-flow:
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
 	@$(call check_floorplan,rtmr_lane,6_place)
+	@$(MAKE) --no-print-directory check-spares-placed check-cases-spares
 	@$(MAKE) --no-print-directory check-faults
 
 .PHONY: ci-equivalence

@@ -24,6 +24,10 @@ DELAY_CELLS_rtmr_top = 4000
 SLVT_PCT_rtmr_lane = 4.59
 SLVT_PCT_rtmr_top = 15.87
 
+# A spare island lies in its domain's region when its centre is at most this far (um, Manhattan)
+# from a register of the domain.
+SPARE_REGION_UM = 10
+
 # Designs under check
 # The routed databases with their netlists and extracted parasitics, or earlier checkpoints by
 # LANE_FINAL and TOP_FINAL (for instance LANE_FINAL=build/flow/rtmr_lane/8_cts). ASAP7 has one
@@ -40,7 +44,7 @@ LANE_PLACED ?= $(BUILD_FLOW)/rtmr_lane/6_place
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECK_TARGETS = check-flat-timing check-clock-tree check-utilization check-channels check-gray-buses check-slvt \
-	check-delay-cells check-scan-shift check-reset-outputs
+	check-delay-cells check-scan-shift check-reset-outputs check-spares
 .PHONY: checks check-cases parasitics-estimate $(CHECK_TARGETS)
 
 # Every check runs, and the failed ones are named at the end.
@@ -138,6 +142,21 @@ check-scan-shift:
 	    --out $(CHECKS_OUT)/rtmr_top/scan_shift --timeout $(CHECK_TIMEOUT) || failed=1; \
 	exit $$failed
 
+# Spare cells of each level, and of the placed lane alone for CI
+# spare_files: level, database without its extension
+spare_files = SPARE_REGION_UM=$(SPARE_REGION_UM) SHIFT_SDC=constraints/$(1).shift.sdc CHAINS=$(dir $(2))scan_chains.txt
+check-spares:
+	@failed=0; \
+	$(CHECKS_MAKE) spares-rtmr_lane DB=$(LANE_FINAL) || failed=1; \
+	$(CHECKS_MAKE) spares-rtmr_top DB=$(TOP_FINAL) || failed=1; \
+	exit $$failed
+.PHONY: check-spares-placed
+check-spares-placed:
+	@$(CHECKS_MAKE) spares-rtmr_lane DB=$(LANE_PLACED)
+spares-%:
+	$(call run_check,checks/spares.tcl,$(CHECKS_OUT)/$*/spares_$(notdir $(DB)).log,\
+		$(call level_files,$*) IN_DB=$(DB).odb $(call spare_files,$*,$(DB)) TABLE=$(CHECKS_OUT)/$*/spares_$(notdir $(DB)).tsv)
+
 # Control outputs after reset, in the simulator's four states
 # simulate_four_state comes from the tool layer: sources and file lists, then the top modules.
 reset_log = $(CHECKS_OUT)/reset_outputs/simulation.log
@@ -197,9 +216,10 @@ check-cases: parasitics-estimate
 		--case tests/cases/stuck_scan_input.sv --out $(CASES_OUT)/scan_shift --timeout $(CHECK_TIMEOUT),$(CASES_OUT)/scan_shift.log,\
 		^FAIL +chain at scan port 5 .* does not shift)
 	$(call expect_case_failure,delay_cells,python3 checks/delay_cells.py $(BUILD_FLOW)/rtmr_lane/reports/added_cells.txt \
-		rtmr_lane 100,$(CASES_OUT)/delay_cells.log,^FAIL +rtmr_lane: .* delay cells)
+		rtmr_lane 100,$(CASES_OUT)/delay_cells.log,^FAIL +rtmr_lane: [0-9]+ delay cells, at most 100)
 	$(call expect_case_failure,reset_outputs,$(CHECKS_MAKE) reset-outputs-case,\
 		$(CASES_OUT)/reset_outputs.log,us_tx_valid_3 is unknown)
+	$(spare_cases)
 .PHONY: reset-outputs-case
 reset-outputs-case:
 	$(call reset_outputs,tests/cases/unknown_valid.sv unknown_valid,$(CASES_OUT)/reset_outputs_simulation.log)
@@ -216,3 +236,17 @@ endef
 .PHONY: check-case-column-skew
 check-case-column-skew: parasitics-estimate
 	$(column_skew_case)
+
+# A spare gate removed and a spare input left floating, on the placed lane, which CI has without
+# any routed layout
+define spare_cases
+	$(call expect_case_failure,spare_removed,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
+		$(call spare_files,rtmr_lane,$(LANE_PLACED)) TABLE=$(CASES_OUT)/spare_removed.tsv CASE=tests/cases/spare_removed.tcl \
+		$(CHECK_LAYOUT) checks/spares.tcl,$(CASES_OUT)/spare_removed.log,^FAIL +present by class and region: .* has [0-9]+ of [0-9]+ )
+	$(call expect_case_failure,spare_floating,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
+		$(call spare_files,rtmr_lane,$(LANE_PLACED)) TABLE=$(CASES_OUT)/spare_floating.tsv CASE=tests/cases/spare_floating.tcl \
+		$(CHECK_LAYOUT) checks/spares.tcl,$(CASES_OUT)/spare_floating.log,^FAIL +tied: .* is unconnected)
+endef
+.PHONY: check-cases-spares
+check-cases-spares:
+	$(spare_cases)

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     }
     if {![has_signal_pin $master]} continue
     if {![$inst isPlaced]} { incr unplaced }
-    if {[$master findMTerm SI] ne "NULL"} { incr scan_flops }
+    if {[$master findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
     set cell_area [expr {$cell_area + $area}]
     incr cells
 }

@@ -289,15 +289,22 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
 
     if {[is_first_stage $last]} { lappend chain_faults "chain $index ends on the first stage [$last getName]" }
 }
+# Spare flops stay off the chains, with SI and SE tied, until a change puts them to use.
 set left_out {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL" || [string match ICG* $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $chained [$inst getName]]} { lappend chain_faults "spare [$inst getName] is on chain [dict get $chained [$inst getName]]" }
+        incr spare_flops
+        continue
+    }
     if {[dict exists $chained [$inst getName]]} continue
     if {![string match $reset_sync_flops [$inst getName]]} { lappend left_out [$inst getName] }
 }
 verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
-verdict [expr {[llength $left_out] == 0}] "only reset synchronizers out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
+verdict [expr {[llength $left_out] == 0}] "only reset synchronizers and $spare_flops spare flops out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

@@ -7,7 +7,8 @@ FOLDER holds LEVEL.graph.txt and LEVEL.MODE.CORNER.txt from classify_view.tcl. A
 called for by the mode and corner whose hold slack at its load, less the delay of the delay cells
 between the load and the nearest other cell, is lowest; where that is still MARGIN_PS or more, no
 check calls for it. The estimate of cells needed counts, for each load, the delay cells nearest
-to it whose delay makes up what its slack lacks of the margin.
+to it whose delay makes up what its slack lacks of the margin. Spare cells (named spare_*) are
+neither delay cells nor buffers of any repair, so they are counted apart as the family spare.
 """
 import collections
 import math
@@ -185,7 +186,11 @@ by_class_check = collections.Counter()
 by_step = collections.Counter()
 needed = set()
 rows = []
+spares = collections.Counter()
 for inst, (kind, sequential, kind_type) in sorted(insts.items()):
+    if inst.startswith("spare_"):
+        spares[kind] += 1
+        continue
     if not re.match(r"(HB|BUF)", kind):
         continue
     found = loads(inst)
@@ -238,15 +243,20 @@ with open(report_path, "w") as report:
     report.write("family\tflavour\tcells\n")
     for (family, vt), count in sorted(families.items()):
         report.write(f"{family}\t{vt}\t{count}\n")
+    for vt in sorted({flavour(kind) for kind in spares}):
+        report.write(f"spare\t{vt}\t{sum(c for k, c in spares.items() if flavour(k) == vt)}\n")
     total = {family: sum(c for (f, v), c in families.items() if f == family) for family in ("delay", "buffer", "clock buffer")}
     synth_total = {"delay": sum(c for k, c in synthesized.items() if k.startswith("HB")),
                    "buffer": sum(c for k, c in synthesized.items() if k.startswith("BUF"))}
     report.write("\nfamily\tafter_synthesis\tfinal\n")
     report.write(f"delay\t{synth_total['delay']}\t{total['delay']}\n")
     report.write(f"buffer, clock buffer\t{synth_total['buffer']}\t{total['buffer'] + total['clock buffer']}\n")
+    report.write(f"spare\t0\t{sum(spares.values())}\n")
     report.write(f"\nfamily\tmaster\tcells\n")
     for (family, kind), count in sorted(masters.items()):
         report.write(f"{family}\t{kind}\t{count}\n")
+    for kind, count in sorted(spares.items()):
+        report.write(f"spare\t{kind}\t{count}\n")
     report.write("\ndelay cells by the step that inserted them\tcalled for\tnot called for\n")
     for step in sorted({step for step, _ in by_step}):
         report.write(f"{step}\t{by_step[(step, True)]}\t{by_step[(step, False)]}\n")
