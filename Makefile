@@ -55,7 +55,8 @@ help:
 	@echo "make early-lane           sign-off's early checks on the placed lane"
 	@echo "make early-top            sign-off's early checks on the placed top, or its netlist"
 	@echo "make equivalence-lane     the last placed lane netlist against the RTL"
-	@echo "make lane-image           a picture of the routed lane"
+	@echo "make lane-image           a picture of the routed lane: its clock domains, port bands and spare"
+	@echo "                          islands, in build/flow (doc/images keeps a copy)"
 	@echo "make bump-sources         the top's bump sources in its sign-off configuration"
 	@echo "make ci-flow              the lane through detailed placement, equivalence, early checks, floorplan check"
 	@echo "make check-faults         the flow's own checks, each on a bad input that it must stop"
@@ -73,10 +74,12 @@ lane-gds: $(LANE)/final.gds
 lane-views: $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_slow.lib $(LANE_VIEWS)/rtmr_lane_typical.lib \
 	$(LANE_VIEWS)/rtmr_lane_fast.lib
 
+# The registers coloured by clock domain, with the domains' boxes, the port bands and the spare
+# islands labelled, in a session of the GUI, which draws the labels and the scale
 lane-image: $(BUILD_FLOW)/rtmr_lane.png
-$(BUILD_FLOW)/rtmr_lane.png: $(LANE)/final.odb
-	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_lane_LEFS)" IN_DEF=$(LANE)/final.def RESOLUTION=0.1 IMAGE=$@ \
-		openroad -no_splash -exit flow/image.tcl > $(LANE)/logs/image.log 2>&1
+$(BUILD_FLOW)/rtmr_lane.png: $(LANE)/final.odb flow/image.tcl flow/open.tcl flow/rtmr_lane.tcl flow/die.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_lane_LEFS)" IN_DEF=$(LANE)/final.def RESOLUTION=0.15 IMAGE=$@ \
+		openroad -no_splash -gui -exit flow/image.tcl > $(LANE)/logs/image.log 2>&1 || { tail -20 $(LANE)/logs/image.log; exit 1; }
 
 # Top
 top-synth: $(TOP)/1_synth.v

@@ -76,8 +76,21 @@ set notch {}
 if {[llength $xs] >= 2} {
     set notch [list [tcl::mathfunc::min {*}$xs] $die_yl [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
+
+# Spare islands, by name (spare_<clock>_<island>_<class>_<n>)
+# get_cells matches the names in half a second, where reading every instance's name in Tcl takes
+# two.
+set islands {}
+foreach cell [get_cells -quiet spare_*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^spare_(.+?)_(\d+)_} [$inst getName] - clock island]} {
+        error "image_top: spare cell [$inst getName] has no clock and island in its name"
+    }
+    dict lappend islands "[string map {_clk ""} $clock] $island" $inst
+}
 puts "image_top: [llength $lanes] lanes, [llength $srams] SRAMs in [expr {[llength $groups] / 2}] groups,\
-    column [expr {[llength $column] ? $column : "none"}], notch [expr {[llength $notch] ? $notch : "none"}]"
+    column [expr {[llength $column] ? $column : "none"}], notch [expr {[llength $notch] ? $notch : "none"}],\
+    [dict size $islands] spare islands"
 
 # save: picture, area below the die, area above it (um)
 proc save {image below above} {
@@ -122,6 +135,22 @@ if {[llength $notch]} {
     gui::add_ruler $xl [expr {$die_yl - 9}] $xh [expr {$die_yl - 9}] "notch"
 }
 gui::add_ruler [lindex $channel 0] [expr {$die_yl - 9}] [lindex $channel 1] [expr {$die_yl - 9}] "channel"
+
+# Spare islands, filled red and named beside them
+# The GUI draws a region's boxes in a highlight colour, so each island's box becomes a region of
+# this session alone. It is padded by two pixels, so that an island of a few cells still shows.
+gui::set_display_controls "Misc/Regions" visible false
+set pad [expr {2 * $::env(RESOLUTION)}]
+foreach {island insts} $islands {
+    foreach inst $insts { gui::highlight_inst [$inst getName] 4 }
+    lassign [box_of $insts] xl yl xh yh
+    set region [odb::dbRegion_create $block "spare $island"]
+    if {$region eq "NULL"} { error "image_top: region spare $island exists already" }
+    odb::dbBox_create $region [expr {round(($xl - $pad) * $dbu)}] [expr {round(($yl - $pad) * $dbu)}] \
+        [expr {round(($xh + $pad) * $dbu)}] [expr {round(($yh + $pad) * $dbu)}]
+    gui::select Region "spare $island" "" "" 1 4
+    gui::add_label [expr {$xh + 2 * $pad}] [expr {($yl + $yh) / 2}] $island "left center" $text 12
+}
 save $::env(IMAGE) 26 14
 
 # Power grid
@@ -129,6 +158,7 @@ save $::env(IMAGE) 26 14
 # the SRAMs, each named above the die. The supply pins' markers, a row across the die's middle
 # where the pins are the M9 straps, stay off.
 gui::clear_highlights -1
+gui::clear_selections
 gui::clear_labels
 gui::clear_rulers
 gui::set_display_controls "Misc/Detailed view" visible false
