@@ -289,7 +289,7 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
 
     if {[is_first_stage $last]} { lappend chain_faults "chain $index ends on the first stage [$last getName]" }
 }
-# Spare flops stay off the chains, with SI and SE tied, until a change puts them to use.
+# Spare flops stay off the chains, also once a change puts them to use.
 set left_out {}
 set spare_flops 0
 foreach inst [$block getInsts] {

@@ -129,7 +129,19 @@ proc tree_cells {net} {
 # far registers behind one mux copy would otherwise set the whole clock late.
 proc balance_test_clock {net sinks master buffers root_buffer {target ""}} {
     foreach iterm $sinks { $iterm connect $net }
+
+    # The trees behind the muxes stay as built for the functional clocks. Left free, this build
+    # resized them to its own slew aim (to BUFx12f, BUFx16f and BUFx24), which took the lane's
+    # clock power from 3.4 to 4.1 mW between two placements of the same netlist.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
     clock_tree_synthesis -clk_nets [list [$net getName]] -buf_list $buffers -root_buf $root_buffer
+    foreach inst $held { $inst setDoNotTouch 0 }
     set_propagated_clock [all_clocks]
 
     # The test clock stands still in functional operation, so later repair would take its tree

@@ -72,23 +72,30 @@ set placement_density 0.65
 set report_paths 20
 
 # Spare cells
-# One island holds a change of release 1.1's size (floorplan notes), so two islands in reach hold
-# it twice over. Islands go where the registers of their domain gather.
+# An island holds release 1.1's change once in gates and buffers, with the classes in the shares
+# of this netlist, and its four flops twice (floorplan notes). Each domain's registers get
+# islands where they gather; six islands are as many as the lane's utilization bound leaves room for.
 set spare_islands {us_rx_clk u_us_rx_clock_mux.u_select 1 ds_rx_clk u_ds_rx_clock_mux.u_select 1
     core_clk u_core_clock_mux.u_select 2 tx_clk u_tx_clock_mux.u_select 2}
 set spare_mix {
-    sdfh SDFHx1_ASAP7_75t_R 8
-    nand2 NAND2xp33_ASAP7_75t_R 8
-    nor2 NOR2xp33_ASAP7_75t_R 8
-    aoi21 AOI21xp33_ASAP7_75t_R 5
-    oai21 OAI21xp33_ASAP7_75t_R 5
-    aoi22 AOI22xp33_ASAP7_75t_R 4
-    oai22 OAI22xp33_ASAP7_75t_R 5
-    inv INVx1_ASAP7_75t_R 10
-    xor2 XOR2xp5_ASAP7_75t_R 3
-    xnor2 XNOR2xp5_ASAP7_75t_R 2
-    oa222 OA222x2_ASAP7_75t_R 3
+    dff DFFHQNx1_ASAP7_75t_R 8
+    inv INVx1_ASAP7_75t_R 21
+    oa222 OA222x2_ASAP7_75t_R 8
+    oai22 OAI22xp33_ASAP7_75t_R 7
+    oa22 OA22x2_ASAP7_75t_R 3
+    and5 AND5x1_ASAP7_75t_R 3
+    oa211 OA211x2_ASAP7_75t_R 2
     ao32 AO32x1_ASAP7_75t_R 2
+    oa332 OA332x1_ASAP7_75t_R 2
+    nor2 NOR2xp33_ASAP7_75t_R 2
+    or2 OR2x2_ASAP7_75t_R 2
+    and3 AND3x1_ASAP7_75t_R 1
+    and2 AND2x2_ASAP7_75t_R 1
+    xor2 XOR2xp5_ASAP7_75t_R 1
+    or3 OR3x1_ASAP7_75t_R 1
+    ao21 AO21x1_ASAP7_75t_R 1
+    nand2 NAND2xp33_ASAP7_75t_R 2
+    aoi21 AOI21xp33_ASAP7_75t_R 2
     buf BUFx2_ASAP7_75t_R 20
     bufx4 BUFx4_ASAP7_75t_R 4
     delay HB1xp67_ASAP7_75t_R 6

@@ -98,23 +98,33 @@ set placement_density 0.45
 set report_paths 20
 
 # Spare cells
-# One island holds a change of release 1.1's size (floorplan notes), so two islands in reach hold
-# it twice over. Islands go where the registers of their domain gather.
-set spare_islands {core_clk u_core_clock_mux.u_select 6 tx_clk u_tx_clock_mux.u_select 1
+# An island holds release 1.1's change once in gates and buffers, class by class, and its four
+# flops twice (floorplan notes). Each domain's registers get islands where they gather, ten for
+# the core domain, whose registers reach from the column into the channels between the lanes.
+set spare_islands {core_clk u_core_clock_mux.u_select 10 tx_clk u_tx_clock_mux.u_select 2
     hclk u_hclk_clock_mux.u_select 1}
 set spare_mix {
-    sdfh SDFHx1_ASAP7_75t_R 8
-    nand2 NAND2xp33_ASAP7_75t_R 8
-    nor2 NOR2xp33_ASAP7_75t_R 8
-    aoi21 AOI21xp33_ASAP7_75t_R 5
-    oai21 OAI21xp33_ASAP7_75t_R 5
-    aoi22 AOI22xp33_ASAP7_75t_R 4
-    oai22 OAI22xp33_ASAP7_75t_R 4
-    inv INVx1_ASAP7_75t_R 10
-    xor2 XOR2xp5_ASAP7_75t_R 3
+    dff DFFHQNx1_ASAP7_75t_R 8
+    inv INVx1_ASAP7_75t_R 9
+    and2 AND2x2_ASAP7_75t_R 2
+    and3 AND3x1_ASAP7_75t_R 7
+    and4 AND4x1_ASAP7_75t_R 3
+    and5 AND5x1_ASAP7_75t_R 4
+    or2 OR2x2_ASAP7_75t_R 1
+    or3 OR3x1_ASAP7_75t_R 1
+    or5 OR5x1_ASAP7_75t_R 3
+    nor2 NOR2x1_ASAP7_75t_R 2
+    ao21 AO21x1_ASAP7_75t_R 3
+    ao221 AO221x1_ASAP7_75t_R 9
+    ao32 AO32x1_ASAP7_75t_R 5
+    ao331 AO331x1_ASAP7_75t_R 1
+    ao332 AO332x1_ASAP7_75t_R 1
+    oa21 OA21x2_ASAP7_75t_R 1
+    oa331 OA331x1_ASAP7_75t_R 3
+    nand2 NAND2xp33_ASAP7_75t_R 2
+    aoi21 AOI21xp33_ASAP7_75t_R 2
+    oai21 OAI21xp33_ASAP7_75t_R 2
     xnor2 XNOR2xp5_ASAP7_75t_R 2
-    ao32 AO32x1_ASAP7_75t_R 4
-    ao221 AO221x1_ASAP7_75t_R 2
     buf BUFx2_ASAP7_75t_R 20
     bufx4 BUFx4_ASAP7_75t_R 4
     delay HB1xp67_ASAP7_75t_R 6
