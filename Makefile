@@ -10,6 +10,8 @@ include checks/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
 include eco/eco.mk
+include checks/trace_proof.mk
+include tools/trace_proof.mk
 
 LANE = $(BUILD_FLOW)/rtmr_lane
 TOP = $(BUILD_FLOW)/rtmr_top
@@ -142,6 +144,7 @@ ci-flow:
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
 	@$(call check_floorplan,rtmr_lane,6_place)
 	@$(MAKE) --no-print-directory check-spares-placed check-cases-spares
+	@$(MAKE) --no-print-directory check-trace-proof check-trace-proof-fault
 	@$(MAKE) --no-print-directory check-faults
 
 .PHONY: ci-equivalence

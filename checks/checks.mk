@@ -219,6 +219,7 @@ check-cases: parasitics-estimate
 		rtmr_lane 100,$(CASES_OUT)/delay_cells.log,^FAIL +rtmr_lane: [0-9]+ delay cells, at most 100)
 	$(call expect_case_failure,reset_outputs,$(CHECKS_MAKE) reset-outputs-case,\
 		$(CASES_OUT)/reset_outputs.log,us_tx_valid_3 is unknown)
+	$(call expect_case_failure,trace_proof,$(CHECKS_MAKE) trace-proof-no-subtraction,$(CASES_OUT)/trace_proof.log,failed assertion trace_miter\.\\sram\[[0-9]+\]\.sram_wd at .* step [0-9]+)
 	$(spare_cases)
 .PHONY: reset-outputs-case
 reset-outputs-case:
