@@ -77,6 +77,7 @@ set report_paths 20
 # islands where they gather; six islands are as many as the lane's utilization bound leaves room for.
 set spare_islands {us_rx_clk u_us_rx_clock_mux.u_select 1 ds_rx_clk u_ds_rx_clock_mux.u_select 1
     core_clk u_core_clock_mux.u_select 2 tx_clk u_tx_clock_mux.u_select 2}
+set spare_clusters {}
 set spare_mix {
     dff DFFHQNx1_ASAP7_75t_R 8
     inv INVx1_ASAP7_75t_R 21

@@ -101,8 +101,11 @@ set report_paths 20
 # An island holds release 1.1's change once in gates and buffers, class by class, and its four
 # flops twice (floorplan notes). Each domain's registers get islands where they gather, ten for
 # the core domain, whose registers reach from the column into the channels between the lanes.
-set spare_islands {core_clk u_core_clock_mux.u_select 10 tx_clk u_tx_clock_mux.u_select 2
+set spare_islands {core_clk u_core_clock_mux.u_select 18 tx_clk u_tx_clock_mux.u_select 3
     hclk u_hclk_clock_mux.u_select 1}
+# The first ten core islands go to cluster means, the other eight to the core registers farthest
+# from every island so far, since the means leave those in the channels between the lanes far out.
+set spare_clusters {core_clk 10}
 set spare_mix {
     dff DFFHQNx1_ASAP7_75t_R 8
     inv INVx1_ASAP7_75t_R 9
@@ -131,7 +134,7 @@ set spare_mix {
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 16
-set spare_rows 8
+set spare_rows 12
 set spare_search 60.0
 set spare_search_step 4
 set spare_macro_margin 0.0

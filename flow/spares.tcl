@@ -22,9 +22,9 @@ foreach inst [$block getInsts] {
     dict lappend registers [clock_root $inst] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Island centres: the registers of a domain fall into as many clusters as it has islands, seeded
-# from the point farthest from those already taken.
-proc cluster_centres {points count} {
+# Island centres: the registers of a domain fall into clusters, seeded from the point farthest
+# from those already taken, one island to each cluster.
+proc cluster_centres {points count clusters} {
     set sum_x 0.0
     set sum_y 0.0
     foreach point $points {
@@ -33,10 +33,10 @@ proc cluster_centres {points count} {
         set sum_y [expr {$sum_y + $y}]
     }
     set centres [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
-    if {$count > 1} {
+    if {$clusters > 1} {
         set centres {}
         set taken [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
-        while {[llength $centres] < $count} {
+        while {[llength $centres] < $clusters} {
             set farthest ""
             set distance -1
             foreach point $points {
@@ -52,12 +52,12 @@ proc cluster_centres {points count} {
             lappend centres $farthest
         }
         for {set pass 0} {$pass < 30} {incr pass} {
-            set sums [lrepeat $count {0.0 0.0 0}]
+            set sums [lrepeat $clusters {0.0 0.0 0}]
             foreach point $points {
                 lassign $point x y
                 set best 0
                 set nearest inf
-                for {set index 0} {$index < $count} {incr index} {
+                for {set index 0} {$index < $clusters} {incr index} {
                     lassign [lindex $centres $index] cx cy
                     set distance [expr {hypot($x - $cx, $y - $cy)}]
                     if {$distance < $nearest} {
@@ -102,6 +102,24 @@ proc cluster_centres {points count} {
             }
         }
         lappend targets $target
+    }
+
+    # Islands beyond the clusters go, one by one, to the register farthest (along the axes) from
+    # every island so far, since the means leave outlying registers far out.
+    while {[llength $targets] < $count} {
+        set farthest ""
+        set distance -1
+        foreach point $clear {
+            set nearest inf
+            foreach target $targets {
+                set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1]))}]
+            }
+            if {$nearest > $distance} {
+                set distance $nearest
+                set farthest $point
+            }
+        }
+        lappend targets $farthest
     }
     return $targets
 }
@@ -248,7 +266,8 @@ set island_count 0
 foreach {label root count} $spare_islands {
     if {![dict exists $registers $root]} { error "spares: no register is clocked from $root" }
     set index 0
-    foreach centre [cluster_centres [dict get $registers $root] $count] {
+    set clusters [expr {[dict exists $spare_clusters $label] ? [dict get $spare_clusters $label] : $count}]
+    foreach centre [cluster_centres [dict get $registers $root] $count $clusters] {
         set cells [island_cells]
         set masters [lmap cell $cells { [ord::get_db] findMaster [lindex $cell 1] }]
         set widths [lmap master $masters { $master getWidth }]
