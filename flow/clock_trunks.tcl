@@ -124,17 +124,20 @@ proc tree_cells {net} {
 
 # Test clock branches
 # The test clock's net gets a tree of its own to the clock muxes, copies included. Pads then go
-# in ahead of each mux until the registers behind it see the test clock within a pad of the
+# in ahead of each mux until the registers behind it see the test clock within half a pad of the
 # target (ps). Without a target, it is the mean over all registers on the bare tree, since a few
-# far registers behind one mux copy would otherwise set the whole clock late.
+# far registers behind one mux copy would otherwise set the whole clock late. A given target (the
+# top's) is reached, not merely come near, within test_arrival_tolerance.
 proc balance_test_clock {net sinks master buffers root_buffer {target ""}} {
     foreach iterm $sinks { $iterm connect $net }
 
-    # The trees behind the muxes stay as built for the functional clocks. Left free, this build
-    # resized them to its own slew aim (to BUFx12f, BUFx16f and BUFx24), which took the lane's
-    # clock power from 3.4 to 4.1 mW between two placements of the same netlist.
+    # Where test_keeps_trees is set, the trees behind the muxes stay as built for the functional
+    # clocks. Left free, this build resizes them to its own slew aim (to BUFx12f, BUFx16f and
+    # BUFx24), which took the lane's clock power from 3.4 to 4.1 mW between two placements of the
+    # same netlist.
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {!$::test_keeps_trees} break
         if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
@@ -148,6 +151,7 @@ proc balance_test_clock {net sinks master buffers root_buffer {target ""}} {
     # for data and buffer or resize it. Its cells join the trunks, which are kept.
     lappend ::trunk_cells {*}[tree_cells $net]
     estimate_parasitics -placement
+    set reach_target [expr {$target ne ""}]
     if {$target eq ""} {
         set sum 0.0
         set count 0
@@ -165,7 +169,9 @@ proc balance_test_clock {net sinks master buffers root_buffer {target ""}} {
         set added 0
         foreach iterm $sinks {
             set mux [[$iterm getInst] getName]
-            if {![dict exists $means $mux] || $target - [lindex [dict get $means $mux] 0] < $pad_delay / 2} continue
+            if {![dict exists $means $mux]} continue
+            set short [expr {$target - [lindex [dict get $means $mux] 0]}]
+            if {$reach_target ? $short <= $::test_arrival_tolerance : $short < $pad_delay / 2} continue
             set count [expr {[dict exists $pads $mux] ? [dict get $pads $mux] : 0}]
             pad_before test_clk_[string map {. _} $mux]_pad_$count $master $iterm
             dict set pads $mux [incr count]
@@ -174,5 +180,6 @@ proc balance_test_clock {net sinks master buffers root_buffer {target ""}} {
         if {!$added} break
         estimate_parasitics -placement
     }
+    puts [format "Test clock: target %.1f ps" $target]
     return [domain_arrivals]
 }

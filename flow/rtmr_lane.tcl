@@ -131,6 +131,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_insertion {core_clk 250 tx_clk 250 us_rx_clk 350 ds_rx_clk 350}
 set test_trunk ""
 set test_pad_buffer BUFx4_ASAP7_75t_SL
+# The test clock's tree leaves the functional trees as they are built: resized to its slew aim,
+# they took 0.7 mW more (development runs of R15).
+set test_keeps_trees 1
 # No copies of the clock muxes: each copy split its domain's registers into a tree of their own,
 # which took 685 leaf buffers (all SLVT, development run D15) where one tree behind each mux takes
 # 601 (R14). R14's core tree reaches its registers 159 to 227 ps after the pin on the extracted

@@ -99,13 +99,13 @@ set report_paths 20
 
 # Spare cells
 # An island holds release 1.1's change once in gates and buffers, class by class, and its four
-# flops twice (floorplan notes). Each domain's registers get islands where they gather, ten for
+# flops twice (floorplan notes). Each domain's registers get islands where they gather, 14 for
 # the core domain, whose registers reach from the column into the channels between the lanes.
-set spare_islands {core_clk u_core_clock_mux.u_select 18 tx_clk u_tx_clock_mux.u_select 3
+set spare_islands {core_clk u_core_clock_mux.u_select 14 tx_clk u_tx_clock_mux.u_select 3
     hclk u_hclk_clock_mux.u_select 1}
-# The first ten core islands go to cluster means, the other eight to the core registers farthest
-# from every island so far, since the means leave those in the channels between the lanes far out.
-set spare_clusters {core_clk 10}
+# Six core islands go to cluster means, the other eight to the core registers farthest from every
+# island so far, since the means leave those in the channels between the lanes far out.
+set spare_clusters {core_clk 6}
 set spare_mix {
     dff DFFHQNx1_ASAP7_75t_R 8
     inv INVx1_ASAP7_75t_R 9
@@ -163,6 +163,14 @@ set trunk_limit 300
 set column_roots {core_clk u_core_clock_mux.u_select tx_clk u_tx_clock_mux.u_select}
 set test_trunk test_clk_trunk_centre_y
 set test_pad_buffer BUFx4_ASAP7_75t_SL
+# The test clock's tree leaves the column's trees as they are built: resized to its slew aim, they
+# took 17.5 um2 more cells (development runs of R15).
+set test_keeps_trees 1
+set test_arrival_tolerance 2.0
+# The top's port budgets in shift count from the mean arrival at its own registers, so the column
+# sees the test clock this much (ps) after the lanes' registers: the receive and scan inputs into
+# the lanes then take no delay cells for hold where the column stood a few ps early.
+set test_column_offset 8.0
 set shift_buffer_percent 40
 set shift_hold_margin 8
 set reset_sink_limit 16

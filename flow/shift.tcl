@@ -14,7 +14,10 @@ set dbu [$block getDefUnits]
 # The test clock runs to every clock mux, and its registers see it through the trees behind them.
 # A partition's own test clock was buffered as data, since it stands still in functional
 # operation: its buffers give way to a root at the port. The top's comes from its trunk, and its
-# column meets the lanes' registers, that is, the lanes' test pins plus their own insertion.
+# column meets the lanes' registers, that is, the lanes' test pins plus their own insertion, and
+# test_column_offset more. The top's port budgets in shift count from the mean over its own
+# registers: with the column up to half a pad early, the lanes' receive inputs took 500 to 700
+# more delay cells for hold than with the column behind the lanes (development runs of R15).
 if {$test_trunk eq ""} {
     set source [$block findNet test_clk]
     set sinks [port_sinks $source]
@@ -40,7 +43,7 @@ if {$test_trunk eq ""} {
     }
     close $lane_report
     set pins [lmap lane $lanes { midway_arrival [get_pins $lane/test_clk] }]
-    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
+    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion + $test_column_offset}]
 }
 set domains [balance_test_clock $source $sinks $test_pad_buffer $clock_buffers $clock_root_buffer $target]
 puts "Test clock: [llength $sinks] clock muxes, mean arrival behind each (ps): $domains"

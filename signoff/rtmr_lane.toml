@@ -110,15 +110,17 @@ from = ["u_dn_tx_fifo.g_entry[*].stored", "u_up_tx_fifo.g_entry[*].stored"]
 modes = ["func"]
 reason = "tx FIFO words, written on the core clock and read on the transmit clock only behind the synchronized write pointer"
 
-# Release 1.2 against release 1.1 (R10): no more cell area or power, and timing with room. The
-# delay cells (at most 1,744, two thirds of 1.1's 2,617) are counted by make classify-cells.
+# Release 1.3 against release 1.2 (R14): no more cell area or power than 1.2's, 4,131.20 um2 and
+# 9.99 mW, by more than the spares' own, 65.00 um2 and 0.066 uW of leakage at the power corner
+# (six islands of 116 cells). The delay cells (at most 1,744) are counted by make classify-cells,
+# with the spares apart.
 [[goal]]
 figure = "cell_area_um2"
-max = 4167.45
+max = 4196.20
 
 [[goal]]
 figure = "power_mw"
-max = 10.37
+max = 9.9901
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -110,23 +110,18 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "scan data is shifted only in shift mode; in functional mode scan_en is 0 and no flop takes SI"
 
-
-
-
-
-# Release 1.2 against release 1.1 (R10). Release 1.1's top carried 459 um2 of delay cells that no
-# hold check calls for and 548 um2 of buffers put on nets over the lanes at global routing, so its
-# 4,217 um2 of cells come to at most 3,250 um2, with 40 um2 for the BUFx2 that replace delay cells
-# as buffers. Those cells were 40% of the top's own combinational cells, whose power was 1.6 mW,
-# so power falls by 0.65 mW at least. The delay cells (at most 4,000) are counted by
-# make classify-cells.
+# Release 1.3 against release 1.2 (R14): no more cell area or power than 1.2's, 2,536.31 um2 and
+# 203.32 mW, by more than the spares' own. The top's 18 islands of 121 cells take 211.53 um2; the
+# power counts their leakage, 0.215 uW at the power corner, and that of the eight lanes' spares,
+# 8 x 0.066 uW. The delay cells (at most 4,000) are counted by make classify-cells, with the
+# spares apart.
 [[goal]]
 figure = "cell_area_um2"
-max = 3250.0
+max = 2747.84
 
 [[goal]]
 figure = "power_mw"
-max = 207.10
+max = 203.3207
 
 [[goal]]
 figure = "setup_slack_ns"
