@@ -108,6 +108,18 @@ foreach inst [$block getInsts] {
 set roots [lmap name $clock_muxes { [[[$block findInst $name] findITerm Y] getNet] getName }]
 clock_tree_synthesis -clk_nets $roots -max_skew $clock_skew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
 
+# Leaf buffers smaller than clock_leaf_buffer take it. With BUFx6f at its leaves, the column's
+# registers saw up to 65.5 ps of clock slew at TT on the extracted routes, over sign-off's 60 (R15).
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {[[$inst getMaster] getWidth] >= [$leaf_master getWidth]} continue
+    $inst swapMaster $leaf_master
+    incr resized
+}
+puts "Clock leaves: $resized took $clock_leaf_buffer"
+
 # Leaf nets of a tree: the nets below its root that reach register clock pins
 proc tree_leaves {net} {
     set leaves {}

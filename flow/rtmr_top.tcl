@@ -196,6 +196,7 @@ set clock_max_skew 80
 set clock_skew_aim 30
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
 set clock_muxes {u_core_clock_mux.u_select u_tx_clock_mux.u_select u_hclk_clock_mux.u_select}
 set fabric_clock hclk
 set sram_leaf_reach 40
