@@ -28,8 +28,8 @@ SIGNOFF_RUN = signoff run$(if $(filter file,$(origin THREADS)),, -j $(THREADS))
 help:
 	@echo "make ci                   the test command: function checks with mutants of both levels, the lane's"
 	@echo "                          flow checks"
-	@echo "make signoff              release 1.2: both levels from rtl/ to GDS, the whole sign-off of each and the"
-	@echo "                          own scripts (releases 1.0 and 1.1 from their commits: README.rst)"
+	@echo "make signoff              release 1.3: both levels from rtl/ to GDS, the whole sign-off of each and the"
+	@echo "                          own scripts (releases 1.0 to 1.2 from their commits: README.rst)"
 	@echo "make bench                the testbench's runs on the RTL (built on THREADS cores)"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
@@ -54,6 +54,8 @@ help:
 	@echo "                          the ECO layout's netlist against the patched RTL"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
 	@echo "make check-floorplan-top  the placed top against its floorplan and scan targets"
+	@echo "make check-spares         the spare cells of both routed levels against their plan"
+	@echo "make check-trace-proof    release 1.1's trace against rtl/rtmr_trace.sv, sequentially equal from reset"
 	@echo "make early-lane           sign-off's early checks on the placed lane"
 	@echo "make early-top            sign-off's early checks on the placed top, or its netlist"
 	@echo "make equivalence-lane     the last placed lane netlist against the RTL"
@@ -201,7 +203,7 @@ ci-function-lane:
 ci-function-top:
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
 
-# Both levels of release 1.2 from a clean checkout to GDS, the whole sign-off of each, then the
+# Both levels of release 1.3 from a clean checkout to GDS, the whole sign-off of each, then the
 # own scripts. Every step runs even after one fails, and the verdicts are summed up at the end.
 # SIGNOFF_ARGS passes options such as --record to both runs.
 SIGNOFF_ARGS ?=

@@ -416,3 +416,118 @@ function was laid out again (runs R11 to R14). Each H row changes the design or 
      - The functional constraints are read as a mode of their own there.
      - development runs of R14 (the lane came out identical, the top's slack at its final stage
        rose from +53.6 to +68.5 ps)
+
+Release 1.3
+-----------
+
+J1 to J3 come from the review of release 1.2. K1 to K8 are faults of the spare cells' design and
+of the flow around them that the work on release 1.3 found (development runs D21 to D35 and the
+clean runs R15 and R16, record R16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Release 1.2 replaced the trace's write-timestamp register by the count less one. The bench
+       cannot tell a timestamp one or two cycles off, and no proof compared the trace of release
+       1.1 with that of 1.2.
+     - medium
+     - A proof of sequential equivalence from reset, release 1.1's ``rtmr_trace`` (from a
+       committed patch with its checksum) against ``rtl/rtmr_trace.sv``, by k-induction: every
+       output in every cycle, the SRAM write data with its write enable and the SRAM address with
+       its chip enable. The equivalence checker refused the question as posed (two RTLs, no
+       condition on an output; ``tools/README.rst``).
+     - ``make check-trace-proof`` in CI; on the trace without the subtraction the proof fails
+       with a counterexample on ``sram_wd`` (``check-trace-proof-fault`` and ``check-cases``). The
+       bench's own weakness stays listed in :doc:`verification`.
+   * - J2
+     - The lane's layout picture showed the routing alone, without its regions, port bands or
+       labels.
+     - low
+     - ``make lane-image`` draws the registers by clock domain, a frame over each domain in each
+       third that holds a third of its registers, the port bands and the spare islands, labelled,
+       with a scale; the top's picture fills and labels its islands.
+     - the pictures of R16 in ``doc/images``
+   * - J3
+     - The comment on the lane's trees gave about 530 leaf buffers where R14 built 601, and other
+       figures in the flow's comments named no run.
+     - low
+     - Every figure in a comment of the flow and the constraints names its run, or is gone where
+       no record holds it. The comment on the lane's trees also says that R14's core tree met the
+       plan's 250 ps on the extracted routes only, at 194 to 257 ps on the tree stage's estimate.
+     - a reading of R14's build against every figure in those comments
+   * - K1
+     - Islands at their cluster's mean: at the top a core cluster's mean fell on a lane, and no
+       room was found within 20 um. The top's rows, cut by the lanes and SRAMs into pieces, were
+       read as one row each, so an island could be laid across a cut.
+     - medium
+     - Each island goes to the register nearest its cluster's mean that no macro covers, and
+       the row pieces of one height form one row whose gaps are blocked.
+     - the spares check (every island within 10 um of a register of its domain, on a row)
+   * - K2
+     - The first spare flops were ``SDFHx1`` with SI and SE tied (D21). The floorplan and scan
+       check failed on them, since only the reset synchronizers may be left off the chains, and
+       the scan pins cost 20% more width and two tie loads a flop.
+     - low
+     - Spare flops are ``DFFHQNx1``, which has no scan pins, and the floorplan check counts them
+       apart while failing any spare on a chain.
+     - the floorplan and scan check and the spares check, in CI on the placed lane
+   * - K3
+     - The cell classes counted the spares' ``HB1xp67`` and buffers as delay and repair cells (36
+       in the lane and 48 at the top in D21), and the SLVT share counted the spares unmarked.
+     - low
+     - Spares are a family of their own in ``make classify-cells`` and in the delay-cell check,
+       and the SLVT check gives the share with and without them.
+     - the delay-cell and SLVT checks in R16
+   * - K4
+     - Building the test clock's tree resized the trees behind the clock muxes to that build's
+       own slew aim (BUFx12f, BUFx16f and BUFx24). With the spares in place, the same lane
+       netlist placed a little differently came out with 155 BUFx16f where R14 had 39, its clock
+       power rose from 3.4 to 4.1 mW and its sign-off power from 9.99 to 10.72 mW (D21).
+     - medium
+     - The trees behind the muxes are dont_touch while the test clock's tree is built, at both
+       levels (``test_keeps_trees``).
+     - sign-off's power and goals in D22 (9.41 mW), D24 (9.33 mW), R15 and R16
+   * - K5
+     - A seventh island in the lane, to give the core domain one in each third, takes the placed
+       utilization to about 59.46%, 0.04 points under the bound of its check (an estimate of
+       11.5 um2 an island had put it over the bound when the count was chosen).
+     - low
+     - The lane holds six islands, two of them for the core domain. The core registers in the
+       middle third are the farthest from a core island (see Spare cells in :doc:`floorplan`).
+     - the utilization check in R15 and R16
+   * - K6
+     - The lane's output port buffers stood up to 56 um from their pins in R14's routed lane
+       (37 of 303 beyond 20 um), moved by the repair after the tree, where R14's record said
+       that they stand next to their pins (H11). The floorplan check reads the placed lane only.
+     - low
+     - None. Fixing the port buffers where the repair stage places them kept them within 2.5 um
+       of their pins but took the lane's setup at the flow's final stage from +25.6 to +18.7 ps,
+       under the target of 20 (D25), since the moved buffer drives the long wire that the
+       register would otherwise drive. The hand-off's model check bounds the effect on the
+       lane's timing model.
+     - open: no check bounds a port buffer's distance after placement; the model check in R16
+   * - K7
+     - With spares at the top, 450 to 700 more delay cells went onto the receive inputs
+       (``us_rx_data``, ``ds_rx_data``) for hold in shift. The top's port budgets in shift count
+       from the mean over its own registers, and the test clock's pads stopped up to half a pad
+       short of the lanes' registers, so the column stood 5 to 13 ps early (D28, D29, D33).
+     - medium
+     - The column's test clock target is the lanes' registers plus 8 ps, reached within 2 ps.
+     - D34 (1,016 delay cells at the top, none on a receive input) and sign-off's slack and
+       goals in R15 and R16
+   * - K8
+     - With the column's trees kept as built (K4), a leaf of BUFx6f drove 25 of the trace's
+       registers, and R15's top failed sign-off's clock slew limit at TT: 65.5 ps against 60, on
+       212 of 3,221 register clock pins.
+     - high
+     - Every leaf buffer of the column's trees smaller than BUFx12f takes it right after the tree
+       is built. Letting the test clock's tree resize the trees again instead cost 21 um2 more
+       cells and took the top over its area goal (D35).
+     - sign-off's clocks check in R16

@@ -134,6 +134,148 @@ The lane's trees of run R02, at SS with 5% OCV:
      - 33
      - 350 / 80
 
+Spare cells
+-----------
+
+Since release 1.3 both levels hold spare cells, so that a fix after tape-out can be made in
+metal alone. They stand in islands of one fixed mix where the registers of each clock domain
+gather. Every input is tied low to a tie cell of the island and every output is open, and a
+change rewires the spares that it needs from the tie to its logic without moving a cell.
+:doc:`integration` gives the steps.
+
+The mix is sized from release 1.1's change, the only functional change that the block has had
+(record E01). Its class breakdown was not recorded at the time. Running that ECO's plan
+(commit ``70390ff``) again against release 1.0's placed top gives the recorded size, 55 gates,
+4 flops and 3 moved inputs, and these classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - class
+     - gates
+   * - AO221, INV
+     - 9 each
+   * - AND3
+     - 7
+   * - AO32
+     - 5
+   * - AND5
+     - 4
+   * - AND4, AO21, OA331, OR5
+     - 3 each
+   * - AND2, NOR2
+     - 2 each
+   * - AO331, AO332, OA21, OR2, OR3
+     - 1 each
+
+The repair of that change added about 30 buffers. An island holds the change once in gates and
+buffers and twice in flops, so two islands within reach of a change hold it twice over. The flops
+are doubled in each island because a spare flop can serve only the domain whose clock leaves
+stand near it. The column's islands take the change's own classes and add two each of NAND2,
+AOI21, OAI21 and XNOR2, 63 gates in all. The lane's take the same 55 gates in the shares of the
+lane's own synthesized netlist, whose most used classes are INV (36%), OA222 (14%), OAI22 (11%),
+OA22, AND5, OA211, AO32, OA332, NOR2 (4% each) and OR2, AND3, AND2, XOR2, OR3 and AO21. Rounded,
+that is 21 INV, 8 OA222, 7 OAI22, 3 each of OA22 and AND5, 2 each of OA211, AO32, OA332, NOR2 and
+OR2 and one of each of the rest, 57 gates, with two NAND2 and two AOI21 added. Both mixes take
+eight ``DFFHQNx1`` flops, the master that synthesis gives every register, which has no scan pins,
+and 20 ``BUFx2``, 4 ``BUFx4`` and 6 ``HB1xp67`` delay cells for hold. A ``TIELOx1`` drives every
+16 inputs. Every spare is regular Vt.
+
+The lane holds six islands: one for each receive domain, two for the core domain and one for
+the transmit registers along each PHY edge. They take 65.00 um2, which brings the placed
+utilization to 59.29% against the bound of 58% +/- 1.5 (R16). A seventh island, one
+per third for the core domain, would take it to about 59.46%, within 0.04 points of the bound,
+so the core domain, whose registers fill the whole lane, has two. The top holds 18: three for the transmit registers, one for the fabric
+registers and 14 for the core domain, whose registers reach from the column into the channels
+between the lanes. Six of the core islands go to the means of six clusters, which fall in and
+beside the column, and the other eight go one by one to the core register farthest from every
+island so far, mostly in the channels.
+
+``flow/spares.tcl`` places them after global placement, before legalization. It groups each
+domain's registers into clusters, starting from the point
+farthest from those already taken (one cluster an island, or as many as ``spare_clusters``
+gives, the further islands going to the farthest registers), and puts each island at the
+register nearest to its cluster's mean that no macro covers. The island's cells go in six rows
+(twelve at the top, to fit the channels) around taps, blockages and the gaps where macros cut
+the rows, wholly inside or outside the
+lane's middle region, and are fixed there. Legalization then moves the logic around them. A
+second, incremental global placement around the fixed islands was tried and left out: it made
+the lane's and the top's timing worse, not better (development run D30 of record R16).
+
+The spares check (``make check-spares``) gives, for each domain, the largest distance (along the
+axes) from one of its registers to the nearest spare of each class in that domain's islands, and
+to the second island: of the domain, for flops, and of any domain, for gates and buffers, since
+two islands hold the change twice over. In R16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 14 16 14 14
+
+   * - domain
+     - registers
+     - islands
+     - flop (um)
+     - gates and buffers (um)
+     - second island of the domain (um)
+     - second island of any domain (um)
+   * - lane ``us_rx_clk``
+     - 1,383
+     - 1
+     - 33.0
+     - 31.9 to 39.9
+     - none
+     - 36.7
+   * - lane ``ds_rx_clk``
+     - 1,383
+     - 1
+     - 29.3
+     - 29.2 to 36.5
+     - none
+     - 36.9
+   * - lane ``core_clk``
+     - 5,213
+     - 2
+     - 56.7
+     - 57.1 to 63.6
+     - 130.8
+     - 65.3
+   * - lane ``tx_clk``
+     - 184
+     - 2
+     - 40.0
+     - 39.9 to 47.2
+     - 150.9
+     - 47.5
+   * - top ``core_clk``
+     - 2,989
+     - 14
+     - 59.8
+     - 59.5 to 63.6
+     - 94.4
+     - 94.4
+   * - top ``tx_clk``
+     - 80
+     - 3
+     - 23.0
+     - 22.8 to 25.8
+     - 96.4
+     - 35.7
+   * - top ``hclk``
+     - 152
+     - 1
+     - 46.9
+     - 46.7 to 49.7
+     - none
+     - 36.6
+
+A receive domain of the lane has one island, whose eight flops hold the change's four twice; a
+change of its flops there takes spare gates from that island and the core island in its third.
+The lane's two core islands stand in the north and south thirds, where most of its core
+registers are, so those in the middle third are the farthest from one. At the top, two core
+islands stand 24 and 43 um from the register that they were put at, below the SRAM groups,
+because the channels between the SRAM groups and the lanes have rows only 2 um long.
+
 Power
 -----
 

@@ -9,12 +9,15 @@ on its east edge. This page gives what the chip needs to place, connect, power a
 block. The behaviour behind the ports is in :doc:`specification` and every port and register is
 in :doc:`interface`.
 
-The block as handed over is release 1.2 (see `Views`_). Figures marked R14 come from run R14, a
-clean ``make signoff`` of commit ``aba31a5`` from a fresh checkout, which built both levels of
-release 1.2 to GDS and ran their sign-off and the project's own checks. Both levels passed their
-whole sign-off, and every one of the project's own checks passed. Figures of releases 1.0 and 1.1
-appear only where the page compares releases, and are marked as such. What remains open is
-listed at the end of this page.
+The block as handed over is release 1.3 (see `Views`_), release 1.2's function and outline
+with spare cells in both levels (see `Spare cells`_). Figures marked R16 come from run R16, a
+clean ``make signoff`` of commit ``aa4bc1f`` from a fresh checkout, which built both levels of
+release 1.3 to GDS and ran their sign-off and the project's own checks. Figures marked R14 are
+those of release 1.2 (commit ``aba31a5``), and are given where release 1.3 did not change what
+they describe: the outline, the pins, the grid and the constraints are the same, while the trees,
+the delay cells and the slacks moved with the new layout (record R16 gives release 1.3's).
+Figures of releases 1.0 and 1.1 appear only where the page compares releases, and are marked as
+such. What remains open is listed at the end of this page.
 
 Outline
 -------
@@ -547,14 +550,154 @@ the abstract SRAM model, and so is every figure that depends on them.
      - about 8 W/mm2 (eight SRAMs at 4 mW on about 3,900 um2)
      - the design review, row R10
 
+Spare cells
+-----------
+
+Since release 1.3 both levels carry spare cells for fixes made in metal alone, after the base
+layers are frozen. They stand in islands of one mix (see Spare cells in :doc:`floorplan` for the
+mix and how it was sized), each named ``spare_CLOCK_N`` after the clock domain whose registers it
+serves: ``us_rx_clk``, ``ds_rx_clk``, ``core_clk`` and ``tx_clk`` in each lane, ``core_clk``,
+``tx_clk`` and ``hclk`` in the column. A cell is ``spare_CLOCK_N_CLASS_K`` (``spare_core_clk_1_ao221_4``,
+for example), its tie cells are ``spare_CLOCK_N_tielo_K`` and their nets ``spare_CLOCK_N_tie_K``.
+``spares.txt`` in each level's layout build lists the islands with their places.
+
+.. list-table:: Spare islands of R16 (um, from each level's origin; the lanes' in R0)
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - level
+     - island
+     - lower left
+     - upper right
+   * - lane
+     - ``spare_us_rx_clk_0``
+     - 14.42, 114.21
+     - 21.76, 115.83
+   * - lane
+     - ``spare_ds_rx_clk_0``
+     - 15.66, 26.19
+     - 23.00, 27.81
+   * - lane
+     - ``spare_core_clk_0``
+     - 18.58, 107.19
+     - 26.68, 108.81
+   * - lane
+     - ``spare_core_clk_1``
+     - 19.33, 31.59
+     - 27.05, 33.21
+   * - lane
+     - ``spare_tx_clk_0``
+     - 27.97, 8.10
+     - 35.32, 9.72
+   * - lane
+     - ``spare_tx_clk_1``
+     - 28.35, 128.79
+     - 35.69, 130.41
+   * - top
+     - ``spare_core_clk_0``
+     - 377.57, 53.19
+     - 381.89, 56.43
+   * - top
+     - ``spare_core_clk_1``
+     - 226.21, 53.19
+     - 230.69, 56.43
+   * - top
+     - ``spare_core_clk_2``
+     - 216.76, 148.50
+     - 227.29, 151.74
+   * - top
+     - ``spare_core_clk_3``
+     - 303.05, 108.54
+     - 307.53, 111.78
+   * - top
+     - ``spare_core_clk_4``
+     - 342.58, 44.82
+     - 346.90, 48.06
+   * - top
+     - ``spare_core_clk_5``
+     - 278.86, 51.30
+     - 283.18, 54.54
+   * - top
+     - ``spare_core_clk_6``
+     - 434.59, 2.97
+     - 438.91, 6.21
+   * - top
+     - ``spare_core_clk_7``
+     - 169.13, 4.59
+     - 173.45, 7.83
+   * - top
+     - ``spare_core_clk_8``
+     - 433.51, 144.18
+     - 437.83, 147.42
+   * - top
+     - ``spare_core_clk_9``
+     - 170.37, 104.49
+     - 174.69, 107.73
+   * - top
+     - ``spare_core_clk_10``
+     - 242.84, 8.64
+     - 247.16, 11.88
+   * - top
+     - ``spare_core_clk_11``
+     - 351.22, 148.50
+     - 357.53, 151.74
+   * - top
+     - ``spare_core_clk_12``
+     - 434.75, 74.52
+     - 439.07, 77.76
+   * - top
+     - ``spare_core_clk_13``
+     - 277.13, 148.50
+     - 281.45, 151.74
+   * - top
+     - ``spare_tx_clk_0``
+     - 371.52, 49.14
+     - 375.84, 52.38
+   * - top
+     - ``spare_tx_clk_1``
+     - 286.69, 52.92
+     - 291.01, 56.16
+   * - top
+     - ``spare_tx_clk_2``
+     - 293.27, 84.24
+     - 297.59, 87.48
+   * - top
+     - ``spare_hclk_0``
+     - 313.04, 110.43
+     - 317.36, 113.67
+
+Every input of a spare is tied low to a tie cell of its island, every output is open, and the
+cells are fixed in place. Gates, ties and tie nets are dont_touch, so that repair, the trees and
+fill leave them alone. A change uses a spare as follows:
+
+1. Start from the released routed database of the level and its extracted parasitics.
+2. Disconnect the inputs that the change needs from the island's tie net and connect them to the
+   logic nets. Inputs left on the tie stay tied; a tie net that loses all its loads stays as it is.
+3. Connect the spare's output to its loads. Buffers and ``HB1xp67`` delay cells of the island
+   serve for slew, load and hold.
+4. For a flop, connect ``CLK`` to the output net of a leaf buffer of its own domain's tree, near
+   the island (the island's name gives the domain), ``D`` to its logic and ``QN`` to its loads.
+   A spare flop is a ``DFFHQNx1``, which has no scan pins, so it stays off the chains: in
+   ``shift`` it takes ``test_clk`` through its leaf like its neighbours and captures its ``D``,
+   but scan neither loads nor observes it. The chains and ``scan_chains.txt`` stay as released.
+5. Route the changed nets alone: incremental global routing, the wires of every touched net
+   destroyed, detailed routing. No cell is added, moved or removed, fill included, so sign-off's
+   frozen check with ``keep = ["base_layers"]`` passes against the released layout.
+
+A change to the lane changes all eight lane instances, since they share one layout. Its own
+check (``make check-spares``) holds the released spares to this: each island complete by class,
+near registers of its domain, tied, open, fixed, and off the trees and chains. After a change,
+the cells that it used no longer pass that check, and the change's own sign-off configuration
+takes its place.
+
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff``, with
-``manifest.sha256`` over every file. Release 1.2 is a respin: ``rtl/`` holds the function of
-release 1.1, whose trace has the mismatch trigger that 1.1 added by an ECO on the released top,
-and both levels are laid out again from it by the project's flow (``make signoff`` builds them).
-No ECO layout goes over.
+``make handoff`` writes the views of release 1.3 into ``build/handoff``, with
+``manifest.sha256`` over every file. Release 1.3 is a respin of release 1.2 with spare cells:
+``rtl/`` holds the function of release 1.1, whose trace has the mismatch trigger that 1.1 added
+by an ECO on the released top, and both levels are laid out again from it by the project's flow
+(``make signoff`` builds them). No ECO layout goes over.
 
 .. list-table::
    :header-rows: 1
@@ -564,15 +707,16 @@ No ECO layout goes over.
      - release
      - written from
    * - ``rtmr_top``
-     - 1.2
+     - 1.3
      - the routed top, ``build/flow/rtmr_top``, with the lane's views below
    * - ``rtmr_lane``
-     - 1.2
+     - 1.3
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and release 1.2 has the same ports. R14's top has the outline and the
-lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_ moved.
+Release 1.1 changed no port, and releases 1.2 and 1.3 have the same ports. R16's top has the
+outline and the lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_
+moved.
 
 The variable ``HANDOFF_TOP`` names the top's routed layout (``build/flow/rtmr_top`` by default).
 Another layout needs its own sign-off report in ``handoff_signoff_rtmr_top``. The hand-off of an
@@ -630,6 +774,12 @@ paths that a model stands for with the netlist and parasitics behind it: the top
 models against flat timing of every level, and each level's model against its own netlist at its
 ports.
 
+The 1.3 hand-off, ``make handoff`` on the layouts of R16, took 8 minutes. It wrote the views of
+both levels, the Gray-bus report, the measurements and the model report, whose comparisons all
+lie within 5 ps, the largest 3.8 ps (the top with the lane's model against flat timing in shift
+at SS, setup to the outputs), and then ``manifest.sha256``. The model report repeats R16's
+sign-off slacks: lane +47.0 / +6.5 ps, top +74.3 / +6.9 ps.
+
 The 1.2 hand-off, ``make handoff`` on the layouts of R14, took 8 minutes. It wrote the views of
 both levels, the Gray-bus report, the measurements and the model report, whose 72 comparisons
 all lie within 4.0 ps, and then ``manifest.sha256``. The largest differences, 4.0 ps, are the
@@ -676,7 +826,11 @@ model, for them.
 Open items
 ----------
 
-Both levels of release 1.2 pass their whole sign-off (R14) and their release runs, and
-``signoff/pending`` is empty. No check bounds crosstalk.
+Both levels of release 1.3 pass their whole sign-off (R16) and their release runs, and
+``signoff/pending`` is empty. No check bounds crosstalk. The spares have not been used by a
+change: no metal-only change has been routed on release 1.3 and judged by the frozen check. In
+R16's lane 30 of the 303 output buffers stand more than 20 um from their pins (at most 48.1 um),
+which the lane's timing model takes as one load at the pin; the model check bounds the effect
+(:doc:`design_review`, K6).
 The weaknesses that remain are listed in :doc:`verification` (mutants that no sequence at the
 ports and registers can tell apart) and in the run records.

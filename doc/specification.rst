@@ -502,6 +502,14 @@ always comes one core cycle after its record reached the column, so its data tak
 cycle count less one, and the timestamp written is still the core cycle count of the record's
 arrival (see Trace entry in :doc:`interface`).
 
+Spare cells take no part in either mode. Since release 1.3 both levels hold islands of spare
+gates, buffers and flops for later fixes in metal alone (see Spare cells in :doc:`floorplan`).
+Their inputs are tied low and their outputs open, a spare flop has no scan pins and is on no
+chain, and no clock reaches a spare until a change connects it. A spare flop that a change puts
+to use takes its clock from a leaf of its own domain's tree, behind the clock mux, so it sees
+``test_clk`` in ``shift`` like its neighbours, but it stays off the chains and is neither loaded
+nor observed by scan.
+
 Budgets
 -------
 

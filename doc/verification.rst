@@ -196,6 +196,15 @@ bit 0 or bit 15 of the result inverted and bit 3 of the result stuck at 0 each f
 ``mismatch``. The sign-off's draw holds none of these mutants, and the timestamp's exact value
 is not counted as covered.
 
+Since release 1.3 the change of that expression rests on a proof rather than on reasoning. ``make
+check-trace-proof``, which CI runs, proves release 1.1's ``rtmr_trace`` (with its write-timestamp
+register) and ``rtl/rtmr_trace.sv`` sequentially equal from reset by k-induction: every output in
+every cycle, the SRAM write data in every cycle with its write enable and the SRAM address in
+every cycle with its chip enable, the only cycles in which the SRAM reads them. The same proof on
+the trace without the subtraction fails with a counterexample on ``sram_wd`` three cycles after
+reset (``make check-trace-proof-fault``, and ``make check-cases``). The proof covers that one unit,
+not the bench, so the bench's weakness above stands.
+
 The top is drawn with the twelve runs: 27 of 30 over all (three set aside as idle SRAM pins or a
 clock gate's test pin) and 20 of 20 in control logic, with line and branch coverage of 99.5% and
 98.8%. These are release 1.1's figures (run R10, ``rtmr_top_eco``, on the patched RTL) and

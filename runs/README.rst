@@ -201,6 +201,35 @@ The records beside this file give the report lines and the reasons.
      - 0
      - SIGNOFF PASS both; every own script passes; lane 4,131 and top 2,536 um2 of cells; model
        check within 4.0 ps
+   * - R15
+     - both
+     - fifteen development runs (D21 to D35) with spare cells, some with sign-off's checks
+     - lane +26 to +47 (flow), +47 (sign-off, D24); top +33 to +121 (flow)
+     - 0
+     - lane +6.5 (sign-off, D24)
+     - 0
+     - 0
+     - lane power 9.33 to 10.72 mW; top other cells 2,521 to 2,571 um2
+   * - R15
+     - both
+     - clean ``make signoff --record``, commit ``19857d1``
+     - lane +47, top +76
+     - 0
+     - lane +6.5, top +6.8
+     - 0
+     - 0
+     - SIGNOFF PASS lane; top FAIL on clock slew at TT (65.5 ps, limit 60); stopped in the own
+       scripts
+   * - R16
+     - both
+     - clean ``make signoff --record``, commit ``aa4bc1f``: release 1.3
+     - lane +47, top +74
+     - 0
+     - lane +6.5, top +6.9
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes; lane 4,071 and top 2,736 um2 of cells, spares
+       included
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
