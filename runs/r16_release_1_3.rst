@@ -173,17 +173,19 @@ other:
 ::
 
     SIGNOFF PASS rtmr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    (rtmr_top: the release run had not ended when this was written)
+    SIGNOFF PASS rtmr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The lane's took 15 minutes. ``make handoff`` on the same build took 8 minutes, beside the lane's
+The lane's took 15 minutes and the top's 40. ``make handoff`` on the same build took 8 minutes, beside the lane's
 release run: it wrote the 28 files of both levels and ``manifest.sha256``, and every comparison
 of its timing model check lies within 5 ps, the largest 3.8 ps (the top with the lane's model
 against flat timing in shift at SS, setup to the outputs; 4.0 ps in R14). Its model report
 repeats R16's slacks: lane +47.0 / +6.5 ps, top +74.3 / +6.9 ps.
 
 CI (``env -u HOME .ci/run``, the README's test command) passed on a fresh clone of ``19857d1`` in
-13 minutes, beside R15; that commit and ``aa4bc1f`` differ only in the top's tree stage and its
-settings, which CI does not run.
+13 minutes, beside R15 (that commit and ``aa4bc1f`` differ only in the top's tree stage and its
+settings, which CI does not run), and on a fresh clone of the documents' commit ``f84580f`` in 13
+minutes, beside the top's release run. Both ran the spares check on the placed lane with its two
+bad inputs and the trace proof with its own.
 
 
 Release 1.2 against release 1.3
