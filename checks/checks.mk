@@ -129,11 +129,21 @@ check-delay-cells: classify-cells
 	        $$([ $$level = rtmr_lane ] && echo $(DELAY_CELLS_rtmr_lane) || echo $(DELAY_CELLS_rtmr_top)) || failed=1; \
 	done; exit $$failed
 
+# Spares that a change uses in the lane, as its ECO lists them (island, instance, class, master,
+# function and place, after a comment line and a header row). Release 1.3 uses none, and the
+# top's own spares stay free.
+LANE_USED_SPARES ?=
+used_spares_rtmr_lane = $(LANE_USED_SPARES)
+used_spares_rtmr_top =
+
 # Scan shift through every chain of each level, the lane copies' chains included at the top
-# The flow writes each level's chain list beside its checkpoints.
-scan_lane = --top rtmr_lane --netlist $(LANE_FINAL).v --chains $(dir $(LANE_FINAL))scan_chains.txt
+# The flow writes each level's chain list beside its checkpoints. The flops off the chains are
+# accounted for by name, the used spare flops of the lane's list among them.
+scan_lane = --top rtmr_lane --netlist $(LANE_FINAL).v --chains $(dir $(LANE_FINAL))scan_chains.txt \
+	$(if $(LANE_USED_SPARES),--used-spares $(LANE_USED_SPARES))
 scan_top = --top rtmr_top --netlist $(TOP_FINAL).v --chains $(dir $(TOP_FINAL))scan_chains.txt \
-	--lane rtmr_lane --lane-netlist $(LANE_FINAL).v --lane-chains $(dir $(LANE_FINAL))scan_chains.txt
+	--lane rtmr_lane --lane-netlist $(LANE_FINAL).v --lane-chains $(dir $(LANE_FINAL))scan_chains.txt \
+	$(if $(LANE_USED_SPARES),--lane-used-spares $(LANE_USED_SPARES))
 check-scan-shift:
 	@failed=0; \
 	python3 checks/scan_shift.py $(scan_lane) --libs $(slow_libs) --out $(CHECKS_OUT)/rtmr_lane/scan_shift \
@@ -144,7 +154,8 @@ check-scan-shift:
 
 # Spare cells of each level, and of the placed lane alone for CI
 # spare_files: level, database without its extension
-spare_files = SPARE_REGION_UM=$(SPARE_REGION_UM) SHIFT_SDC=constraints/$(1).shift.sdc CHAINS=$(dir $(2))scan_chains.txt
+spare_files = SPARE_REGION_UM=$(SPARE_REGION_UM) SHIFT_SDC=constraints/$(1).shift.sdc CHAINS=$(dir $(2))scan_chains.txt \
+	USED_SPARES=$(used_spares_$(1))
 check-spares:
 	@failed=0; \
 	$(CHECKS_MAKE) spares-rtmr_lane DB=$(LANE_FINAL) || failed=1; \
@@ -221,6 +232,7 @@ check-cases: parasitics-estimate
 		$(CASES_OUT)/reset_outputs.log,us_tx_valid_3 is unknown)
 	$(call expect_case_failure,trace_proof,$(CHECKS_MAKE) trace-proof-no-subtraction,$(CASES_OUT)/trace_proof.log,failed assertion trace_miter\.\\sram\[[0-9]+\]\.sram_wd at .* step [0-9]+)
 	$(spare_cases)
+	$(used_spare_scan_cases)
 .PHONY: reset-outputs-case
 reset-outputs-case:
 	$(call reset_outputs,tests/cases/unknown_valid.sv unknown_valid,$(CASES_OUT)/reset_outputs_simulation.log)
@@ -238,8 +250,25 @@ endef
 check-case-column-skew: parasitics-estimate
 	$(column_skew_case)
 
+# expect_case_pass: name, command, log, line that the pass prints
+define expect_case_pass
+	@mkdir -p $(CASES_OUT)
+	@if ! $(2) > $(strip $(3)) 2>&1; then echo "check-cases: $(1) failed"; grep -E '^(FAIL|Error)' $(3) | head -5; exit 1; \
+	elif ! grep -Eq '$(strip $(4))' $(3); then echo "check-cases: $(1) passed, but without '$(strip $(4))'"; exit 1; \
+	else echo "check-cases: $(1) passed: $$(grep -Em1 '$(strip $(4))' $(3))"; fi
+endef
+
 # A spare gate removed and a spare input left floating, on the placed lane, which CI has without
-# any routed layout
+# any routed layout. Then a change planted on spares of the same lane: with its list it passes the
+# spares check and the floorplan check's count of flops off the chains, with its flop left off the
+# list it fails both, and with a tied spare added to the list it fails the spares check.
+USED_CASE = USED_SPARES=tests/cases/spare_used.tsv
+UNLISTED_CASE = USED_SPARES=tests/cases/spare_used_unlisted.tsv
+TIED_CASE = USED_SPARES=tests/cases/spare_used_tied.tsv
+spare_case = $(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
+	$(call spare_files,rtmr_lane,$(LANE_PLACED)) TABLE=$(CASES_OUT)/$(1).tsv CASE=tests/cases/spare_used.tcl
+floorplan_case = LEVEL=rtmr_lane OUT=$(CASES_OUT) SDC=constraints/rtmr_lane.func.sdc LEFS="$(rtmr_lane_LEFS)" \
+	LIBS="$(rtmr_lane_LIBS)" IN_DB=$(LANE_PLACED).odb CASE=tests/cases/spare_used.tcl
 define spare_cases
 	$(call expect_case_failure,spare_removed,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
 		$(call spare_files,rtmr_lane,$(LANE_PLACED)) TABLE=$(CASES_OUT)/spare_removed.tsv CASE=tests/cases/spare_removed.tcl \
@@ -247,7 +276,31 @@ define spare_cases
 	$(call expect_case_failure,spare_floating,$(call level_files,rtmr_lane) OUT=$(CASES_OUT) IN_DB=$(LANE_PLACED).odb \
 		$(call spare_files,rtmr_lane,$(LANE_PLACED)) TABLE=$(CASES_OUT)/spare_floating.tsv CASE=tests/cases/spare_floating.tcl \
 		$(CHECK_LAYOUT) checks/spares.tcl,$(CASES_OUT)/spare_floating.log,^FAIL +tied: .* is unconnected)
+	$(call expect_case_pass,spare_used,$(call spare_case,spare_used) $(USED_CASE) CASE_NETLIST=$(CASES_OUT)/spare_used.v \
+		$(CHECK_LAYOUT) checks/spares.tcl,$(CASES_OUT)/spare_used.log,^PASS +used as listed: 2 spares)
+	$(call expect_case_failure,spare_unlisted,$(call spare_case,spare_unlisted) $(UNLISTED_CASE) $(CHECK_LAYOUT) checks/spares.tcl,\
+		$(CASES_OUT)/spare_unlisted.log,^FAIL +tied: .* spare_core_clk_0_dff_0 is in use but not listed as used)
+	$(call expect_case_failure,spare_listed_tied,$(call spare_case,spare_listed_tied) $(TIED_CASE) $(CHECK_LAYOUT) checks/spares.tcl,\
+		$(CASES_OUT)/spare_listed_tied.log,^FAIL +used as listed: .* spare_core_clk_0_inv_1 is still tied)
+	$(call expect_case_pass,floorplan_spare_used,$(floorplan_case) $(USED_CASE) $(CHECK_LAYOUT) flow/check_floorplan.tcl,\
+		$(CASES_OUT)/floorplan_spare_used.log,^PASS +only reset synchronizers, .* 1 used spare flops)
+	$(call expect_case_failure,floorplan_spare_unlisted,$(floorplan_case) $(UNLISTED_CASE) $(CHECK_LAYOUT) flow/check_floorplan.tcl,\
+		$(CASES_OUT)/floorplan_spare_unlisted.log,^FAIL +only reset synchronizers, .* spare_core_clk_0_dff_0 in use, not listed)
 endef
-.PHONY: check-cases-spares
+
+# The planted change's netlist, which the clean spare case writes, through the scan shift with and
+# without its flop on the list
+spare_scan_case = python3 checks/scan_shift.py --top rtmr_lane --netlist $(CASES_OUT)/spare_used.v \
+	--chains $(dir $(LANE_PLACED))scan_chains.txt --libs $(slow_libs) --timeout $(CHECK_TIMEOUT)
+define used_spare_scan_cases
+	$(call expect_case_pass,scan_shift_spare_used,$(spare_scan_case) --used-spares tests/cases/spare_used.tsv \
+		--out $(CASES_OUT)/scan_shift_spare_used,$(CASES_OUT)/scan_shift_spare_used.log,^PASS +rtmr_lane: .* 1 used spare flops)
+	$(call expect_case_failure,scan_shift_spare_unlisted,$(spare_scan_case) --used-spares tests/cases/spare_used_unlisted.tsv \
+		--out $(CASES_OUT)/scan_shift_spare_unlisted,$(CASES_OUT)/scan_shift_spare_unlisted.log,\
+		^FAIL +rtmr_lane: .* spare spare_core_clk_0_dff_0 is in use and not listed as used)
+endef
+.PHONY: check-cases-spares check-cases-spare-scan
 check-cases-spares:
 	$(spare_cases)
+check-cases-spare-scan: check-cases-spares
+	$(used_spare_scan_cases)

@@ -2,6 +2,7 @@
 """Scan shift simulation of one level's netlist through every chain of its chain lists."""
 
 import argparse
+import fnmatch
 import random
 import re
 import subprocess
@@ -12,6 +13,9 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\?\S+?)\s*;", 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 UNCONNECTED = re.compile(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(\s*\)\s*;", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+USED_HEADER = ["island", "instance", "class", "master", "function", "x_um", "y_um"]
 
 
 def fail(message):
@@ -46,6 +50,65 @@ def read_chains(path):
     if not chains:
         fail(f"{path} lists no chain")
     return chains
+
+
+def read_used_spares(path):
+    """Instances of a change's list of the spares it uses."""
+    lines = Path(path).read_text().splitlines()
+    while lines and lines[0].startswith("#"):
+        lines.pop(0)
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        fail(f"{path} has no header row")
+    names = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER):
+            fail(f"{path}: unreadable line '{line}'")
+        names.append(fields[1])
+    return names
+
+
+def flops_off_chains(text, name, chains, used, reset_pattern):
+    """The flops of a module's netlist, each on the chains or accounted for by name off them.
+
+    Flops with a connected scan input must number what the chain list gives, which the shift then
+    proves. The others are reset synchronizers, free spares (clock on a tie net) or spares that a
+    change uses, which its list must name. Returns the counts and the faults."""
+    start = re.search(rf"^\s*module\s+{name}\b", text, re.M)
+    body = text[start.start():text.find("endmodule", start.start())]
+    instances = {}
+    for cell, instance, pins in STATEMENT.findall(body):
+        if cell != "module":
+            instances[instance.lstrip("\\")] = (cell, dict(PIN.findall(pins)))
+    ties = {pins[pin] for cell, pins in instances.values() if cell.startswith(("TIELO", "TIEHI")) for pin in pins}
+    counts = {"scan": 0, "reset": 0, "free": 0}
+    in_use = []
+    faults = []
+    for instance, (cell, pins) in sorted(instances.items()):
+        if not re.match(r"(DFF|SDF)", cell):
+            continue
+        if pins.get("SI"):
+            counts["scan"] += 1
+        elif fnmatch.fnmatchcase(instance, reset_pattern):
+            counts["reset"] += 1
+        elif instance.startswith("spare_") and pins.get("CLK") in ties:
+            counts["free"] += 1
+            if instance in used:
+                faults.append(f"{instance} is listed as used, with its clock tied")
+        elif instance.startswith("spare_"):
+            if instance in used:
+                in_use.append(instance)
+            else:
+                faults.append(f"spare {instance} is in use and not listed as used")
+        else:
+            faults.append(f"{instance} ({cell}) is off the chains")
+    for instance in used:
+        if instance not in instances:
+            faults.append(f"used spare {instance} is not in the netlist")
+    listed = sum(length for length, _ in chains.values())
+    if counts["scan"] != listed:
+        faults.append(f"{counts['scan']} flops have a scan input, the chain list holds {listed}")
+    return counts, in_use, faults
 
 
 def module_header(text, name):
@@ -144,6 +207,9 @@ def main():
     parser.add_argument("--lane-chains", default="")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--used-spares", default="", help="the list of spares that a change uses in the level")
+    parser.add_argument("--lane-used-spares", default="", help="the same for the lane")
+    parser.add_argument("--reset-synchronizers", default="u_*_reset_sync.*", help="flops left off the chains")
     parser.add_argument("--case", default="", help="a bad input: a module run beside the testbench")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -151,9 +217,10 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    inputs = [arguments.netlist, arguments.chains, *arguments.libs, *arguments.models, arguments.case]
+    inputs = [arguments.netlist, arguments.chains, *arguments.libs, *arguments.models, arguments.case,
+              arguments.used_spares]
     if arguments.lane:
-        inputs += [arguments.lane_netlist, arguments.lane_chains]
+        inputs += [arguments.lane_netlist, arguments.lane_chains, arguments.lane_used_spares]
     for name in filter(None, inputs):
         if not Path(name).is_file():
             fail(f"{name} is missing")
@@ -161,6 +228,7 @@ def main():
     # Chains
     # A lane copy's chains take the level's scan ports from its index times the lane's chain count.
     chains = read_chains(arguments.chains)
+    own_chains = dict(chains)
     netlist = Path(arguments.netlist).read_text()
     netlists = [netlist]
     files = [Path(arguments.netlist)]
@@ -178,6 +246,28 @@ def main():
             for port, (length, domain) in lane_chains.items():
                 chains[index * count + port] = (length, f"{copy}.{domain}")
     ports = module_header(netlist, arguments.top)
+    if arguments.lane:
+        module_header(lane_netlist, arguments.lane)
+
+    # Flops off the chains
+    # Each level's own flops, and a lane's once for every copy
+    accounts = [(arguments.top, netlist, own_chains, arguments.used_spares, 1)]
+    if arguments.lane:
+        accounts.append((arguments.lane, lane_netlist, lane_chains, arguments.lane_used_spares, len(copies)))
+    unaccounted = 0
+    for module, text, module_chains, used_file, copies_of in accounts:
+        used = read_used_spares(used_file) if used_file else []
+        counts, in_use, faults = flops_off_chains(text, module, module_chains, used, arguments.reset_synchronizers)
+        each = f" in each of {copies_of} copies" if copies_of > 1 else ""
+        named = f" ({', '.join(in_use)})" if in_use else ""
+        listing = f", {len(in_use)} used spare flops of {Path(used_file).name}{named}" if used_file else ""
+        noun = "fault" if len(faults) == 1 else "faults"
+        summary = f" ({len(faults)} {noun}: {', '.join(faults[:4])})" if faults else ""
+        print(f"{'FAIL' if faults else 'PASS'}  {module}{each}: {counts['scan']} flops on the chains; off them "
+              f"{counts['reset']} reset synchronizers, {counts['free']} free spare flops{listing}{summary}")
+        for fault in faults:
+            print(f"      {fault}")
+        unaccounted += len(faults)
     for port in ("test_clk", "test_mode", "scan_en", "scan_in", "scan_out"):
         if port not in ports:
             fail(f"{arguments.top} has no port {port}")
@@ -237,6 +327,7 @@ def main():
     lengths = [length for length, _ in chains.values()]
     print(f"{'FAIL' if failed else 'PASS'}  {len(chains) - failed} of {len(chains)} chains of {min(lengths)} to "
           f"{max(lengths)} flops shift through {arguments.top} ({out / 'chains.txt'})")
+    failed += unaccounted
     print(f"scan_shift: {'failed' if failed else 'all passed'}")
     sys.exit(1 if failed else 0)
 

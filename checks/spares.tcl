@@ -61,6 +61,37 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $members]} { error "spares: no spare cell of the [dict size $plan] planned islands in $::env(IN_DB)" }
 
+# Spares in use
+# USED_SPARES names a change's list of the spares it uses, empty where no change uses any. Its
+# comment lines come first, then the header row.
+set used {}
+set used_faults {}
+set used_file [expr {[info exists ::env(USED_SPARES)] ? [string trim $::env(USED_SPARES)] : ""}]
+if {$used_file ne ""} {
+    set stream [open $used_file]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    while {[string match #* [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+    set lines [lassign $lines header]
+    if {$header ne "island\tinstance\tclass\tmaster\tfunction\tx_um\ty_um"} { error "spares: $used_file has no header row" }
+    foreach line $lines {
+        set fields [split $line \t]
+        lassign $fields island name class master function x y
+        if {[llength $fields] != 7 || ![string is double -strict $x] || ![string is double -strict $y]} {
+            error "spares: $used_file: unreadable line '$line'"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend used_faults "$name is not in the layout"
+        } elseif {[dict exists $used $inst]} {
+            lappend used_faults "$name is listed twice"
+        } else {
+            dict set used $inst [list $island $class $master $function $x $y]
+        }
+    }
+}
+set used_names [lmap inst [dict keys $used] { $inst getName }]
+
 # Registers by clock root, through the trees' buffers and the clock gates
 proc register_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -89,6 +120,8 @@ foreach inst [$block getInsts] {
 # Present by class and region
 set faults {}
 set island_centres {}
+set island_boxes {}
+set used_by_island {}
 set farthest {0 -}
 foreach island [dict keys $plan] {
     lassign [dict get $plan $island] label root
@@ -117,6 +150,7 @@ foreach island [dict keys $plan] {
     set high_y [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
     set middle [list [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
     dict set island_centres $island $middle
+    dict set island_boxes $island [list $low_x $low_y $high_x $high_y]
     if {![dict exists $registers $root]} {
         lappend faults "$island: no register is clocked from $root"
         continue
@@ -132,8 +166,72 @@ dict for {root points} $registers {
     if {$root ni $planned_roots} { lappend faults "[llength $points] registers of $root have no island" }
 }
 set cell_count [tcl::mathop::+ {*}[lmap {island insts} $members { llength $insts }]]
-verdict_with [format "present by class and region: %d islands of %d planned, %d cells, each within %s um of a register of its domain (farthest %s um, %s)" \
-    [dict size $members] [dict size $plan] $cell_count $::env(SPARE_REGION_UM) [um [lindex $farthest 0]] [lindex $farthest 1]] $faults
+set in_use [expr {$used_file eq "" ? "" : " ([dict size $used] in use, [expr {$cell_count - [dict size $used]}] free)"}]
+verdict_with [format "present by class and region: %d islands of %d planned, %d cells%s, each within %s um of a register of its domain (farthest %s um, %s)" \
+    [dict size $members] [dict size $plan] $cell_count $in_use $::env(SPARE_REGION_UM) [um [lindex $farthest 0]] [lindex $farthest 1]] $faults
+
+# Used as listed
+# A listed spare is the cell of its island and class that the list names, with every input off
+# the tie nets, its output loaded and, for a flop, its clock pin on a clock. The list's place
+# may be the cell's or its island's, so it need only lie within a micron of the island.
+if {$used_file ne ""} {
+    set faults $used_faults
+    set tally {}
+    dict for {inst entry} $used {
+        lassign $entry island class master function x y
+        set name [$inst getName]
+        if {![dict exists $island_of $inst]} {
+            lappend faults "$name is no spare of the plan"
+            continue
+        }
+        if {[dict get $island_of $inst] ne $island} { lappend faults "$name is in [dict get $island_of $inst], not $island" }
+        if {[dict get $class_of $inst] ne $class || $class eq "tielo"} { lappend faults "$name is of class [dict get $class_of $inst], not $class" }
+        if {[[$inst getMaster] getName] ne $master} { lappend faults "$name is [[$inst getMaster] getName], not $master" }
+        lassign [dict get $island_boxes [dict get $island_of $inst]] low_x low_y high_x high_y
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        if {$x < $low_x - $dbu || $x > $high_x + $dbu || $y < $low_y - $dbu || $y > $high_y + $dbu} {
+            lappend faults "$name is listed at [um $x] [um $y] um, away from its island"
+        }
+        dict incr tally [dict get $class_of $inst]
+        dict lappend used_by_island [dict get $island_of $inst] [dict get $class_of $inst]
+
+        set tied {}
+        set open {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                if {$net eq "NULL"} {
+                    lappend faults "$name/[$mterm getName] is unconnected"
+                    continue
+                }
+                set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+                set drivers [concat $drivers [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]]
+                if {[llength $drivers] != 1} {
+                    lappend faults "$name/[$mterm getName] is on [$net getName] with [llength $drivers] drivers"
+                } elseif {[[lindex $drivers 0] getTypeName] eq "dbInst" && [string match CORE_TIE* [[[lindex $drivers 0] getMaster] getType]]} {
+                    lappend tied "[$mterm getName] on [$net getName]"
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {!$loads} { lappend open "$name/[$mterm getName] drives nothing" }
+            }
+        }
+        if {[llength $tied]} { lappend faults "$name is still tied ([join $tied {, }])" }
+        lappend faults {*}$open
+        if {[$inst findITerm CLK] ne "NULL" && ![llength [get_property [get_pins $name/CLK] clocks]]} {
+            lappend faults "$name/CLK is on no clock"
+        }
+    }
+    set classes_used [join [lmap {class count} [lsort -stride 2 $tally] { list $class $count }] ", "]
+    verdict_with "used as listed: [dict size $used] spares of [file tail $used_file] ([expr {[dict size $tally] ? $classes_used : "none"}]) connected, inputs off the tie nets, outputs loaded, flops clocked" $faults
+    foreach island [dict keys $members] {
+        set taken [expr {[dict exists $used_by_island $island] ? [dict get $used_by_island $island] : {}}]
+        puts [format "      %s: %d used, %d free" $island [llength $taken] [expr {[llength [dict get $members $island]] - [llength $taken]}]]
+    }
+}
 
 # Tied
 # Every input sits on a tie net of its own island: one tie cell drives it, and it reaches no port
@@ -165,8 +263,9 @@ dict for {inst class} $class_of {
 }
 set inputs 0
 dict for {inst class} $class_of {
-    if {$class eq "tielo"} continue
+    if {$class eq "tielo" || [dict exists $used $inst]} continue
     set island [dict get $island_of $inst]
+    set untied {}
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -183,18 +282,21 @@ dict for {inst class} $class_of {
             continue
         }
         set driver [lindex $drivers 0]
-        if {![dict exists $class_of $driver] || [dict get $class_of $driver] ne "tielo" || [dict get $island_of $driver] ne $island} {
+        if {![string match CORE_TIE* [[$driver getMaster] getType]]} {
+            lappend untied "[$mterm getName] from [$driver getName]"
+        } elseif {![dict exists $class_of $driver] || [dict get $class_of $driver] ne "tielo" || [dict get $island_of $driver] ne $island} {
             lappend faults "$pin is driven by [$driver getName], not a tie cell of $island"
         }
     }
+    if {[llength $untied]} { lappend faults "[$inst getName] is in use but not listed as used ([join $untied {, }])" }
 }
-verdict_with "tied: $inputs inputs on $tie_nets tie nets of their own islands, at most $spare_tie_fanout loads a tie" $faults
+verdict_with "tied: $inputs inputs of the free spares on $tie_nets tie nets of their own islands, at most $spare_tie_fanout loads a tie" $faults
 
 # Outputs open
 set faults {}
 set outputs 0
 dict for {inst class} $class_of {
-    if {$class eq "tielo"} continue
+    if {$class eq "tielo" || [dict exists $used $inst]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         incr outputs
@@ -204,7 +306,7 @@ dict for {inst class} $class_of {
         if {$loads} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName] with $loads loads" }
     }
 }
-verdict_with "outputs open: $outputs outputs of the gates and flops drive nothing" $faults
+verdict_with "outputs open: $outputs outputs of the free gates and flops drive nothing" $faults
 
 # Placed
 set faults {}
@@ -221,7 +323,7 @@ dict for {inst class} $class_of {
         continue
     }
     if {![$inst isFixed]} { lappend faults "$name is [$inst getPlacementStatus]" }
-    if {[$inst findITerm CLK] eq "NULL" && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+    if {[$inst findITerm CLK] eq "NULL" && ![dict exists $used $inst] && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         lappend faults "$name is outside the core"
@@ -236,13 +338,15 @@ dict for {inst class} $class_of {
     }
     if {!$on_row} { lappend faults "$name at [um [$box xMin]] [um [$box yMin]] um is off the rows" }
 }
-verdict_with "placed: $cell_count cells fixed on the rows of the core, the gates and ties dont_touch" $faults
+verdict_with "placed: $cell_count cells fixed on the rows of the core, the free gates and the ties dont_touch" $faults
 
 # Off the clock trees
 # A pin is on a tree where the timer's clock network reaches it, in either mode, or where its net
 # is marked as a clock. The shift constraints replace the functional ones, so they come last.
 set faults {}
-set spare_pins [get_pins -quiet spare_*/*]
+set spare_pins [lmap pin [get_pins -quiet spare_*/*] {
+    expr {[lindex [split [get_full_name $pin] /] 0] in $used_names ? [continue] : $pin}
+}]
 proc clocked_pins {pins} {
     set found {}
     foreach pin $pins {
@@ -253,6 +357,7 @@ proc clocked_pins {pins} {
 }
 lappend faults {*}[clocked_pins $spare_pins]
 dict for {inst class} $class_of {
+    if {[dict exists $used $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on clock net [$net getName]" }
@@ -260,7 +365,7 @@ dict for {inst class} $class_of {
 }
 read_checked_sdc $::env(SHIFT_SDC) -mode shift
 lappend faults {*}[clocked_pins $spare_pins]
-verdict_with "off the clock trees: [llength $spare_pins] spare pins reached by no clock in functional or shift mode" $faults
+verdict_with "off the clock trees: [llength $spare_pins] pins of the free spares reached by no clock in functional or shift mode" $faults
 
 # Off the scan chains
 # Each chain is followed from its scan input through SI and QN, past port and hold buffers and the
@@ -313,10 +418,12 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
         lappend faults "chain $index has $length flops, [dict get $listed $index] listed"
     }
 }
-verdict_with "off the scan chains: no spare among the $chained flops of $scan_chains chains, nor in [llength $lines] lines of [file tail $::env(CHAINS)]" $faults
+set used_flops [lsort [lmap inst [dict keys $used] { expr {[$inst findITerm CLK] ne "NULL" ? [$inst getName] : [continue]} }]]
+set off_chain [expr {$used_file eq "" ? "" : ", and [llength $used_flops] listed flops off them[expr {[llength $used_flops] ? " ([join $used_flops {, }])" : ""}]"}]
+verdict_with "off the scan chains: no spare among the $chained flops of $scan_chains chains, nor in [llength $lines] lines of [file tail $::env(CHAINS)]$off_chain" $faults
 
 # Distances
-# For each domain: from every register to the nearest spare of each class in the domain's own
+# For each domain: from every register to the nearest free spare of each class in the domain's own
 # islands, and to the second-nearest island centre, of its own domain (flops) and of any domain
 # (gates and buffers). Distances are Manhattan, cell centre to cell centre.
 set class_names [dict keys $classes]
@@ -335,7 +442,7 @@ foreach {label root count} $spare_islands {
         set spots {}
         foreach island $own {
             foreach inst [dict get $members $island] {
-                if {[dict get $class_of $inst] eq $class} { lappend spots [centre [$inst getBBox]] }
+                if {[dict get $class_of $inst] eq $class && ![dict exists $used $inst]} { lappend spots [centre [$inst getBBox]] }
             }
         }
         set worst [expr {[llength $spots] ? 0 : "none"}]

@@ -289,22 +289,58 @@ for {set index $scan_port_offset} {$index < $scan_port_offset + $scan_chains} {i
 
     if {[is_first_stage $last]} { lappend chain_faults "chain $index ends on the first stage [$last getName]" }
 }
-# Spare flops stay off the chains, also once a change puts them to use.
+# Spare flops
+# They have no scan pins and stay off the chains. A free one has its clock on a tie net. One that a
+# change puts to use must be on the change's list of used spares (USED_SPARES), and is named here
+# as off the chains.
+set listed_flops {}
+set used_file [expr {[info exists ::env(USED_SPARES)] ? [string trim $::env(USED_SPARES)] : ""}]
+if {$used_file ne ""} {
+    set stream [open $used_file]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    while {[string match #* [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+    set lines [lassign $lines header]
+    if {[lrange [split $header \t] 0 1] ne {island instance}} { error "check_floorplan: $used_file has no header row" }
+    foreach line $lines {
+        set fields [split $line \t]
+        if {[llength $fields] != 7} { error "check_floorplan: $used_file: unreadable line '$line'" }
+        set inst [$block findInst [lindex $fields 1]]
+        if {$inst eq "NULL"} {
+            lappend chain_faults "used spare [lindex $fields 1] is not in the layout"
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+            dict set listed_flops [$inst getName] 1
+        }
+    }
+}
 set left_out {}
 set spare_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL" || [string match ICG* $master]} continue
-    if {[string match spare_* [$inst getName]]} {
-        if {[dict exists $chained [$inst getName]]} { lappend chain_faults "spare [$inst getName] is on chain [dict get $chained [$inst getName]]" }
-        incr spare_flops
+    if {[string match spare_* $name]} {
+        if {[dict exists $chained $name]} { lappend chain_faults "spare $name is on chain [dict get $chained $name]" }
+        set clock [[$inst findITerm CLK] getNet]
+        set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+        set free [expr {$driver ne "NULL" && [string match CORE_TIE* [[[$driver getInst] getMaster] getType]]}]
+        if {[dict exists $listed_flops $name]} {
+            if {$free} { lappend left_out "$name listed as used, with its clock tied" } else { lappend used_flops $name }
+        } elseif {$free} {
+            incr spare_flops
+        } else {
+            lappend left_out "spare $name in use, not listed"
+        }
         continue
     }
-    if {[dict exists $chained [$inst getName]]} continue
-    if {![string match $reset_sync_flops [$inst getName]]} { lappend left_out [$inst getName] }
+    if {[dict exists $chained $name]} continue
+    if {![string match $reset_sync_flops $name]} { lappend left_out $name }
 }
+set used_flops [lsort $used_flops]
+set in_use [expr {$used_file eq "" ? "" : ", [llength $used_flops] used spare flops of [file tail $used_file][expr {[llength $used_flops] ? " ([join $used_flops {, }])" : ""}]"}]
 verdict [expr {[llength $chain_faults] == 0}] "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_limit, one domain each ([llength $chain_faults] faults: [lrange $chain_faults 0 3])"
-verdict [expr {[llength $left_out] == 0}] "only reset synchronizers and $spare_flops spare flops out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
+verdict [expr {[llength $left_out] == 0}] "only reset synchronizers, $spare_flops free spare flops$in_use out of the chains, [dict size $chained] flops in ([llength $left_out] others out: [lrange $left_out 0 3])"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"
