@@ -233,6 +233,7 @@ check-cases: parasitics-estimate
 	$(call expect_case_failure,trace_proof,$(CHECKS_MAKE) trace-proof-no-subtraction,$(CASES_OUT)/trace_proof.log,failed assertion trace_miter\.\\sram\[[0-9]+\]\.sram_wd at .* step [0-9]+)
 	$(spare_cases)
 	$(used_spare_scan_cases)
+	@$(CHECKS_MAKE) check-case-classify-spares
 .PHONY: reset-outputs-case
 reset-outputs-case:
 	$(call reset_outputs,tests/cases/unknown_valid.sv unknown_valid,$(CASES_OUT)/reset_outputs_simulation.log)
@@ -299,6 +300,20 @@ define used_spare_scan_cases
 		--out $(CASES_OUT)/scan_shift_spare_unlisted,$(CASES_OUT)/scan_shift_spare_unlisted.log,\
 		^FAIL +rtmr_lane: .* spare spare_core_clk_0_dff_0 is in use and not listed as used)
 endef
+# The lane's graph of cells without its tie cells, as the classification wrote it for release
+# 1.3, which must fail the count of spares against the islands
+CLASSIFY_CASE = $(CASES_OUT)/classify/rtmr_lane
+.PHONY: check-case-classify-spares
+check-case-classify-spares: $(BUILD_FLOW)/rtmr_lane/reports/added_cells.txt
+	@mkdir -p $(CLASSIFY_CASE)/classify
+	@cp $(BUILD_FLOW)/rtmr_lane/spares.txt $(CLASSIFY_CASE)/
+	@cp $(foreach view,$(CLASSIFY_VIEWS),$(BUILD_FLOW)/rtmr_lane/classify/rtmr_lane.$(view).txt) $(CLASSIFY_CASE)/classify/
+	@awk -F '\t' '!($$1 == "inst" && $$3 ~ /^TIE/)' $(BUILD_FLOW)/rtmr_lane/classify/rtmr_lane.graph.txt \
+		> $(CLASSIFY_CASE)/classify/rtmr_lane.graph.txt
+	$(call expect_case_failure,classify_spares,python3 flow/classify_cells.py $(CLASSIFY_CASE)/classify rtmr_lane \
+		$(BUILD_FLOW)/rtmr_lane/1_synth.v $(CLASSIFY_MARGIN) $(CLASSIFY_CASE)/added_cells.txt,$(CASES_OUT)/classify_spares.log,\
+		^FAIL +rtmr_lane: [0-9]+ spare cells in the graph, [0-9]+ in the 6 islands)
+
 .PHONY: check-cases-spares check-cases-spare-scan
 check-cases-spares:
 	$(spare_cases)

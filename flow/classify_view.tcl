@@ -23,11 +23,12 @@ proc early_arrival {name} {
 }
 
 # Connectivity
+# Tie cells have types of their own, and the spare islands' ties count among the spares.
 if {[info exists ::env(GRAPH)]} {
     set graph [open $::env(GRAPH) w]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ni {CORE BLOCK}} continue
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW BLOCK}} continue
         puts $graph "inst\t[$inst getName]\t[$master getName]\t[$master isSequential]\t[$master getType]"
     }
     foreach net [$block getNets] {
