@@ -10,8 +10,9 @@ kit_corner_typical = TT
 kit_corner_fast = FF
 
 # Routed layout of each level
-# Both levels go over as the flow lays them out from rtl/ (release 1.2, a respin of both). HANDOFF_TOP
-# names another routed top, whose sign-off report then goes in handoff_signoff_rtmr_top.
+# Release 1.4 goes over: its top is release 1.3's as the flow lays it out from rtl/, and its lane
+# is release 1.3's routed lane after the metal-only change on its spares. HANDOFF_TOP names another
+# routed top, whose sign-off report then goes in handoff_signoff_rtmr_top.
 HANDOFF_TOP = build/flow/rtmr_top
 routed_rtmr_lane = $(BUILD_FLOW)/rtmr_lane
 routed_rtmr_top = $(HANDOFF_TOP)
