@@ -106,7 +106,36 @@ close $stream
 eval $script
 set bands [port_band_boxes $port_buffer_band]
 
-puts "image: [llength $bands] port band boxes, [dict size $islands] spare islands of [llength $spares] cells"
+# Spares in use
+# USED_SPARES names a change's list of the spares it uses, after its comment lines and header
+# row, or is empty.
+set used {}
+if {[info exists ::env(USED_SPARES)] && [string trim $::env(USED_SPARES)] ne ""} {
+    set stream [open $::env(USED_SPARES)]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    while {[string match #* [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+    foreach line [lrange $lines 1 end] {
+        set name [lindex [split $line \t] 1]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $inst ni $spares} { error "image: used spare $name is no spare cell of the layout" }
+        dict set used $inst 1
+    }
+}
+
+# A spare is free while every input that it has is on a tie cell's net.
+proc is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} { return 0 }
+    }
+    return 1
+}
+set untied [llength [lmap inst $spares { expr {[is_free $inst] ? [continue] : $inst} }]]
+
+puts "image: [llength $bands] port band boxes, [dict size $islands] spare islands of [llength $spares] cells,\
+    [dict size $used] of them listed as used, $untied off their ties"
 
 # Drawing
 # Only the registers, the boxes and the labels are drawn. The GUI draws a region's boxes in a
@@ -174,12 +203,22 @@ dict for {edge band} $edges {
 
 # Spare islands
 # An island's box is padded by a bar, so that one of a few cells still shows, and named on the
-# side towards the lane's centre.
+# side towards the lane's centre, with the count of its spares in use. A used spare is yellow and
+# framed in yellow three bars out, since a cell is a pixel or two high.
+set used_group 1
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach {island insts} $islands {
     set xl Inf; set yl Inf; set xh -Inf; set yh -Inf
+    set marks {}
     foreach inst $insts {
-        gui::highlight_inst [$inst getName] 4
+        if {[dict exists $used $inst]} {
+            gui::highlight_inst [$inst getName] $used_group
+            set box [$inst getBBox]
+            lappend marks [list [$inst getName] [expr {[$box xMin] - 3 * $bar}] [expr {[$box yMin] - 3 * $bar}] \
+                [expr {[$box xMax] + 3 * $bar}] [expr {[$box yMax] + 3 * $bar}]]
+        } else {
+            gui::highlight_inst [$inst getName] 4
+        }
         set box [$inst getBBox]
         set xl [expr {min($xl, [$box xMin])}]
         set yl [expr {min($yl, [$box yMin])}]
@@ -187,6 +226,12 @@ foreach {island insts} $islands {
         set yh [expr {max($yh, [$box yMax])}]
     }
     add_boxes "spare $island" [list [list [expr {$xl - $bar}] [expr {$yl - $bar}] [expr {$xh + $bar}] [expr {$yh + $bar}]]] 4
+    foreach mark $marks {
+        lassign $mark name mxl myl mxh myh
+        add_boxes "used $name" [list [list $mxl $myl $mxh [expr {$myl + $bar}]] [list $mxl [expr {$myh - $bar}] $mxh $myh] \
+            [list $mxl $myl [expr {$mxl + $bar}] $myh] [list [expr {$mxh - $bar}] $myl $mxh $myh]] $used_group
+    }
+    if {[llength $marks]} { append island ", [llength $marks] used" }
     set y [um [expr {($yl + $yh) / 2}]]
     if {$xl + $xh > 2 * $centre} {
         gui::add_label [um [expr {$xl - 2 * $bar}]] $y $island "right center" $text $small
@@ -199,8 +244,14 @@ foreach {island insts} $islands {
 gui::add_ruler $die_xl [expr {$die_yl - 4.5}] [expr {$die_xl + 10}] [expr {$die_yl - 4.5}] ""
 gui::add_label [expr {$die_xl + 10.5}] [expr {$die_yl - 4.5}] "um" "left center" $text $small
 set y [expr {$die_yl - 6}]
-foreach line {"registers coloured by clock domain" "frames: 5th to 95th percentile per third"
-        "blue: port bands, red: spare islands"} {
+if {[dict size $used] || $untied} {
+    set spare_line "yellow frames: [dict size $used] spares in use"
+    if {$untied != [dict size $used]} { append spare_line ", $untied off their ties" }
+} else {
+    set spare_line "all [llength $spares] spares free, inputs tied"
+}
+foreach line [list "registers coloured by clock domain" "frames: 5th to 95th percentile per third" \
+        "blue: port bands, red: free spares" $spare_line] {
     gui::add_label $die_xl $y $line "top left" $text $small
     set y [expr {$y - 2.2}]
 }

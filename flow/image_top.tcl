@@ -112,13 +112,38 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
+
+# Label boxes
+# A label's box is estimated from its font size in pixels (a character at most 0.75 of it wide,
+# a line 1.3 of it high) and the picture's microns a pixel. Every label in the die is kept, so that
+# the spare islands' names can be placed clear of the others.
+set labels {}
+proc label_box {x y text anchor size} {
+    set width [expr {[string length $text] * 0.75 * $size * $::env(RESOLUTION)}]
+    set height [expr {1.3 * $size * $::env(RESOLUTION)}]
+    lassign $anchor vertical horizontal
+    if {$anchor eq "center"} { lassign {center center} vertical horizontal }
+    set xl [switch $horizontal { left { expr {$x} } right { expr {$x - $width} } default { expr {$x - $width / 2} } }]
+    set yl [switch $vertical { bottom { expr {$y} } top { expr {$y - $height} } default { expr {$y - $height / 2} } }]
+    list $xl $yl [expr {$xl + $width}] [expr {$yl + $height}]
+}
+proc overlaps {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    expr {$axl < $bxh && $bxl < $axh && $ayl < $byh && $byl < $ayh}
+}
+proc place_label {x y text anchor size} {
+    gui::add_label $x $y $text $anchor $::text $size
+    lappend ::labels $text [label_box $x $y $text $anchor $size]
+}
+
 foreach inst $lanes {
     gui::highlight_inst [$inst getName] 0
     lassign [box_of [list $inst]] xl yl xh yh
     set x [expr {($xl + $xh) / 2}]
     set y [expr {($yl + $yh) / 2}]
-    gui::add_label $x [expr {$y + 2}] [string map {u_lane_ "lane "} [$inst getName]] "bottom center" $text $size
-    gui::add_label $x [expr {$y - 2}] [$inst getOrient] "top center" $text $size
+    place_label $x [expr {$y + 2}] [string map {u_lane_ "lane "} [$inst getName]] "bottom center" $size
+    place_label $x [expr {$y - 2}] [$inst getOrient] "top center" $size
 }
 foreach {side members} $groups {
     foreach inst $members { gui::highlight_inst [$inst getName] 1 }
@@ -131,7 +156,7 @@ if {[llength $column]} {
 }
 if {[llength $notch]} {
     lassign $notch xl yl xh yh
-    gui::add_label [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}] "PLL" "center" $text $size
+    place_label [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}] "PLL" "center" $size
     gui::add_ruler $xl [expr {$die_yl - 9}] $xh [expr {$die_yl - 9}] "notch"
 }
 gui::add_ruler [lindex $channel 0] [expr {$die_yl - 9}] [lindex $channel 1] [expr {$die_yl - 9}] "channel"
@@ -139,19 +164,82 @@ gui::add_ruler [lindex $channel 0] [expr {$die_yl - 9}] [lindex $channel 1] [exp
 # Spare islands, filled red and named beside them
 # The GUI draws a region's boxes in a highlight colour, so each island's box becomes a region of
 # this session alone. It is padded by two pixels, so that an island of a few cells still shows.
+# Islands lie close enough for their names to collide (hclk 0 with core 3 in release 1.3), so
+# each name takes the first side of its island, east, west, north, south or a corner, where it
+# meets no other label or island and stays in the die.
 gui::set_display_controls "Misc/Regions" visible false
 set pad [expr {2 * $::env(RESOLUTION)}]
+set island_boxes {}
+foreach {island insts} $islands {
+    lassign [box_of $insts] xl yl xh yh
+    dict set island_boxes $island [list [expr {$xl - $pad}] [expr {$yl - $pad}] [expr {$xh + $pad}] [expr {$yh + $pad}]]
+}
+set island_size 12
 foreach {island insts} $islands {
     foreach inst $insts { gui::highlight_inst [$inst getName] 4 }
-    lassign [box_of $insts] xl yl xh yh
+    lassign [dict get $island_boxes $island] xl yl xh yh
     set region [odb::dbRegion_create $block "spare $island"]
     if {$region eq "NULL"} { error "image_top: region spare $island exists already" }
-    odb::dbBox_create $region [expr {round(($xl - $pad) * $dbu)}] [expr {round(($yl - $pad) * $dbu)}] \
-        [expr {round(($xh + $pad) * $dbu)}] [expr {round(($yh + $pad) * $dbu)}]
+    odb::dbBox_create $region [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]
     gui::select Region "spare $island" "" "" 1 4
-    gui::add_label [expr {$xh + 2 * $pad}] [expr {($yl + $yh) / 2}] $island "left center" $text 12
+
+    set gap $pad
+    set x [expr {($xl + $xh) / 2}]
+    set y [expr {($yl + $yh) / 2}]
+    set placed 0
+    foreach {px py anchor} [list [expr {$xh + $gap}] $y "left center" [expr {$xl - $gap}] $y "right center" \
+            $x [expr {$yh + $gap}] "bottom center" $x [expr {$yl - $gap}] "top center" \
+            [expr {$xh + $gap}] [expr {$yh + $gap}] "bottom left" [expr {$xl - $gap}] [expr {$yh + $gap}] "bottom right" \
+            [expr {$xh + $gap}] [expr {$yl - $gap}] "top left" [expr {$xl - $gap}] [expr {$yl - $gap}] "top right"] {
+        set box [label_box $px $py $island $anchor $island_size]
+        lassign $box bxl byl bxh byh
+        if {$bxl < $die_xl || $bxh > $die_xh || $byl < $die_yl || $byh > $die_yh} continue
+        set clear 1
+        foreach {other other_box} $labels { if {[overlaps $box $other_box]} { set clear 0 } }
+        dict for {other other_box} $island_boxes { if {[overlaps $box $other_box]} { set clear 0 } }
+        if {$clear} {
+            place_label $px $py $island $anchor $island_size
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} { error "image_top: no clear place for the name of spare island $island" }
 }
-save $::env(IMAGE) 26 14
+
+# Every label's box against every other's and every island's
+set clashes {}
+foreach {name box} $labels {
+    puts [format "image_top: label %-8s at %s um" $name [lmap value $box { format %.1f $value }]]
+    foreach {other other_box} $labels {
+        if {$other ne $name && [overlaps $box $other_box]} { dict set clashes [join [lsort [list $name $other]] " with "] 1 }
+    }
+    dict for {island island_box} $island_boxes {
+        if {$island ne $name && [overlaps $box $island_box]} { dict set clashes "$name on island $island" 1 }
+    }
+}
+if {[dict size $clashes]} { error "image_top: labels overlap: [join [dict keys $clashes] {, }]" }
+puts "image_top: [expr {[llength $labels] / 2}] labels in the die, none over another or over an island"
+
+# The top's spares are all free while every input of theirs is on a tie cell's net.
+set untied 0
+set cells 0
+foreach {island insts} $islands {
+    foreach inst $insts {
+        incr cells
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} {
+                incr untied
+                break
+            }
+        }
+    }
+}
+set state [expr {$untied ? "$untied in use" : "all free, inputs tied"}]
+gui::add_label $die_xl [expr {$die_yl - 23}] "red: [dict size $islands] spare islands of $cells cells, $state" "top left" $text 14
+puts "image_top: $cells spare cells in [dict size $islands] islands, $untied off their ties"
+save $::env(IMAGE) 34 14
 
 # Power grid
 # The supply nets alone, the mesh and then the straps below it, over the outlines of the lanes and
