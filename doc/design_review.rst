@@ -531,3 +531,47 @@ clean runs R15 and R16, record R16).
        is built. Letting the test clock's tree resize the trees again instead cost 21 um2 more
        cells and took the top over its area goal (D35).
      - sign-off's clocks check in R16
+
+Release 1.4
+-----------
+
+K9 to K11 come from the review of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K9
+     - ``make classify-cells`` counted 594 spares in the lane and 1,818 at the top, where the
+       layouts hold 696 and 2,178. The connectivity that its views write took cells of type CORE
+       and BLOCK only, and the islands' tie cells are of type CORE_TIELOW.
+     - low
+     - The connectivity takes tie cells too, and the classification fails where its count of
+       spares differs from the cells of the islands that the flow lists in ``spares.txt``.
+     - the classification of release 1.3's layouts (696 and 2,178 spares, the delay cells and
+       the other families unchanged); on the lane's connectivity with its tie cells taken out
+       it fails at 594 of 696 (``check-case-classify-spares`` in ``make check-cases``)
+   * - K10
+     - The comment on the layouts that ``flow/handoff.mk`` hands over still named release 1.2.
+     - low
+     - It names release 1.4, the release that the hand-off builds: the top of release 1.3 and
+       the lane after the metal-only change.
+     - a reading of ``flow/handoff.mk``, where no other comment names a release
+   * - K11
+     - In the top's picture every island was named on its east side, so ``hclk 0`` lay over
+       ``core 3`` and ``tx 1`` over ``core 5``. Neither picture told a used spare from a free
+       one.
+     - low
+     - Each island's name takes the first side or corner of the island where its box, estimated
+       from the font size, meets no other name or island, and the script stops on any overlap
+       left. The lane's picture draws the spares of a change's list yellow in a yellow frame and
+       counts them in the island's name and the legend. The top's picture counts its spares and
+       states that all are free, from the nets of their inputs.
+     - the top's picture of release 1.3 (35 names, none over another); the overlap test on
+       release 1.3's placement of the names, which fails on both pairs and on ``core 0`` with
+       ``tx 0``; the lane's picture with the change of ``tests/cases/spare_used.tcl``
