@@ -229,7 +229,10 @@ if {$used_file ne ""} {
     verdict_with "used as listed: [dict size $used] spares of [file tail $used_file] ([expr {[dict size $tally] ? $classes_used : "none"}]) connected, inputs off the tie nets, outputs loaded, flops clocked" $faults
     foreach island [dict keys $members] {
         set taken [expr {[dict exists $used_by_island $island] ? [dict get $used_by_island $island] : {}}]
-        puts [format "      %s: %d used, %d free" $island [llength $taken] [expr {[llength [dict get $members $island]] - [llength $taken]}]]
+        set counts {}
+        foreach class $taken { dict incr counts $class }
+        set by_class [expr {[llength $taken] ? " ([join [lmap {class count} [lsort -stride 2 $counts] { list $class $count }] {, }])" : ""}]
+        puts [format "      %s: %d used%s, %d free" $island [llength $taken] $by_class [expr {[llength [dict get $members $island]] - [llength $taken]}]]
     }
 }
 
