@@ -23,6 +23,10 @@ routed_rtmr_top = $(HANDOFF_TOP)
 HANDOFF_SIGNOFF = build/signoff
 handoff_signoff_rtmr_lane = $(HANDOFF_SIGNOFF)/rtmr_lane/report.json
 handoff_signoff_rtmr_top = $(HANDOFF_SIGNOFF)/rtmr_top/report.json
+# The RTL of each level's netlist, which those runs judged. Another RTL is named here, not in the
+# flow's own RTL lists, whose change would start synthesis again.
+handoff_rtl_rtmr_lane = $(rtmr_lane_RTL)
+handoff_rtl_rtmr_top = $(rtmr_top_RTL)
 
 # Largest difference between a timing model and the netlist that it stands for
 MODEL_TOLERANCE_PS = 5
@@ -32,9 +36,16 @@ HANDOFF_BENCH_RUNS = workload rate32
 
 .PHONY: handoff handoff-case-model
 
+# The lane's views that the top is timed with: the flow's, or those of another routed lane by
+# HANDOFF_LANE_VIEWS, with the abstracts of each level
+HANDOFF_LANE_VIEWS = $(LANE_VIEWS)
+handoff_lefs_rtmr_lane = $(rtmr_lane_LEFS)
+handoff_lefs_rtmr_top = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_LANE_VIEWS)/rtmr_lane.lef
+handoff_inputs = $(filter $(BUILD_FLOW)/% $(HANDOFF_LANE_VIEWS)/%,$(1))
+
 # Libraries of a level at one corner: the kit's cells, and at the top the SRAM and the lane's view
 # (handoff_libs LEVEL,CORNER)
-handoff_libs = $(call corner_libs,$(kit_corner_$(2))) $(if $(filter rtmr_top,$(1)),$(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_$(2).lib)
+handoff_libs = $(call corner_libs,$(kit_corner_$(2))) $(if $(filter rtmr_top,$(1)),$(SRAM_LIB) $(HANDOFF_LANE_VIEWS)/rtmr_lane_$(2).lib)
 
 # handoff_layout: script, variables, log name
 define handoff_layout
@@ -55,23 +66,23 @@ $(HANDOFF_WORK)/rtmr_top.views.sdc: constraints/rtmr_top.func.sdc constraints/rt
 # Views of each level
 # The lane's abstract and timing views are the ones that the top was built with. The top's are
 # written like the lane's, one corner a session, with the lane's view of the same corner.
-$(HANDOFF)/rtmr_lane/rtmr_lane.lef: $(LANE_VIEWS)/rtmr_lane.lef
+$(HANDOFF)/rtmr_lane/rtmr_lane.lef: $(HANDOFF_LANE_VIEWS)/rtmr_lane.lef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/rtmr_lane/rtmr_lane_%.lib: $(LANE_VIEWS)/rtmr_lane_%.lib
+$(HANDOFF)/rtmr_lane/rtmr_lane_%.lib: $(HANDOFF_LANE_VIEWS)/rtmr_lane_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 TOP_VIEWS = $(HANDOFF_WORK)/rtmr_top/views
 top_views = LEVEL=rtmr_top OUT=$(HANDOFF_WORK)/rtmr_top IN_DB=$(routed_rtmr_top)/final.odb \
-	SDC=$(HANDOFF_WORK)/rtmr_top.views.sdc VIEWS=$(TOP_VIEWS) LEFS="$(rtmr_top_LEFS)"
-top_views_inputs = $(routed_rtmr_top)/final.odb $(HANDOFF_WORK)/rtmr_top.views.sdc $(LANE_VIEWS)/rtmr_lane.lef \
+	SDC=$(HANDOFF_WORK)/rtmr_top.views.sdc VIEWS=$(TOP_VIEWS) LEFS="$(handoff_lefs_rtmr_top)"
+top_views_inputs = $(routed_rtmr_top)/final.odb $(HANDOFF_WORK)/rtmr_top.views.sdc $(HANDOFF_LANE_VIEWS)/rtmr_lane.lef \
 	$(STAGE_SCRIPTS) flow/rtmr_top.tcl flow/views.tcl
-$(TOP_VIEWS)/rtmr_top_slow.lib $(TOP_VIEWS)/rtmr_top.lef &: $(top_views_inputs) $(LANE_VIEWS)/rtmr_lane_slow.lib
+$(TOP_VIEWS)/rtmr_top_slow.lib $(TOP_VIEWS)/rtmr_top.lef &: $(top_views_inputs) $(HANDOFF_LANE_VIEWS)/rtmr_lane_slow.lib
 	$(call handoff_layout,flow/views.tcl,$(top_views) CORNER=slow LIBS="$(call handoff_libs,rtmr_top,slow)",views_rtmr_top_slow)
-$(TOP_VIEWS)/rtmr_top_typical.lib: $(top_views_inputs) $(LANE_VIEWS)/rtmr_lane_typical.lib
+$(TOP_VIEWS)/rtmr_top_typical.lib: $(top_views_inputs) $(HANDOFF_LANE_VIEWS)/rtmr_lane_typical.lib
 	$(call handoff_layout,flow/views.tcl,$(top_views) CORNER=typical LIBS="$(call handoff_libs,rtmr_top,typical)",views_rtmr_top_typical)
-$(TOP_VIEWS)/rtmr_top_fast.lib: $(top_views_inputs) $(LANE_VIEWS)/rtmr_lane_fast.lib
+$(TOP_VIEWS)/rtmr_top_fast.lib: $(top_views_inputs) $(HANDOFF_LANE_VIEWS)/rtmr_lane_fast.lib
 	$(call handoff_layout,flow/views.tcl,$(top_views) CORNER=fast LIBS="$(call handoff_libs,rtmr_top,fast)",views_rtmr_top_fast)
 $(HANDOFF)/rtmr_top/rtmr_top_%.lib: $(TOP_VIEWS)/rtmr_top_%.lib
 	@mkdir -p $(@D)
@@ -102,9 +113,10 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc): $(HANDOFF)/$(
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/resolved/$(1).$(mode).sdc): $(HANDOFF)/$(1)/resolved/%: \
-	constraints/% $(routed_$(1))/final.odb $(filter $(BUILD_FLOW)/%,$($(1)_LIBS) $($(1)_LEFS)) $(STAGE_SCRIPTS) flow/write_sdc.tcl
+	constraints/% $(routed_$(1))/final.odb $(call handoff_inputs,$(call handoff_libs,$(1),slow) $(handoff_lefs_$(1))) \
+	$(STAGE_SCRIPTS) flow/write_sdc.tcl
 	$$(call handoff_layout,flow/write_sdc.tcl,LEVEL=$(1) OUT=$(HANDOFF_WORK)/$(1) IN_DB=$(routed_$(1))/final.odb \
-		SDC=constraints/$$* LEFS="$($(1)_LEFS)" LIBS="$($(1)_LIBS)" WRITTEN_SDC=$$@,sdc_$$*)
+		SDC=constraints/$$* LEFS="$(handoff_lefs_$(1))" LIBS="$(call handoff_libs,$(1),slow)" WRITTEN_SDC=$$@,sdc_$$*)
 
 $(1)_HANDOFF = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
 	$(HANDOFF)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
@@ -137,10 +149,10 @@ $(HANDOFF)/gray_buses.txt: $(routed_rtmr_lane)/final.odb $(routed_rtmr_top)/fina
 $(HANDOFF_SIGNOFF)/%/report.json:
 	@echo "handoff: no sign-off report $@ (make signoff writes it)"; exit 1
 $(HANDOFF_WORK)/signoff.txt: $(foreach level,$(HANDOFF_LEVELS),$(handoff_signoff_$(level)) $(routed_$(level))/final.odb \
-	$(routed_$(level))/final.gds $($(level)_RTL)) flow/model_report.tcl
+	$(routed_$(level))/final.gds $(handoff_rtl_$(level))) flow/model_report.tcl
 	@mkdir -p $(@D)
 	@tclsh flow/model_report.tcl signoff $@ "$(HANDOFF_MODES)" "$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(kit_corner_$(corner)))" \
-	    $(foreach level,$(HANDOFF_LEVELS),$(level) $(handoff_signoff_$(level)) $(routed_$(level)) "$($(level)_RTL)")
+	    $(foreach level,$(HANDOFF_LEVELS),$(level) $(handoff_signoff_$(level)) $(routed_$(level)) "$(handoff_rtl_$(level))")
 
 # Latency and lane-to-lane skew from the bench, with the conditions of each run
 # The runs are those of make bench (tb/bench.mk), in build/bench, from rtl/ here: the RTL that the
@@ -179,9 +191,9 @@ flat_sdc_shift = constraints/rtmr_top.shift.sdc
 flat_view = TOP=rtmr_top LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" LANE_NETLIST=$(routed_rtmr_lane)/final.v \
 	TOP_NETLIST=$(routed_rtmr_top)/final.v LANE_SPEF=$(routed_rtmr_lane)/final.spef \
 	TOP_SPEF=$(routed_rtmr_top)/final.spef SDC="$(flat_sdc_$(1))"
-lanes_view = TOP=rtmr_top LEFS="$(rtmr_top_LEFS)" NETLIST=$(routed_rtmr_top)/final.v \
+lanes_view = TOP=rtmr_top LEFS="$(handoff_lefs_rtmr_top)" NETLIST=$(routed_rtmr_top)/final.v \
 	SPEF=$(routed_rtmr_top)/final.spef SDC="$(flat_sdc_$(1))" CLOCK_TREE_BUILT=1
-netlist_view = TOP=$(1) LEFS="$($(1)_LEFS)" LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(routed_$(1))/final.v \
+netlist_view = TOP=$(1) LEFS="$(handoff_lefs_$(1))" LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(routed_$(1))/final.v \
 	SPEF=$(routed_$(1))/final.spef SDC="$(HANDOFF_WORK)/$(1).$(2).ports.sdc constraints/$(1).views.sdc" CLOCK_TREE_BUILT=0
 model_view = TOP=$(1) LEFS="$(TECH_LEF) $(HANDOFF)/$(1)/$(1).lef" \
 	LIBS="$(call corner_libs,$(kit_corner_$(3))) $(SRAM_LIB) $(HANDOFF)/$(1)/$(1)_$(3).lib" \
@@ -192,12 +204,14 @@ define model_sessions
 $(MODEL_LOGS)/flat-$(1)-$(2).log: $(routed_rtmr_lane)/final.odb $(routed_rtmr_top)/final.odb $(flat_sdc_$(1)) \
 	flow/model_check.tcl checks/flat.tcl
 	$$(call model_session,VIEW=flat MODE=$(1) CORNER=$(2) $(call flat_view,$(1)) LIBS="$(call corner_libs,$(kit_corner_$(2))) $(SRAM_LIB)")
-$(MODEL_LOGS)/lanes-$(1)-$(2).log: $(routed_rtmr_top)/final.odb $(LANE_VIEWS)/rtmr_lane.lef $(LANE_VIEWS)/rtmr_lane_$(2).lib \
+$(MODEL_LOGS)/lanes-$(1)-$(2).log: $(routed_rtmr_top)/final.odb $(HANDOFF_LANE_VIEWS)/rtmr_lane.lef \
+	$(HANDOFF_LANE_VIEWS)/rtmr_lane_$(2).lib \
 	$(flat_sdc_$(1)) flow/model_check.tcl
 	$$(call model_session,VIEW=lanes MODE=$(1) CORNER=$(2) $(call lanes_view,$(1)) LIBS="$(call handoff_libs,rtmr_top,$(2))")
 $(foreach level,$(HANDOFF_LEVELS),
 $(MODEL_LOGS)/netlist-$(level)-$(1)-$(2).log: $(routed_$(level))/final.odb $(HANDOFF_WORK)/$(level).$(1).ports.sdc \
-	constraints/$(level).views.sdc $(filter $(BUILD_FLOW)/%,$(call handoff_libs,$(level),$(2)) $($(level)_LEFS)) flow/model_check.tcl
+	constraints/$(level).views.sdc $(call handoff_inputs,$(call handoff_libs,$(level),$(2)) $(handoff_lefs_$(level))) \
+	flow/model_check.tcl
 	$$(call model_session,VIEW=netlist MODE=$(1) CORNER=$(2) $(call netlist_view,$(level),$(1),$(2)))
 $(MODEL_LOGS)/model-$(level)-$(1)-$(2).log: $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_$(2).lib \
 	$(HANDOFF_WORK)/$(level).$(1).ports.sdc $(routed_$(level))/final.odb flow/model_check.tcl
@@ -221,7 +235,7 @@ MODEL_CASE = $(HANDOFF_WORK)/cases/model
 handoff-case-model: $(MODEL_LOGS)/flat-func-slow.log
 	@mkdir -p $(MODEL_CASE)
 	@cp $< $(MODEL_CASE)/flat-func-slow.log
-	@VIEW=lanes MODE=func CORNER=slow $(call lanes_view,func) LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(LANE_VIEWS)/rtmr_lane_fast.lib" \
+	@VIEW=lanes MODE=func CORNER=slow $(call lanes_view,func) LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(HANDOFF_LANE_VIEWS)/rtmr_lane_fast.lib" \
 	    OUT=$(MODEL_CASE) PATHS=$(MODEL_CASE)/lanes-func-slow.paths.txt $(LAYOUT) flow/model_check.tcl \
 	    > $(MODEL_CASE)/lanes-func-slow.log 2>&1 \
 	    || { tail -20 $(MODEL_CASE)/lanes-func-slow.log; exit 1; }
