@@ -51,7 +51,8 @@ $(TS1_ECO_VIEWS)/rtmr_lane_fast.lib: $(TS1_ECO_VIEWS)/views.key
 # scan pins.
 $(TS1_ECO_LANE)/scan_chains.txt: $(BUILD_FLOW)/rtmr_lane/scan_chains.txt
 	cp $< $@
-$(addprefix $(TS1_ECO_TOP)/,final.def final.odb final.v final.spef scan_chains.txt): $(TS1_ECO_TOP)/%: $(BUILD_FLOW)/rtmr_top/%
+TS1_ECO_TOP_COPIES = $(addprefix $(TS1_ECO_TOP)/,final.def final.odb final.v final.spef scan_chains.txt)
+$(TS1_ECO_TOP_COPIES): $(TS1_ECO_TOP)/%: $(BUILD_FLOW)/rtmr_top/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -74,7 +75,7 @@ ts1_eco_top_files = 'rtmr_top_LEFS=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TS1_EC
 ts1_eco_checks = $(CHECKS_MAKE) LANE_FINAL=$(TS1_ECO_LANE)/final TOP_FINAL=$(TS1_ECO_TOP)/final \
 	CHECKS_OUT=$(TS1_ECO_CHECKS_OUT) $(ts1_eco_top_files)
 TS1_ECO_CHECKS = check-flat-timing check-clock-tree check-channels check-gray-buses check-slvt check-scan-shift
-ts1-checks: ts1-views $(TS1_ECO_LANE)/scan_chains.txt $(addprefix $(TS1_ECO_TOP)/,final.odb final.v final.spef scan_chains.txt)
+ts1-checks: ts1-views $(TS1_ECO_LANE)/scan_chains.txt $(TS1_ECO_TOP_COPIES)
 	@failed=; for target in $(TS1_ECO_CHECKS); do \
 	    echo "== $$target"; $(ts1_eco_checks) $$target || failed="$$failed $$target"; \
 	done; \
@@ -83,12 +84,13 @@ ts1-checks: ts1-views $(TS1_ECO_LANE)/scan_chains.txt $(addprefix $(TS1_ECO_TOP)
 # Timing model check
 # The hand-off's model check of both levels, with the ECO lane and its views, against the lane
 # and top ECO runs and the patched RTL, in a hand-off folder of its own.
-ts1_eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+ts1_eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(1) 2>/dev/null)
 ts1_eco_handoff = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(TS1_ECO_HANDOFF) \
 	HANDOFF_LANE_VIEWS=$(TS1_ECO_VIEWS) routed_rtmr_lane=$(TS1_ECO_LANE) HANDOFF_TOP=$(TS1_ECO_TOP) \
 	handoff_signoff_rtmr_lane=$(TS1_ECO_LANE_REPORT) handoff_signoff_rtmr_top=$(TS1_ECO_TOP_REPORT) \
 	'handoff_rtl_rtmr_lane=$(call ts1_eco_design_files,$(TS1_ECO_LANE_DESIGN))' \
 	'handoff_rtl_rtmr_top=$(call ts1_eco_design_files,$(TS1_ECO_TOP_DESIGN))'
-ts1-handoff: ts1-layout $(addprefix $(TS1_ECO_TOP)/,final.odb final.v final.spef)
+ts1-handoff: ts1-layout $(TS1_ECO_TOP_COPIES)
 	@$(ts1_eco_handoff) $(TS1_ECO_HANDOFF)/work/model_check.passed
 	@grep -E '^(Every comparison|[0-9]+ comparisons)' $(TS1_ECO_HANDOFF)/model_check.txt
