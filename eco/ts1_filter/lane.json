@@ -1,0 +1,119 @@
+{
+  "top": "rtmr_lane",
+  "files": [
+    "build/eco/ts1_filter/rtl/rtmr_clock_gate.sv",
+    "build/eco/ts1_filter/rtl/rtmr_clock_mux.sv",
+    "build/eco/ts1_filter/rtl/rtmr_sync_bit.sv",
+    "build/eco/ts1_filter/rtl/rtmr_reset_sync.sv",
+    "build/eco/ts1_filter/rtl/rtmr_rx_port.sv",
+    "build/eco/ts1_filter/rtl/rtmr_elastic_buffer.sv",
+    "build/eco/ts1_filter/rtl/rtmr_os_parser.sv",
+    "build/eco/ts1_filter/rtl/rtmr_os_modifier.sv",
+    "build/eco/ts1_filter/rtl/rtmr_tx_fifo.sv",
+    "build/eco/ts1_filter/rtl/rtmr_eq_tracker.sv",
+    "build/eco/ts1_filter/rtl/rtmr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "us_rx_clk",
+      "period_ns": 0.997,
+      "target_ns": 0.997
+    },
+    {
+      "port": "ds_rx_clk",
+      "period_ns": 0.997,
+      "target_ns": 0.997
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "us_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ds_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtmr_tb",
+    "files": [
+      "build/eco/ts1_filter/rtl/rtmr_sram_128x64.sv",
+      "build/eco/ts1_filter/rtl/rtmr_pacing.sv",
+      "build/eco/ts1_filter/rtl/rtmr_negotiation.sv",
+      "build/eco/ts1_filter/rtl/rtmr_trace.sv",
+      "build/eco/ts1_filter/rtl/rtmr_core_status.sv",
+      "build/eco/ts1_filter/rtl/rtmr_ahb_slave.sv",
+      "build/eco/ts1_filter/rtl/rtmr_top.sv",
+      "build/eco/ts1_filter/model/fakeram7_128x64.sv",
+      "build/eco/ts1_filter/model/rtmr_model_pkg.sv",
+      "build/eco/ts1_filter/tb/rtmr_tb_pkg.sv",
+      "build/eco/ts1_filter/tb/rtmr_tb_ahb.sv",
+      "build/eco/ts1_filter/tb/rtmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": [
+      "+test=workload",
+      "+test=rate32",
+      "+test=txslow",
+      "+test=resets",
+      "+test=fabric",
+      "+test=lanes",
+      "+test=armskew",
+      "+test=trace",
+      "+test=equalize",
+      "+test=tags",
+      "+test=ts1filter"
+    ],
+    "instance": "dut.u_lane_0",
+    "timescale": "1ns/1fs"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/ts1_filter/model/rtmr_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rtmr_lane.tcl",
+    "sdc": [
+      "constraints/rtmr_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
