@@ -262,16 +262,62 @@ recomputed. If no decision with its tag is present, the ordered set is forwarded
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
 is sampled when the first word of each ordered set reaches the apply stage and holds for both
-its words, so the TS1 that moves the phase to 2 is already rewritten. Other fields and
-other ordered sets are carried unchanged, and words stay in order.
+its words. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
+already rewritten, and the first is forwarded unchanged. Other fields and other ordered sets are
+carried unchanged, and words stay in order.
 
 Equalization tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-The tracker reads the lane's own records in both directions. The phase is the EC field of the
-last TS1 or modified TS1 seen in either direction, and when both directions report one in the
-same cycle, ``dn`` is taken. The lane is in execution while the phase is 2 or 3, and forwards in
-phases 0 and 1. A record of another kind doesn't change the phase.
+The tracker reads the lane's own records in both directions and follows the equalization phase
+only once a direction has confirmed it. Each direction keeps the EC field of its last TS1 or
+modified TS1 record and whether it has had one. A TS1 or modified TS1 confirms when it carries the
+same EC as the previous one of its direction, and the phase then takes that EC. When both
+directions confirm in the same cycle, ``dn`` is taken. A single TS1 with another EC leaves the
+phase as it is, so a lane that receives one with a corrupted EC field keeps the mode of its
+neighbours. Records of other kinds neither change the phase nor break a direction's run, and
+neither do the other direction's records. The lane is in execution while the phase is 2 or 3,
+and forwards in phases 0 and 1. ``sts_eq_phase`` gives the confirmed phase.
+
+The core reset clears both directions' last record and sets the phase to 0, so the first TS1
+after a core reset never moves the phase, whatever EC the direction had before.
+
+As an example, take a lane in phase 1 whose ``dn`` direction has been sending EC 1, while ``up``
+sends no TS1. The mode of each TS1 is the one that the phase gives after its own record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``dn`` TS1 EC
+     - last ``dn`` EC before it
+     - phase after it
+     - the TS1 at the transmit pins
+   * - 2
+     - 1
+     - 1
+     - forwarded, a single other EC
+   * - 1
+     - 2
+     - 1
+     - forwarded, its EC differs from the last one
+   * - 2
+     - 1
+     - 1
+     - forwarded, the first with EC 2
+   * - 2
+     - 2
+     - 2
+     - rewritten, the second in a row moves the phase
+   * - 0
+     - 2
+     - 2
+     - rewritten, a single other EC
+
+Releases 1.0 to 1.3 follow the last TS1 or modified TS1 of either direction. Every such record
+sets the phase to its EC at once, so a single corrupted EC moves the phase of its lane alone.
+Release 1.4 follows the confirmed phase as described above. The execution rule, the choice of
+``dn`` in a tie, ``sts_eq_phase`` and ``EQ_STATUS`` are unchanged.
 
 Transmit FIFO
 ~~~~~~~~~~~~~

@@ -107,6 +107,49 @@ of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs 
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
 
+Release 1.4's TS1 filter
+------------------------
+
+Release 1.4 keeps ``tb/`` and ``model/`` as released, so its bench and model are patches in
+``eco/ts1_filter/`` that make applies to a copy. The model patch adds the tracker of the
+Equalization tracker section of :doc:`specification`. The bench patch changes one expectation
+that every run shares: the scoreboard lets a TS1 be sampled in a phase only when some TS1 of the
+lane confirmed that phase, where it used to take every TS1. All twelve runs pass with it on the
+patched RTL, with no other change.
+
+The new run ``ts1filter`` sends only TS2s, EIEOSs and SKP ordered sets between the TS1s and
+modified TS1s that it places, 140 ns apart, each behind a TS2. Each direction sends the two kinds
+in turn, so every run of two holds one of each. ``EQ_STATUS`` is read after every
+one, once its record has reached the tracker and before the next one's does, and compared for all
+eight lanes with the model's tracker. Every one of these TS1s must also leave every lane's
+transmit pins forwarded or rewritten as the phase after its own record says, besides the
+scoreboard's word-by-word check. The steps are:
+
+* A single TS1 with another EC in each phase and each direction, on one lane or on every lane,
+  in ordinary traffic and between two SKP ordered sets.
+* Two in a row with another EC on lane 5 alone, which move that lane to phase 3 and back.
+* A ``dn`` record between two ``up`` TS1s with EC 2, which doesn't break up's run, so the first
+  ``up`` TS1 of phase 2 is forwarded and the second rewritten on every lane.
+* Both directions confirming, ``dn`` with EC 2 and ``up`` with EC 3, with up's TS1 moved by whole
+  slots until the trace's timestamps of lane 0 show both records reaching the tracker in one
+  cycle, where ``dn`` must be taken. Each attempt before that must end in the later record's EC.
+* A core reset, after which the first ``dn`` TS1 carries the EC that ``dn`` confirmed before it
+  and must leave the phase at 0. The second moves it to 2, and the two are forwarded and
+  rewritten on every lane.
+
+The run takes about 6 s. ``make ts1-bench`` builds the patched bench and runs the twelve runs and
+``ts1filter``, which must all end in ``BENCH PASS``. ``make ts1-bench-released`` builds the same
+bench and model around release 1.3's ``rtl/`` and passes only when ``ts1filter`` ends in
+``BENCH FAIL`` there, so that the run is known to tell the two trackers apart. It fails at its
+first step, where release 1.3 already takes the first TS1 after reset (``EQ_STATUS`` reads
+``249249`` instead of ``000000``). The sign-off allows twelve runs a design, so the lane's ECO
+design file runs ``ts1filter`` beside ``equalize``, and the top's runs it in place of ``equalize``.
+With the lane's ECO design file, the sign-off's bench, coverage and mutant checks pass on the
+patched RTL, with 100% of lines and 148 of 149 branches covered, and 27 of 30 mutants caught over
+all and 19 of 20 in control logic. The four survivors are those of release 1.3. With the top's,
+the same checks pass with 27 of 30 mutants caught (3 set aside) and 20 of 20, and release 1.3's
+three survivors. Two of the top's mutants fall in the tracker, and ``ts1filter`` catches both.
+
 Sign-off's function checks
 --------------------------
 
