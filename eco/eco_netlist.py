@@ -24,7 +24,8 @@ ACTIVITY = 0.01
 # Liberty: direction and function of every pin
 def read_liberty(paths):
     cells = {}
-    group = re.compile(r"(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{|\}|(\w+)\s*:\s*\"?([^;\"\n]*)\"?[ \t]*;?")
+    # A group's argument may be a list of strings, as a clock gate's statetable has.
+    group = re.compile(r"(\w+)\s*\(\s*([^)]*?)\s*\)\s*\{|\}|(\w+)\s*:\s*\"?([^;\"\n]*)\"?[ \t]*;?")
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as stream:
@@ -32,9 +33,9 @@ def read_liberty(paths):
         stack = []
         for match in group.finditer(text):
             if match.group(1):
-                stack.append((match.group(1), match.group(2).strip()))
+                stack.append((match.group(1), match.group(2).strip('" ')))
                 if match.group(1) == "cell":
-                    cells.setdefault(match.group(2).strip(), {})
+                    cells.setdefault(match.group(2).strip('" '), {})
             elif match.group(0) == "}":
                 if stack:
                     stack.pop()
