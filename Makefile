@@ -10,6 +10,10 @@ include checks/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/ts1_filter.mk
+include tools/spare_map.mk
+include eco/spare_eco.mk
+include eco/ts1_filter/signoff.mk
 include checks/trace_proof.mk
 include tools/trace_proof.mk
 
@@ -202,9 +206,15 @@ clean-flow:
 # and early sign-off. The three parts share nothing, so they run side by side, each log kept
 # whole.
 ci:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-lane ci-function-top ci-flow
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow ci-ts1
 
-.PHONY: ci-function-lane ci-function-top
+.PHONY: ci-function-lane ci-function-top ci-ts1
+# Release 1.4: the function checks of the lane ECO's patched copy, with the new run and mutants
+# at their bars, and the new run on release 1.3's RTL, where it must fail
+ci-ts1:
+	@$(MAKE) --no-print-directory ts1-sources
+	$(SIGNOFF_RUN) signoff/rtmr_lane_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane_eco
+	@$(MAKE) --no-print-directory ts1-bench-released
 ci-function-lane:
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
 ci-function-top:

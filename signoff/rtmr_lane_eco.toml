@@ -117,7 +117,9 @@ reason = "tx FIFO words, written on the core clock and read on the transmit cloc
 start = "build/flow/rtmr_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 is a metal-only change of release 1.3's lane: its logic goes onto the placed spares, which are rewired from their ties on M1 to M4, and M5, the vias to it and every strap are held"
+except = ["spare_core_clk_0_dff_4", "spare_core_clk_0_dff_7", "spare_core_clk_1_dff_1", "spare_core_clk_1_dff_4",
+          "spare_core_clk_1_dff_5", "spare_core_clk_1_dff_7"]
+reason = "release 1.4 is a metal-only change of release 1.3's lane: its logic goes onto the placed spares, which are rewired from their ties on M1 to M4, and M5, the vias to it and every strap are held. The six spare flops that become the tracker's new registers (eco/ts1_filter/spares_used.tsv) leave their tie cells for the core clock leaves clknet_leaf_100__08164_, clknet_leaf_106__08164_ and clknet_leaf_120__08164_, so they join the clock tree as sinks; its cells and the other sinks stay."
 
 [[goal]]
 figure = "cells_added"

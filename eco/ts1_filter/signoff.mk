@@ -72,12 +72,20 @@ $(TS1_ECO_TOP)/final.gds: $(TS1_ECO_TOP)/final.def $(TS1_ECO_LANE)/final.gds $(T
 # Own checks on the ECO top with the ECO lane and its views
 ts1_eco_top_files = 'rtmr_top_LEFS=$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TS1_ECO_VIEWS)/rtmr_lane.lef' \
 	'rtmr_top_LIBS=$(slow_libs) $(SRAM_LIB) $(TS1_ECO_VIEWS)/rtmr_lane_slow.lib'
+# The lane's used spares are those of the ECO's list; the top's own layout is release 1.3's, which
+# the top ECO's files must equal byte for byte (sign-off's frozen check refuses a start that is
+# the final layout itself).
 ts1_eco_checks = $(CHECKS_MAKE) LANE_FINAL=$(TS1_ECO_LANE)/final TOP_FINAL=$(TS1_ECO_TOP)/final \
-	CHECKS_OUT=$(TS1_ECO_CHECKS_OUT) $(ts1_eco_top_files)
-TS1_ECO_CHECKS = check-flat-timing check-clock-tree check-channels check-gray-buses check-slvt check-scan-shift
+	CHECKS_OUT=$(TS1_ECO_CHECKS_OUT) LANE_USED_SPARES=eco/ts1_filter/spares_used.tsv $(ts1_eco_top_files)
+TS1_ECO_CHECKS = check-flat-timing check-clock-tree check-channels check-gray-buses check-slvt check-scan-shift check-spares
 ts1-checks: ts1-views $(TS1_ECO_LANE)/scan_chains.txt $(TS1_ECO_TOP_COPIES)
 	@failed=; for target in $(TS1_ECO_CHECKS); do \
 	    echo "== $$target"; $(ts1_eco_checks) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "== top unchanged"; \
+	for file in final.def final.v scan_chains.txt; do \
+	    if cmp -s $(TS1_ECO_TOP)/$$file $(BUILD_FLOW)/rtmr_top/$$file; then echo "PASS $$file equals release 1.3's"; \
+	    else echo "FAIL $$file differs from release 1.3's"; failed="$$failed top-unchanged"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ts1-checks: failed:$$failed"; exit 1; fi; echo "ts1-checks: all passed"
 
