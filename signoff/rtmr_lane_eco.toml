@@ -144,11 +144,12 @@ figure = "cell_area_um2"
 min = 4071.26
 max = 4071.27
 
-# PLACEHOLDER: release 1.3's power alone. The used spares' own power, which the ECO's record
-# gives, is still to be added to this bound.
+# Power: release 1.3's 9.3264 mW and the used spares' share, 20 uW. The 66 used spares draw 9 uW
+# of their own in the sign-off's instance table, and their clock pins and the wires that join them
+# to released nets the rest of the 14.9 uW that the ECO adds (record E02).
 [[goal]]
 figure = "power_mw"
-max = 9.3264
+max = 9.3464
 
 [[goal]]
 figure = "setup_slack_ns"
