@@ -17,7 +17,7 @@ TS1_MAP_LIBS = $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(
 TS1_FLOP = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/rtmr_lane.tcl | awk '$$1 == "dff" { print $$2 }')
 TS1_USED = eco/ts1_filter/spares_used.tsv
 
-.PHONY: ts1-eco ts1-used-list
+.PHONY: ts1-eco ts1-used-list ts1-clock-leaves
 
 # Synthesis of the patched lane
 $(TS1_LANE)/synth.key: $(TS1_BUILD)/sources.stamp $(TS1_BUILD)/sources.key constraints/rtmr_lane.func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -122,3 +122,14 @@ $(TS1_LANE)/final.odb $(TS1_LANE)/final.def $(TS1_LANE)/final.v $(TS1_LANE)/fina
 	$(call ts1_stage,eco/spare_finish.tcl,$(TS1_LANE)/2_route.odb,final)
 
 ts1-eco: $(TS1_LANE)/final.def
+
+# The clock leaves that took spare flops, before and after
+TS1_LEAVES = $(shell awk -F '\t' 'NR > 1 { print $$3 }' $(TS1_LANE)/reports/eco_clock_leaves.txt 2>/dev/null | sort -u)
+ts1-clock-leaves: $(TS1_LANE)/final.odb
+	@for level in released:$(RELEASED_LANE) eco:$(TS1_LANE); do \
+	    name=$${level%%:*}; folder=$${level#*:}; \
+	    LEVEL=rtmr_lane OUT=$(TS1_LANE) SDC=constraints/rtmr_lane.func.sdc LEFS="$(rtmr_lane_LEFS)" LIBS="$(rtmr_lane_LIBS)" \
+	    IN_DB=$$folder/final.odb SPEF=$$folder/final.spef LEAVES="$(TS1_LEAVES)" TABLE=$(TS1_LANE)/reports/clock_leaves_$$name.txt \
+	    $(LAYOUT) eco/clock_leaves.tcl > $(TS1_LANE)/logs/clock_leaves_$$name.log 2>&1 || { tail -5 $(TS1_LANE)/logs/clock_leaves_$$name.log; exit 1; }; \
+	    echo "== $$name"; cat $(TS1_LANE)/reports/clock_leaves_$$name.txt; \
+	done
