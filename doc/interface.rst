@@ -294,7 +294,8 @@ is registered inside the lane. All are on ``core_clk`` except ``ebc_dn_tx_read``
    * - ``sts_eq_phase``
      - out
      - 2
-     - equalization phase last seen by the tracker
+     - equalization phase that the tracker last confirmed (since release 1.4; the last one seen
+       before)
    * - ``sts_eq_execute``
      - out
      - 1
@@ -559,8 +560,8 @@ for the core's answer, a few ``hclk`` cycles.
    * - ``0x024``
      - ``EQ_STATUS``
      - core, RO
-     - three bits per lane, lane N in bits ``3N+2`` to ``3N``: EC phase in the low two, execute
-       in the top one
+     - three bits per lane, lane N in bits ``3N+2`` to ``3N``: confirmed EC phase in the low two
+       (see Equalization tracker in :doc:`specification`), execute in the top one
    * - ``0x028``
      - ``EVENTS``
      - core, RO

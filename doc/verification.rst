@@ -150,6 +150,13 @@ all and 19 of 20 in control logic. The four survivors are those of release 1.3. 
 the same checks pass with 27 of 30 mutants caught (3 set aside) and 20 of 20, and release 1.3's
 three survivors. Two of the top's mutants fall in the tracker, and ``ts1filter`` catches both.
 
+The ECO's six new registers of each lane are spare flops, which have no scan pins, so scan can't
+set or read them (see Modes in :doc:`specification`). The scan shift check and the spares check
+read the ECO's list of used spares, ``eco/ts1_filter/spares_used.tsv``, and name the six as off
+the chains in each lane copy; a spare flop off the chains that the list doesn't name fails them.
+Their function is covered by the bench, by the sign-off's ``equiv`` and ``rtl`` checks on the ECO
+lane's netlist and by its gate-level simulation, not by scan patterns.
+
 Sign-off's function checks
 --------------------------
 
