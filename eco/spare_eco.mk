@@ -17,7 +17,7 @@ TS1_MAP_LIBS = $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(
 TS1_FLOP = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/rtmr_lane.tcl | awk '$$1 == "dff" { print $$2 }')
 TS1_USED = eco/ts1_filter/spares_used.tsv
 
-.PHONY: ts1-eco ts1-used-list ts1-clock-leaves
+.PHONY: ts1-eco ts1-used-list ts1-clock-leaves ts1-spares-report
 
 # Synthesis of the patched lane
 $(TS1_LANE)/synth.key: $(TS1_BUILD)/sources.stamp $(TS1_BUILD)/sources.key constraints/rtmr_lane.func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -133,3 +133,9 @@ ts1-clock-leaves: $(TS1_LANE)/final.odb
 	    $(LAYOUT) eco/clock_leaves.tcl > $(TS1_LANE)/logs/clock_leaves_$$name.log 2>&1 || { tail -5 $(TS1_LANE)/logs/clock_leaves_$$name.log; exit 1; }; \
 	    echo "== $$name"; cat $(TS1_LANE)/reports/clock_leaves_$$name.txt; \
 	done
+
+# The used spares with their distances and nets, and what each island keeps
+$(TS1_LANE)/reports/spares_report.txt: $(TS1_LANE)/final.def $(TS1_USED) eco/spare_report.py flow/rtmr_lane.tcl
+	@python3 eco/spare_report.py --used $(TS1_USED) --layout $(TS1_LANE)/final.def --mix flow/rtmr_lane.tcl --out $@ > /dev/null
+ts1-spares-report: $(TS1_LANE)/reports/spares_report.txt
+	@cat $<
