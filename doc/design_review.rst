@@ -559,8 +559,9 @@ K9 to K11 come from the review of release 1.3.
    * - K10
      - The comment on the layouts that ``flow/handoff.mk`` hands over still named release 1.2.
      - low
-     - It names release 1.4, the release that the hand-off builds: the top of release 1.3 and
-       the lane after the metal-only change.
+     - It names release 1.4: the top of release 1.3 and the lane after the metal-only change,
+       which ``make ts1-handoff`` names in its place, while ``make handoff`` hands over the flow's
+       own layouts of release 1.3.
      - a reading of ``flow/handoff.mk``, where no other comment names a release
    * - K11
      - In the top's picture every island was named on its east side, so ``hclk 0`` lay over
