@@ -576,3 +576,93 @@ K9 to K11 come from the review of release 1.3.
      - the top's picture of release 1.3 (35 names, none over another); the overlap test on
        release 1.3's placement of the names, which fails on both pairs and on ``core 0`` with
        ``tx 0``; the lane's picture with the change of ``tests/cases/spare_used.tcl``
+
+The rows from L1 on are faults that the work on release 1.4's metal-only change found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan script stopped on the lane with ``no direction for ICGx1_ASAP7_75t_R/GCLK``: its
+       Liberty reader took a group's name only between quotes, so a clock gate's statetable
+       (``statetable ("CLK ENA SE", "IQ")``) shifted every later pin of that cell.
+     - medium
+     - A group's argument is read up to its closing parenthesis, quoted or not.
+     - the plan of release 1.4 on the lane (6 registers, 26 cells, 2 moved inputs), and release
+       1.1's on the top, which has no clock gate
+   * - L2
+     - The router moved four nets that the change never touched, the core clock's root net
+       ``clknet_0__08164_`` among them, to make way for the new wires: their M5 wires and V4 vias
+       changed. Marking those nets dont_touch or their wiring fixed did not stop it.
+     - high
+     - The changed nets are routed in a copy of the edited design in which every net with wire
+       on M5 or above is a special net with its shapes as special wires, and the routed nets are
+       spliced back into the edited design (``eco/hold_wires.py``).
+     - the lane ECO's ``frozen`` check in run R17 (layers V4 to M9 unchanged); a route without
+       the copy fails it on those four nets
+   * - L3
+     - In that copy the router gave M5 wire to three released nets that it moved (``net1``
+       among them), since the layout's routing layers reach M5.
+     - high
+     - The copy routes on M2 to M4 alone, clock leaves on M3 and M4.
+     - the same ``frozen`` check
+   * - L4
+     - ``phase[1]``'s D net has M5 wire, and so have three inputs of its driver ``_16591_``
+       (AO32), so the register's input could move to the new logic neither at the register nor
+       at the driver's output without new M5.
+     - medium
+     - The driver stays, with its two free inputs on the new next state. Its held inputs are the
+       core reset's complement on A1 and B1, and the next state is 0 in reset, so the gate passes
+       it through; a setting in ``eco/ts1_filter/settings.mk`` names the inputs.
+     - the lane ECO's ``equiv`` and ``rtl`` checks, which prove the ECO netlist equal to the
+       patched synthesis and RTL, and ``ts1filter`` in its gate-level simulation
+   * - L5
+     - The edit cleared the dont_touch mark of the 33 tie nets whose loads it moved and left it
+       cleared.
+     - low
+     - The edit and the load stage mark every tie net and used spare again.
+     - ``make check-spares`` on the ECO lane with its list (tie nets of the free spares)
+   * - L6
+     - The spliced wiring read into the edited database with ``read_def -incremental`` left 109
+       opens on the nets that it should have wired.
+     - medium
+     - The spliced DEF is read whole into a new database, and the spares' marks are set again.
+     - the rule check of the finish stage (``detailed_route -check_only``, no violation) and
+       ``check_wiring``
+   * - L7
+     - The first mapping, for area, gave twelve levels between islands, with weak released
+       inverters (``INVxp33``) driving to islands 30 um away: setup missed by 277 ps and more.
+     - high
+     - The mapping is timed at a 300 ps stage; the spares are chosen by the length of their nets
+       and long nets get spare buffers; released nets with weak drivers, M5 wire or a port's
+       buffer among their loads are read through their inverters or their drivers' logic.
+     - the lane ECO's timing in run R17, where the ECO's own paths keep over +70 ps
+   * - L8
+     - The new logic reads the up records' valid and kind bits and ``phase[0]`` from registers
+       that also drive the lane's ports, through spare buffers 24 to 35 um away. The extra load
+       takes the paths to ``rec_up_record[47]`` from about +50 ps to +9.3 ps.
+     - medium
+     - Open: no spare stands closer. The goal of +20 ps stays listed as missed in
+       ``signoff/pending``.
+     - the lane ECO's ``slack`` and ``goals`` checks in run R17
+   * - L9
+     - The sign-off's frozen check failed ``clock_tree`` on the six spare flops that joined the
+       core clock's leaves.
+     - low
+     - The six stand under ``except`` in ``signoff/rtmr_lane_eco.toml``, with the leaves named;
+       the tree's cells and other sinks stay frozen.
+     - the lane ECO's ``frozen`` check in run R17
+   * - L10
+     - The top's ECO configuration can't pass ``frozen``: the check stops with ``frozen.start
+       is the final layout itself`` when the layout is unchanged, which the top's is.
+     - low
+     - A ``tool:`` row in ``signoff/pending``; ``make ts1-checks`` compares the top ECO's DEF,
+       netlist and chain list with release 1.3's byte for byte.
+     - ``make ts1-checks`` in run R17; with a line added to the top ECO's copy of the DEF it
+       fails with ``FAIL final.def differs from release 1.3's``
