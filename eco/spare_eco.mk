@@ -17,7 +17,7 @@ TS1_MAP_LIBS = $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(
 TS1_FLOP = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/rtmr_lane.tcl | awk '$$1 == "dff" { print $$2 }')
 TS1_USED = eco/ts1_filter/spares_used.tsv
 
-.PHONY: ts1-eco ts1-used-list ts1-clock-leaves ts1-spares-report
+.PHONY: ts1-eco ts1-used-list ts1-clock-leaves ts1-spares-report ts1-image
 
 # Synthesis of the patched lane
 $(TS1_LANE)/synth.key: $(TS1_BUILD)/sources.stamp $(TS1_BUILD)/sources.key constraints/rtmr_lane.func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -139,3 +139,10 @@ $(TS1_LANE)/reports/spares_report.txt: $(TS1_LANE)/final.def $(TS1_USED) eco/spa
 	@python3 eco/spare_report.py --used $(TS1_USED) --layout $(TS1_LANE)/final.def --mix flow/rtmr_lane.tcl --out $@ > /dev/null
 ts1-spares-report: $(TS1_LANE)/reports/spares_report.txt
 	@cat $<
+
+# Picture of the ECO lane, the used spares marked apart from the free ones
+$(TS1_LANE)/rtmr_lane_eco.png: $(TS1_LANE)/final.def $(TS1_USED) flow/image.tcl flow/rtmr_lane.tcl flow/die.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(rtmr_lane_LEFS)" IN_DEF=$(TS1_LANE)/final.def USED_SPARES=$(TS1_USED) RESOLUTION=0.15 \
+		IMAGE=$@ openroad -no_splash -gui -exit flow/image.tcl > $(TS1_LANE)/logs/image.log 2>&1 \
+		|| { tail -20 $(TS1_LANE)/logs/image.log; exit 1; }
+ts1-image: $(TS1_LANE)/rtmr_lane_eco.png
