@@ -693,7 +693,7 @@ the list of the spares that it uses, and the check, the scan shift check and the
 read it (``LANE_USED_SPARES``): a listed spare must be wired and its flops clocked, and every
 other spare stays as released.
 
-Release 1.4 uses 65 spares of the lane, with M1 to M4 and the vias V1 to V3 changed and M5 and
+Release 1.4 uses 65 spares of the lane, with M2 to M4 and the vias V1 to V3 changed and M5 and
 above as released (``eco/ts1_filter/spares_used.tsv``, record E02): 42 gates, 17 buffers and the
 six flops of the tracker's new registers, from ``spare_core_clk_0`` (24), ``spare_core_clk_1``
 (29) and ``spare_ds_rx_clk_0`` (12). ``spare_core_clk_1`` has no OAI22, NOR2, AND3 or OR3 left
