@@ -576,6 +576,15 @@ K9 to K11 come from the review of release 1.3.
      - the top's picture of release 1.3 (35 names, none over another); the overlap test on
        release 1.3's placement of the names, which fails on both pairs and on ``core 0`` with
        ``tx 0``; the lane's picture with the change of ``tests/cases/spare_used.tcl``
+   * - K12
+     - ``make check-cases`` as a whole had not run on release 1.3's build.
+     - low
+     - It ran on release 1.4's build: ``make check-cases LANE_FINAL=build/eco/ts1_filter/lane/final
+       TOP_FINAL=build/eco/ts1_filter/top/final LANE_USED_SPARES=eco/ts1_filter/spares_used.tsv``,
+       4 min 11 s.
+     - all 21 cases: each own check failed on its bad input with its expected line, from the flat
+       timing's slow core clock to the spares' count in the classification, and the three clean
+       cases of the used-spares list passed
 
 The rows from L1 on are faults that the work on release 1.4's metal-only change found in it.
 
