@@ -535,7 +535,7 @@ clean runs R15 and R16, record R16).
 Release 1.4
 -----------
 
-K9 to K11 come from the review of release 1.3.
+K9 to K12 come from the review of release 1.3.
 
 .. list-table::
    :header-rows: 1
