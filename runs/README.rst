@@ -231,5 +231,26 @@ The records beside this file give the report lines and the reasons.
      - SIGNOFF PASS both; every own script passes; lane 4,071 and top 2,736 um2 of cells, spares
        included
 
+   * - E02
+     - lane
+     - metal-only ECO on release 1.3's routed lane: the TS1 filter on 65 spares, seven variants
+     - sign-off's slack: +9.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; M5 and above unchanged
+   * - R17
+     - both, ECO
+     - clean ``make signoff --record``, commit ``4282f45``: release 1.4
+     - lane +47, top +74, lane ECO +9.3, top ECO +74
+     - 0
+     - lane +6.5, top +6.9, lane ECO +6.3, top ECO +6.9
+     - 0
+     - 0
+     - SIGNOFF PASS lane and top (release 1.3); OPEN lane ECO (setup goal); FAIL top ECO (goals
+       that the stopped frozen check could not measure, now a ``tool:`` row); every own script
+       passes
+
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.

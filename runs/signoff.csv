@@ -16,6 +16,23 @@ rtmr_lane,setup_slack_ns,0.047005
 rtmr_lane,synth_cells,15759
 rtmr_lane,timed_endpoints,33390
 rtmr_lane,wire_length_um,119811
+rtmr_lane_eco,bench_lane_skew_ns,0
+rtmr_lane_eco,bench_latency_32g_ns,28.62
+rtmr_lane_eco,bench_latency_ns,27.69
+rtmr_lane_eco,bench_tx_word_rate_pct,100
+rtmr_lane_eco,cell_area_um2,4071.26
+rtmr_lane_eco,core_area_um2,6494.73
+rtmr_lane_eco,die_area_um2,6697.69
+rtmr_lane_eco,excepted_endpoints,9063
+rtmr_lane_eco,exceptions,21
+rtmr_lane_eco,hold_slack_ns,0.006346
+rtmr_lane_eco,max_delays_ns,1.3
+rtmr_lane_eco,period_ns,0.8888
+rtmr_lane_eco,power_mw,9.34126
+rtmr_lane_eco,setup_slack_ns,0.009325
+rtmr_lane_eco,synth_cells,15833
+rtmr_lane_eco,timed_endpoints,33402
+rtmr_lane_eco,wire_length_um,120914
 rtmr_top,bench_lane_skew_ns,0
 rtmr_top,bench_latency_32g_ns,28.62
 rtmr_top,bench_latency_ns,27.69
@@ -33,3 +50,20 @@ rtmr_top,setup_slack_ns,0.074251
 rtmr_top,synth_cells,11208
 rtmr_top,timed_endpoints,22046
 rtmr_top,wire_length_um,537326
+rtmr_top_eco,bench_lane_skew_ns,0
+rtmr_top_eco,bench_latency_32g_ns,28.62
+rtmr_top_eco,bench_latency_ns,27.69
+rtmr_top_eco,bench_tx_word_rate_pct,100
+rtmr_top_eco,cell_area_um2,2735.92
+rtmr_top_eco,core_area_um2,92296.8
+rtmr_top_eco,die_area_um2,92351.5
+rtmr_top_eco,excepted_endpoints,4697
+rtmr_top_eco,exceptions,21
+rtmr_top_eco,hold_slack_ns,0.00693
+rtmr_top_eco,max_delays_ns,0.8
+rtmr_top_eco,period_ns,0.8888
+rtmr_top_eco,power_mw,198.237
+rtmr_top_eco,setup_slack_ns,0.074251
+rtmr_top_eco,synth_cells,11208
+rtmr_top_eco,timed_endpoints,22046
+rtmr_top_eco,wire_length_um,537326
