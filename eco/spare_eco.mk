@@ -3,8 +3,9 @@
 # The patched lane is synthesized as the released one is, the plan takes the logic that the
 # released layout lacks (eco/eco_netlist.py), spare_map.py writes it as one module over the
 # layout's nets, synthesis maps it onto the spare classes, and each cell takes a spare of its
-# class; the edit stage then wires the spares on release 1.3's routed lane and routes the changed
-# nets below the held layers, and the finish stage extracts and writes the views.
+# class. The edit stage wires the spares on release 1.3's routed lane, the route stage routes the
+# changed nets on M2 to M4 in a copy whose nets with M5 wire are special, the load stage reads the
+# spliced design, and the finish stage checks it, extracts it and writes the views.
 
 include eco/ts1_filter/settings.mk
 
