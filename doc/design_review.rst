@@ -655,7 +655,7 @@ The rows from L1 on are faults that the work on release 1.4's metal-only change 
    * - L8
      - The new logic reads the up records' valid and kind bits and ``phase[0]`` from registers
        that also drive the lane's ports, through spare buffers 24 to 35 um away. The extra load
-       takes the paths to ``rec_up_record[47]`` from about +50 ps to +9.3 ps.
+       takes the paths to ``rec_up_record[47]`` from +47 ps or more (release 1.3's worst port path) to +9.3 ps.
      - medium
      - Open: no spare stands closer. The goal of +20 ps stays listed as missed in
        ``signoff/pending``.
