@@ -249,8 +249,8 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - SIGNOFF PASS lane and top (release 1.3); OPEN lane ECO (setup goal); FAIL top ECO (goals
-       that the stopped frozen check could not measure, now a ``tool:`` row); every own script
-       passes
+       that the stopped frozen check could not measure), OPEN when run again with their
+       ``tool:`` row; every own script passes; hand-off model check within 5 ps
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
