@@ -240,7 +240,7 @@
       "+test=lanes",
       "+test=armskew",
       "+test=trace",
-      "+test=equalize",
+      "+test=ts1filter",
       "+test=tags",
       "+test=relock",
       "+test=mismatch"

@@ -92,7 +92,8 @@
       "+test=armskew",
       "+test=trace",
       "+test=equalize",
-      "+test=tags"
+      "+test=tags",
+      "+test=ts1filter"
     ],
     "instance": "dut.u_lane_0",
     "timescale": "1ns/1fs"
