@@ -10,10 +10,6 @@ include checks/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
 include eco/eco.mk
-include eco/ts1_filter.mk
-include tools/spare_map.mk
-include eco/spare_eco.mk
-include eco/ts1_filter/signoff.mk
 include checks/trace_proof.mk
 include tools/trace_proof.mk
 
@@ -32,10 +28,8 @@ SIGNOFF_RUN = signoff run$(if $(filter file,$(origin THREADS)),, -j $(THREADS))
 help:
 	@echo "make ci                   the test command: function checks with mutants of both levels, the lane's"
 	@echo "                          flow checks"
-	@echo "make signoff              release 1.3: both levels from rtl/ to GDS, the whole sign-off of each and the"
-	@echo "                          own scripts; then release 1.4: the ECO of the lane, the whole sign-off of the"
-	@echo "                          lane and top ECO configurations and the own scripts on the ECO top (releases"
-	@echo "                          1.0 to 1.2 from their commits: README.rst)"
+	@echo "make signoff              both levels from rtl/ to GDS, the whole sign-off of each and the own scripts"
+	@echo "                          (earlier releases from their commits: README.rst)"
 	@echo "make bench                the testbench's runs on the RTL (built on THREADS cores)"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
@@ -58,11 +52,6 @@ help:
 	@echo "make eco-checks ECO=NAME  the own checks on the ECO layout"
 	@echo "make eco-equivalence ECO=NAME"
 	@echo "                          the ECO layout's netlist against the patched RTL"
-	@echo "make ts1-layout           release 1.4: the ECO lane's views and GDS, and the top's GDS with the ECO"
-	@echo "                          lane in all eight places, in build/eco/ts1_filter"
-	@echo "make ts1-checks           release 1.4: the own checks on the ECO top with the ECO lane"
-	@echo "make ts1-handoff          release 1.4: the hand-off's timing model check with the ECO lane's views, in"
-	@echo "                          build/handoff/ts1_filter"
 	@echo "make check-floorplan      the placed lane against its floorplan and scan targets"
 	@echo "make check-floorplan-top  the placed top against its floorplan and scan targets"
 	@echo "make check-spares         the spare cells of both routed levels against their plan"
@@ -206,28 +195,20 @@ clean-flow:
 # and early sign-off. The three parts share nothing, so they run side by side, each log kept
 # whole.
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow ci-ts1
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow
 
-.PHONY: ci-function-lane ci-function-top ci-ts1
-# Release 1.4: the function checks of the lane ECO's patched copy, with the new run and mutants
-# at their bars, and the new run on release 1.3's RTL, where it must fail
-ci-ts1:
-	@$(MAKE) --no-print-directory ts1-sources
-	$(SIGNOFF_RUN) signoff/rtmr_lane_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane_eco
-	@$(MAKE) --no-print-directory ts1-bench-released
+.PHONY: ci-function-lane ci-function-top
 ci-function-lane:
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_lane
 ci-function-top:
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rtmr_top
 
-# Both levels of release 1.3 from a clean checkout to GDS, the whole sign-off of each, then the
-# own scripts. Release 1.4 follows on that layout: the lane's ECO, its views and GDS and the top's
-# GDS, the whole sign-off of the lane and top ECO configurations, then the own scripts on the ECO
-# top. Every step runs even after one fails, and the verdicts are summed up at the end.
-# SIGNOFF_ARGS passes options such as --record to all four runs.
+# Both levels from a clean checkout to GDS, the whole sign-off of each, then the own scripts.
+# Every step runs even after one fails, and the verdicts are summed up at the end. SIGNOFF_ARGS
+# passes options such as --record to both runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
-SIGNOFF_STEPS = rtmr_lane rtmr_top checks rtmr_lane_eco rtmr_top_eco ts1_checks
+SIGNOFF_STEPS = rtmr_lane rtmr_top checks
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); failed=; \
 	$(MAKE) --no-print-directory lane-gds lane-views || failed="$$failed lane-layout"; \
@@ -238,17 +219,9 @@ signoff:
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top"; \
 	$(MAKE) --no-print-directory checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory ts1-eco || failed="$$failed ts1-eco"; \
-	$(MAKE) --no-print-directory ts1-layout || failed="$$failed ts1-layout"; \
-	$(SIGNOFF_RUN) signoff/rtmr_lane_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_lane_eco.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_lane_eco"; \
-	$(SIGNOFF_RUN) signoff/rtmr_top_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/rtmr_top_eco.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed rtmr_top_eco"; \
-	$(MAKE) --no-print-directory ts1-checks 2>&1 | tee $(SIGNOFF_LOGS)/ts1_checks.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed ts1-checks"; \
 	echo "== summary"; \
 	for log in $(SIGNOFF_STEPS); do \
-	    line=$$(grep -h -E '^(SIGNOFF|checks:|ts1-checks:) ' $(SIGNOFF_LOGS)/$$log.log 2>/dev/null | tail -1); \
+	    line=$$(grep -h -E '^(SIGNOFF|checks:) ' $(SIGNOFF_LOGS)/$$log.log 2>/dev/null | tail -1); \
 	    echo "$${line:-$$log: no verdict}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"

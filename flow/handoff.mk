@@ -10,11 +10,7 @@ kit_corner_typical = TT
 kit_corner_fast = FF
 
 # Routed layout of each level
-# Release 1.4's top is release 1.3's as the flow lays it out from rtl/, and its lane is release
-# 1.3's routed lane after the metal-only change on its spares. make handoff hands over the flow's
-# own layouts, those of release 1.3; make ts1-handoff (eco/ts1_filter/signoff.mk) names the ECO
-# lane here and runs the model check with its views. HANDOFF_TOP names another routed top, whose
-# sign-off report then goes in handoff_signoff_rtmr_top.
+# HANDOFF_TOP names another routed top, whose sign-off report then goes in handoff_signoff_rtmr_top.
 HANDOFF_TOP = build/flow/rtmr_top
 routed_rtmr_lane = $(BUILD_FLOW)/rtmr_lane
 routed_rtmr_top = $(HANDOFF_TOP)
