@@ -619,5 +619,5 @@ Where requests meet
      - the record is still compared in that cycle
    * - AHB write to a config register while a transfer is in flight
      - the write waits (``hreadyout`` low) until the transfer ends, then starts a new one
-   * - core reset during an AHB access to a config or core register
+   * - core reset during an AHB access to a config, trace or core register
      - ERROR; a write is dropped

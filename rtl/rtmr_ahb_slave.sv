@@ -108,10 +108,12 @@ module rtmr_ahb_slave (
     logic        core_alive;
     logic        core_in_reset;
     logic        transfer_request;
+    logic        transfer_ack_synchronized;
     logic        transfer_ack_seen;
     logic        transfer_busy;
     logic        resend;
     logic        read_request;
+    logic        read_ack_synchronized;
     logic        read_ack_seen;
     logic        read_busy;
     logic        read_started;
@@ -134,14 +136,23 @@ module rtmr_ahb_slave (
     rtmr_sync_bit u_transfer_ack_seen (
         .clk(hclk),
         .d(transfer_ack),
-        .q(transfer_ack_seen)
+        .q(transfer_ack_synchronized)
     );
 
     rtmr_sync_bit u_read_ack_seen (
         .clk(hclk),
         .d(read_ack),
-        .q(read_ack_seen)
+        .q(read_ack_synchronized)
     );
+
+    // Each acknowledge takes one more register, so that the core reset status is seen no later
+    // than it and a waiting access answers ERROR. The core's reset clears the acknowledges,
+    // which ends a handshake whose request is 0, and the raw reset may reach u_core_reset_seen
+    // up to 800 ps after that change reaches the acknowledge's synchronizer, one hclk edge late.
+    always_ff @(posedge hclk) begin
+        transfer_ack_seen <= transfer_ack_synchronized;
+        read_ack_seen <= read_ack_synchronized;
+    end
 
     rtmr_sync_bit u_transfer_request_seen (
         .clk(core_clk),

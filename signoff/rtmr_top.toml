@@ -72,7 +72,7 @@ reason = "reset pins of the hardened lanes, which release each reset through the
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released by a two-flop rtmr_reset_sync in their own domain and seen in the others through a two-flop rtmr_sync_bit"
+reason = "asynchronous reset inputs, released by a two-flop rtmr_reset_sync in their own domain and seen in the others through a two-flop rtmr_sync_bit. The AHB slave takes the core acknowledges, which the core reset clears, one hclk register after their own rtmr_sync_bit, so the raw core_rst_n, at most 800 ps behind that change, is seen no later than they are and a waiting access answers ERROR"
 
 # Transmit counts of the pacing logic, core to transmit and back
 [[crossing]]
@@ -87,7 +87,7 @@ scheme = "synchroniser"
 from = ["u_ahb_slave.transfer_request", "u_ahb_slave.transfer_ack", "u_ahb_slave.read_request", "u_ahb_slave.read_ack",
         "u_ahb_slave.rate"]
 modes = ["func"]
-reason = "request and acknowledge toggles of the configuration and trace handshakes, and the line rate, a level that changes only while the links retrain, each through one rtmr_sync_bit"
+reason = "request and acknowledge toggles of the configuration and trace handshakes, and the line rate, a level that changes only while the links retrain, each through one rtmr_sync_bit. Each acknowledge then passes one more hclk register, because the core reset clears it and the raw core_rst_n may reach its own rtmr_sync_bit up to 800 ps later, one hclk edge at most. The reset status is thus seen no later than the acknowledge, and a waiting access answers ERROR"
 
 # Held data behind the handshakes
 [[crossing]]
@@ -100,7 +100,7 @@ reason = "configuration values and commands held on the fabric clock from a requ
 scheme = "qualified"
 from = ["u_ahb_slave.core_read_data"]
 modes = ["func"]
-reason = "trace and status read data held on the core clock from the read acknowledge toggle on, and taken on the fabric clock when the synchronized toggle changes"
+reason = "trace and status read data held on the core clock from the read acknowledge toggle on, and taken on the fabric clock one hclk register after the synchronized toggle changes"
 
 # Scan inputs of the lanes are bounded like asynchronous ports in functional mode, where scan_en
 # holds every scan flop on its D input.
