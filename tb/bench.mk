@@ -59,4 +59,21 @@ bench: $(BENCH_BIN)
 		echo "$$run: $$last"; \
 		case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
+	$(MAKE) --no-print-directory bench-ahb-reset || status=1; \
 	exit $$status
+
+# Core resets swept across the AHB slave's accesses that wait on the core, with rtmr_ahb_slave
+# alone in the simulator's four states
+AHB_RESET_DIR := build/ahb_reset
+AHB_RESET_FILES := tb/rtmr_ahb_slave_tb.f
+.PHONY: bench-ahb-reset
+bench-ahb-reset:
+	@mkdir -p $(AHB_RESET_DIR)
+	@$(if $(simulate_four_state),,echo "ahb-reset: the tool layer has no simulate_four_state"; exit 1;) \
+	$(call simulate_four_state,-f $(AHB_RESET_FILES),rtmr_ahb_slave_tb) > $(AHB_RESET_DIR)/simulation.log 2>&1; \
+	status=$$?; \
+	awk '/^FAIL/ && ++shown[$$2 $$9] <= 1' $(AHB_RESET_DIR)/simulation.log; \
+	grep -E '^(moments failing|  [A-Za-z_ ]+, (hclk phase|all)|ERROR|Error)' $(AHB_RESET_DIR)/simulation.log; \
+	last=$$(grep -E '^AHB RESET (PASS|FAIL)$$' $(AHB_RESET_DIR)/simulation.log | tail -1); \
+	echo "ahb-reset: $${last:-no verdict, see $(AHB_RESET_DIR)/simulation.log}"; \
+	[ $$status -eq 0 ] && [ "$$last" = "AHB RESET PASS" ]
