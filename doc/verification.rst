@@ -107,6 +107,28 @@ of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs 
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
 
+Core reset against AHB accesses
+-------------------------------
+
+``make bench-ahb-reset``, which ``make bench`` runs after the twelve runs, tests
+``rtmr_ahb_slave`` alone with the core's reset synchronizer in the simulator's four states
+(``tb/rtmr_ahb_slave_tb.sv``). It shows that a core reset during an access that waits on the core
+answers ERROR (Where requests meet in :doc:`interface`) whatever the order in which the reset and
+the core's acknowledge reach ``hclk``. The raw core reset is stepped by 25 ps over 7 ns around the
+core's acknowledge of three accesses whose request toggle goes from 1 to 0, where the core's reset
+of the acknowledge looks like the acknowledge itself. These are the second of two ``EVENTS``
+reads, a ``TRACE_DATA_LO`` read behind two ``EVENTS`` reads and a ``VENDOR`` write waiting for the
+transfer of an ``EQ`` write. The raw reset reaches the slave's own synchronizer 0, 200, 400, 600
+or 800 ps after the core's (800 ps is the crossing bound of the constraints), and the sweep is
+repeated at 80 ``hclk`` phases 50 ps apart. An access that the core had not acknowledged when the
+reset reached it must answer ERROR, an OKAY read must carry its own data, and ``TRACE_DATA_HI``
+must keep the upper half of the last ``TRACE_DATA_LO`` read that answered OKAY. Once
+``RESET_STATUS`` reads 0 again, the same register must read correctly and the core must hold the
+configuration of exactly the writes that answered OKAY. On release 1.4's RTL, at the ``hclk``
+phase of 301.7 ps, 3, 11 and 19 of the 281 moments of each access fail at 400, 600 and 800 ps,
+answering OKAY with the previous read's data or with the write taken. The run takes about 20 s.
+It uses one clock ratio and no delay on the acknowledge's own crossing.
+
 Release 1.4's TS1 filter
 ------------------------
 
