@@ -261,10 +261,14 @@ recomputed. If no decision with its tag is present, the ordered set is forwarded
 
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
-is sampled when the first word of each ordered set reaches the apply stage and holds for both
-its words. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
-already rewritten, and the first is forwarded unchanged. Other fields and other ordered sets are
-carried unchanged, and words stay in order.
+follows the phase in the cycle in which the first word of each ordered set reaches the apply
+stage, and holds for both its words. By then the phase has taken the record of every TS1 that
+ends within 8 core cycles of that first word at the parser, which is 7 or 8 words at 64 GT/s and
+3 or 4 at 32 GT/s. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
+already rewritten. With TS1s back to back, the records of up to three later TS1s at 64 GT/s, or
+one at 32 GT/s, move the phase for a TS1 before it reaches the apply stage, so the first TS1 with
+EC 2 is rewritten too.
+Other fields and other ordered sets are carried unchanged, and words stay in order.
 
 Equalization tracker
 ~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +287,8 @@ The core reset clears both directions' last record and sets the phase to 0, so t
 after a core reset never moves the phase, whatever EC the direction had before.
 
 As an example, take a lane in phase 1 whose ``dn`` direction has been sending EC 1, while ``up``
-sends no TS1. The mode of each TS1 is the one that the phase gives after its own record.
+sends no TS1. Its TS1s are spaced wider than the window given under Modifier, so the mode of each
+is the one that the phase gives after its own record.
 
 .. list-table::
    :header-rows: 1
