@@ -574,7 +574,9 @@ Budgets
 Forwarding latency
 ~~~~~~~~~~~~~~~~~~
 
-Receive pin to transmit pin, with the buffer of the latest lane at center fill:
+The limit of 30 ns is for the latency from receive pin to transmit pin of the latest lane with
+its buffer at center fill, taken as the mean over a run in steady state. Single words vary about
+that mean with the SKP steps, by one slot at 64 GT/s and two at 32 GT/s. The stages are:
 
 .. list-table::
    :header-rows: 1
