@@ -117,7 +117,8 @@ gets the arm pulse. The arm clears a lane's fault, so a lane that overflowed out
 rejoin, and it leaves again if the fault comes back. Started flags count from 5 cycles after an
 arm, and a lane leaves the mask for a fault or lost readiness only from 16 cycles after it, when
 the lanes' flags no longer show the previous arm. A rate change arms the direction again, and
-clearing its enable sends it to idle. A
+clearing its enable sends it to idle. A direction whose mask empties, because every lane has left
+it, also returns to idle and is armed again automatically as above. A
 lane's core side then reads and discards every slot until it finds the start mark of the current
 epoch, stops there and reports ``ebs_started``. Because each lane starts at its first EIEOS after
 the arm, the buffers hold streams aligned on content, and the block removes the arrival skew
@@ -347,7 +348,8 @@ Writing ``TRACE_CTRL.ARM`` clears every write pointer and the wrapped flags, cle
 and starts capture. While armed and not frozen, each record that reaches the column is written
 with its timestamp at the SRAM's write pointer, which then moves on and wraps after 127. The SKP
 filter leaves out SKP records, and the repeat filter leaves out a record equal in all 48 bits to
-the last one written to that SRAM.
+the last one written to that SRAM. A record that either filter leaves out is not written but
+still acts as an event trigger.
 
 A trigger freezes every SRAM at once. Software triggers with ``TRACE_CTRL.TRIGGER``. With the
 event trigger enabled, a record of any lane-direction whose kind equals the trigger kind and, for
