@@ -350,7 +350,9 @@ Data blocks have sync header ``10``. At 32 GT/s every block, data or ordered set
 long except SKP. At 64 GT/s a data block is a 256-byte flit of 32 words, and ordered sets come
 between flits. A word with block start where the current block has words left, or a word
 without block start where a new block is due, is a framing error. The word is still forwarded,
-and the parser takes it as a block start or a continuation as its block start bit says.
+and the parser takes it as a block start or a continuation as its block start bit says. Inside a
+SKP ordered set, framing is checked on the words as the SKP add or drop left them, and whether a
+block start before its end word counts as a framing error is not specified.
 
 TS1 and TS2 symbols
 ~~~~~~~~~~~~~~~~~~~
@@ -494,7 +496,8 @@ Trace entry
 ~~~~~~~~~~~
 
 An entry is 64 bits: the 48-bit record in bits 63:16 and the 16-bit timestamp in bits 15:0.
-The timestamp is the core cycle count, modulo 65,536, when the record reached the column.
+The timestamp is the core cycle count, modulo 65,536, when the record reached the column. The
+count is 0 in the first core cycle after the core reset and goes up by one in every core cycle.
 
 Registers
 ---------
@@ -556,7 +559,9 @@ for the core's answer, a few ``hclk`` cycles.
      - ``LANE_STATUS``
      - core, RO
      - 7:0 ``dn`` mask, 15:8 ``up`` mask, 16 ``dn`` running, 17 ``up`` running, 18 ``dn``
-       waiting for start, 19 ``up`` waiting for start
+       waiting for start, 19 ``up`` waiting for start; waiting for start is 1 from the arm until
+       every masked lane has started, running is 1 from the release while the direction reads,
+       and both are 0 while idle and in the cycles between the last start and the release
    * - ``0x024``
      - ``EQ_STATUS``
      - core, RO
@@ -566,7 +571,8 @@ for the core's answer, a few ``hclk`` cycles.
      - ``EVENTS``
      - core, RO
      - 7:0 ``dn`` tag mismatches, 15:8 ``up`` tag mismatches, 23:16 re-arms for a late
-       start, 31:24 framing errors, decision misses and tx faults; each saturates at 255 and
+       start, 31:24 every framing error and decision miss pulse of every lane-direction and
+       every rise of a tx fault, several in one cycle adding up; each saturates at 255 and
        clears on core reset
    * - ``0x030``
      - ``TRACE_STATUS``
