@@ -117,7 +117,8 @@ gets the arm pulse. The arm clears a lane's fault, so a lane that overflowed out
 rejoin, and it leaves again if the fault comes back. Started flags count from 5 cycles after an
 arm, and a lane leaves the mask for a fault or lost readiness only from 16 cycles after it, when
 the lanes' flags no longer show the previous arm. A rate change arms the direction again, and
-clearing its enable sends it to idle. A
+clearing its enable sends it to idle. A direction whose mask empties, because every lane has left
+it, also returns to idle and is armed again automatically as above. A
 lane's core side then reads and discards every slot until it finds the start mark of the current
 epoch, stops there and reports ``ebs_started``. Because each lane starts at its first EIEOS after
 the arm, the buffers hold streams aligned on content, and the block removes the arrival skew
@@ -261,10 +262,14 @@ recomputed. If no decision with its tag is present, the ordered set is forwarded
 
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
-is sampled when the first word of each ordered set reaches the apply stage and holds for both
-its words. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
-already rewritten, and the first is forwarded unchanged. Other fields and other ordered sets are
-carried unchanged, and words stay in order.
+follows the phase in the cycle in which the first word of each ordered set reaches the apply
+stage, and holds for both its words. By then the phase has taken the record of every TS1 that
+ends within 8 core cycles of that first word at the parser, which is 7 or 8 words at 64 GT/s and
+3 or 4 at 32 GT/s. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
+already rewritten. With TS1s back to back, the records of up to three later TS1s at 64 GT/s, or
+one at 32 GT/s, move the phase for a TS1 before it reaches the apply stage, so the first TS1 with
+EC 2 is rewritten too.
+Other fields and other ordered sets are carried unchanged, and words stay in order.
 
 Equalization tracker
 ~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +288,8 @@ The core reset clears both directions' last record and sets the phase to 0, so t
 after a core reset never moves the phase, whatever EC the direction had before.
 
 As an example, take a lane in phase 1 whose ``dn`` direction has been sending EC 1, while ``up``
-sends no TS1. The mode of each TS1 is the one that the phase gives after its own record.
+sends no TS1. Its TS1s are spaced wider than the window given under Modifier, so the mode of each
+is the one that the phase gives after its own record.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +348,8 @@ Writing ``TRACE_CTRL.ARM`` clears every write pointer and the wrapped flags, cle
 and starts capture. While armed and not frozen, each record that reaches the column is written
 with its timestamp at the SRAM's write pointer, which then moves on and wraps after 127. The SKP
 filter leaves out SKP records, and the repeat filter leaves out a record equal in all 48 bits to
-the last one written to that SRAM.
+the last one written to that SRAM. A record that either filter leaves out is not written but
+still acts as an event trigger.
 
 A trigger freezes every SRAM at once. Software triggers with ``TRACE_CTRL.TRIGGER``. With the
 event trigger enabled, a record of any lane-direction whose kind equals the trigger kind and, for
@@ -569,7 +576,9 @@ Budgets
 Forwarding latency
 ~~~~~~~~~~~~~~~~~~
 
-Receive pin to transmit pin, with the buffer of the latest lane at center fill:
+The limit of 30 ns is for the latency from receive pin to transmit pin of the latest lane with
+its buffer at center fill, taken as the mean over a run in steady state. Single words vary about
+that mean with the SKP steps, by one slot at 64 GT/s and two at 32 GT/s. The stages are:
 
 .. list-table::
    :header-rows: 1
