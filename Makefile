@@ -191,11 +191,11 @@ clean-flow:
 	rm -rf $(BUILD_FLOW)
 
 # Continuous integration: the sign-off's function checks with coverage and mutants of both
-# levels on rtl/, and the lane's flow through detailed placement with its own checks, equivalence
-# and early sign-off. The three parts share nothing, so they run side by side, each log kept
+# levels on rtl/, the lane's flow through detailed placement with its own checks, equivalence
+# and early sign-off, and the AHB slave's core reset sweep. The parts share nothing, so they run side by side, each log kept
 # whole.
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow bench-ahb-reset
 
 .PHONY: ci-function-lane ci-function-top
 ci-function-lane:
