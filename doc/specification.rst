@@ -417,14 +417,18 @@ Configuration and status
 The fabric domain holds every config register. A write to one starts a transfer: the fabric
 flips a request toggle, and the core, seeing the synchronized toggle differ from its own
 acknowledge, loads the whole held configuration and sets its acknowledge to match. The fabric
-sees the transfer end when the synchronized acknowledge equals its request. The arm and trigger
+sees the transfer end when the synchronized acknowledge, one ``hclk`` register later, equals its
+request. The arm and trigger
 bits are carried as commands inside the held value, cleared when the transfer ends, and acted on
 once at the load. A write to a config register during a transfer waits.
 
 Reads of core registers go through a request and acknowledge handshake with held data, so the
 data phase of such a read takes a few ``hclk`` cycles. The fabric sees the core's reset through
 a two-flop synchronizer (``RESET_STATUS`` bit 0). While it sees the core in reset it puts its
-request toggles back to 0, since the core's acknowledges are reset too.
+request toggles back to 0, since the core's acknowledges are reset too. The core's reset
+clears an acknowledge up to 800 ps before the raw reset reaches that synchronizer, so the fabric
+takes each acknowledge one register after its own synchronizer: it then sees the reset no later,
+and an access that waits for the core answers ERROR.
 
 Clocks, resets and modes
 ------------------------
