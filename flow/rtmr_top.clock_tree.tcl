@@ -161,11 +161,15 @@ estimate_parasitics -placement
 # the registers that drive them (R11). Each SRAM moves to the earliest leaf within reach of its
 # clock pin, which gives its read data more time, but its inputs still took about 760 delay cells
 # at the fast corner (R14). Leaves further off, or nets above the leaves, came later once routed.
+# A leaf takes one SRAM at most: two SRAM clock pins of 25 fF each beside 26 registers gave 70 ps
+# of clock slew at TT on a BUFx12f, over sign-off's 60 (R18).
+set sram_leaves {}
 foreach item $srams {
     lassign $item iterm root
     lassign [location $iterm] x y
     set best ""
     foreach leaf [tree_leaves $root] {
+        if {[dict exists $sram_leaves [$leaf getName]]} continue
         set driver [$leaf getFirstOutput]
         lassign [location $driver] leaf_x leaf_y
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $sram_leaf_reach} continue
@@ -178,6 +182,7 @@ foreach item $srams {
     if {$best eq ""} continue
     $iterm disconnect
     $iterm connect $best
+    dict set sram_leaves [$best getName] 1
     puts "SRAM clocks: [[$iterm getInst] getName] on [$best getName], [format %.1f $earliest] ps"
 }
 estimate_parasitics -placement
