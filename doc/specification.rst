@@ -261,8 +261,9 @@ recomputed. If no decision with its tag is present, the ordered set is forwarded
 
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
-is sampled when the first word of each ordered set reaches the apply stage and holds for both
-its words. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
+and its ``EQ`` value are sampled when the first word of each ordered set reaches the apply stage
+and hold for both its words, so a TS1 that passes while ``EQ`` is written carries the old value
+or the new one, never a mix. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
 already rewritten, and the first is forwarded unchanged. Other fields and other ordered sets are
 carried unchanged, and words stay in order.
 

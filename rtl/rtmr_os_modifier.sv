@@ -2,7 +2,8 @@
 // Every word waits a fixed HOLD_CYCLES after the parser, long enough for the decision on its own
 // ordered set to come back from the column, and is then rewritten in one apply stage. A modified
 // TS1 or TS2 takes the alternate-protocol and vendor fields of the decision with its tag, and in
-// execution a TS1 or modified TS1 takes the equalization values of the lane.
+// execution a TS1 or modified TS1 takes the equalization values that the lane holds at its first
+// word.
 module rtmr_os_modifier (
     input  logic        clk,
     input  logic        rst,
@@ -82,6 +83,7 @@ module rtmr_os_modifier (
     decision_t   entry;
     logic        decided;
     logic        execute_held;
+    logic [11:0] coefficients_held;
     logic        first_parity;
     logic        rewrite_first;
     logic        rewrite_second;
@@ -115,7 +117,8 @@ module rtmr_os_modifier (
         end
     end
 
-    // The mode is taken at the first word and kept for the second
+    // Mode and coefficients are taken at the first word and kept for the second, so one TS1
+    // never mixes two EQ values
     assign rewrite_first = first_now && execute && current.equalization;
     assign rewrite_second = second_now && execute_held && current.equalization;
     assign rewrite_decision = second_now && current.modified && decided;
@@ -134,8 +137,8 @@ module rtmr_os_modifier (
 
         // Symbols 8 to 15, which a second word carries in the byte lanes of 0 to 7
         if (rewrite_second) begin
-            symbol[0] = {symbol[0][7:6], equalization[15:10]};
-            low_symbol_9 = {symbol[1][6], equalization[21:16]};
+            symbol[0] = {symbol[0][7:6], coefficients_held[5:0]};
+            low_symbol_9 = {symbol[1][6], coefficients_held[11:6]};
             symbol[1] = {^{first_parity, symbol[0], low_symbol_9}, low_symbol_9};
         end
         if (rewrite_decision) begin
@@ -152,12 +155,14 @@ module rtmr_os_modifier (
     always_ff @(posedge clk) begin
         if (rst) begin
             execute_held <= 1'b0;
+            coefficients_held <= 12'd0;
             first_parity <= 1'b0;
             out_valid <= 1'b0;
             decision_miss <= 1'b0;
         end else begin
             if (first_now) begin
                 execute_held <= execute;
+                coefficients_held <= equalization[21:10];
                 first_parity <= ^{symbol[6], symbol[7]};
             end
             out_valid <= current_valid;
