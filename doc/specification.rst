@@ -252,9 +252,18 @@ Modifier
 The modifier delays every word by a fixed 9 core cycles after the parser, and then applies the
 rewrite in one more cycle. Decisions are kept in a table of eight entries, indexed by the low
 three bits of the tag and checked against the whole tag, so a decision waits for its own ordered
-set even when later ordered sets have already been decided. The second word of an ordered set
-spends the entry of its tag, so a later ordered set whose tag has wrapped to the same value never
-finds it. A modified TS1 or TS2 takes its
+set even when later ordered sets have already been decided. Every ordered set that gives a record,
+whatever its kind, spends the entry of its tag with its last word, so a later ordered set whose
+tag has wrapped to the same value never finds it. A decision waits at most 4 cycles in the table
+for that word, and two ordered sets on one entry are at least 8 blocks apart.
+
+The start word clears the table. A decision still stored then was made before the arm, and the
+new run gives its tag again, for example to a lane that left the mask, kept storing the
+direction's decisions while outside it and rejoins at the arm. The start word reaches the modifier
+only after the last word from before the arm has left the apply stage, because the buffers start
+and release only well after the arm, and an assertion in ``rtmr_os_modifier`` checks this.
+
+A modified TS1 or TS2 takes its
 usage, details and vendor fields from the decision with its own tag, and symbol 15 is
 recomputed. If no decision with its tag is present, the ordered set is forwarded unchanged and
 ``sts_DIR_decision_miss`` pulses.

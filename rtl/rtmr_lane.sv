@@ -315,8 +315,10 @@ module rtmr_lane #(
     logic [63:0] dn_parsed_data;
     logic [1:0]  dn_parsed_sync_header;
     logic        dn_parsed_block_start;
+    logic        dn_parsed_start;
     logic        dn_parsed_first;
     logic        dn_parsed_second;
+    logic        dn_parsed_record;
     logic        dn_parsed_equalization;
     logic        dn_parsed_modified;
     logic [5:0]  dn_parsed_tag;
@@ -384,8 +386,10 @@ module rtmr_lane #(
         .out_data(dn_parsed_data),
         .out_sync_header(dn_parsed_sync_header),
         .out_block_start(dn_parsed_block_start),
+        .out_start(dn_parsed_start),
         .out_first(dn_parsed_first),
         .out_second(dn_parsed_second),
+        .out_record(dn_parsed_record),
         .out_equalization(dn_parsed_equalization),
         .out_modified(dn_parsed_modified),
         .out_tag(dn_parsed_tag),
@@ -404,8 +408,10 @@ module rtmr_lane #(
         .in_data(dn_parsed_data),
         .in_sync_header(dn_parsed_sync_header),
         .in_block_start(dn_parsed_block_start),
+        .in_start(dn_parsed_start),
         .in_first(dn_parsed_first),
         .in_second(dn_parsed_second),
+        .in_record(dn_parsed_record),
         .in_equalization(dn_parsed_equalization),
         .in_modified(dn_parsed_modified),
         .in_tag(dn_parsed_tag),
@@ -451,8 +457,10 @@ module rtmr_lane #(
     logic [63:0] up_parsed_data;
     logic [1:0]  up_parsed_sync_header;
     logic        up_parsed_block_start;
+    logic        up_parsed_start;
     logic        up_parsed_first;
     logic        up_parsed_second;
+    logic        up_parsed_record;
     logic        up_parsed_equalization;
     logic        up_parsed_modified;
     logic [5:0]  up_parsed_tag;
@@ -520,8 +528,10 @@ module rtmr_lane #(
         .out_data(up_parsed_data),
         .out_sync_header(up_parsed_sync_header),
         .out_block_start(up_parsed_block_start),
+        .out_start(up_parsed_start),
         .out_first(up_parsed_first),
         .out_second(up_parsed_second),
+        .out_record(up_parsed_record),
         .out_equalization(up_parsed_equalization),
         .out_modified(up_parsed_modified),
         .out_tag(up_parsed_tag),
@@ -540,8 +550,10 @@ module rtmr_lane #(
         .in_data(up_parsed_data),
         .in_sync_header(up_parsed_sync_header),
         .in_block_start(up_parsed_block_start),
+        .in_start(up_parsed_start),
         .in_first(up_parsed_first),
         .in_second(up_parsed_second),
+        .in_record(up_parsed_record),
         .in_equalization(up_parsed_equalization),
         .in_modified(up_parsed_modified),
         .in_tag(up_parsed_tag),

@@ -15,8 +15,10 @@ module rtmr_os_modifier (
     input  logic [63:0] in_data,
     input  logic [1:0]  in_sync_header,
     input  logic        in_block_start,
+    input  logic        in_start,
     input  logic        in_first,
     input  logic        in_second,
+    input  logic        in_record,
     input  logic        in_equalization,
     input  logic        in_modified,
     input  logic [5:0]  in_tag,
@@ -36,6 +38,7 @@ module rtmr_os_modifier (
         logic        block_start;
         logic        first;
         logic        second;
+        logic        record;
         logic        equalization;
         logic        modified;
         logic [5:0]  tag;
@@ -62,7 +65,7 @@ module rtmr_os_modifier (
     end
 
     always_ff @(posedge clk) begin
-        hold_words[0] <= {in_data, in_sync_header, in_block_start, in_first, in_second,
+        hold_words[0] <= {in_data, in_sync_header, in_block_start, in_first, in_second, in_record,
             in_equalization, in_modified, in_tag};
         for (int i = 1; i < HOLD_CYCLES; i++) begin
             hold_words[i] <= hold_words[i-1];
@@ -80,6 +83,8 @@ module rtmr_os_modifier (
     logic        current_valid;
     logic        first_now;
     logic        second_now;
+    logic        record_now;
+    logic        restart;
     decision_t   entry;
     logic        decided;
     logic        execute_held;
@@ -96,19 +101,22 @@ module rtmr_os_modifier (
     assign current_valid = hold_valid[HOLD_CYCLES-1];
     assign first_now = current_valid && current.first;
     assign second_now = current_valid && current.second;
+    assign record_now = current_valid && current.record;
+    assign restart = in_valid && in_start;
     assign entry = decision_table[current.tag[2:0]];
     assign decided = entry.valid && entry.tag == current.tag;
 
-    // An entry is spent by the second word of its own ordered set, so it can't be taken again by
-    // a later ordered set whose tag has wrapped round to the same value. A decision waits at most
-    // four cycles for its ordered set, while the next one on its entry is eight blocks away.
+    // Every ordered set that gave a record spends the entry of its tag with its last word, so no
+    // decision outlives its ordered set. A decision waits at most four cycles for that word, while
+    // the next ordered set on its entry is eight blocks away. Tags restart at the start word, and
+    // decisions still stored then belong to the run before, so the start word clears the table.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || restart) begin
             for (int i = 0; i < 8; i++) begin
                 decision_table[i].valid <= 1'b0;
             end
         end else begin
-            if (second_now && decided) begin
+            if (record_now && decided) begin
                 decision_table[current.tag[2:0]].valid <= 1'b0;
             end
             if (decision_in.valid) begin
@@ -174,6 +182,14 @@ module rtmr_os_modifier (
         out_data <= applied;
         out_sync_header <= current.sync_header;
         out_block_start <= current.block_start;
+    end
+
+    // Checks. The table is cleared at the start word only once every word of the run before has
+    // been applied.
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            start_check: assert (!(restart && hold_valid != '0));
+        end
     end
 
 endmodule

@@ -18,8 +18,10 @@ module rtmr_os_parser (
     output logic [63:0] out_data,
     output logic [1:0]  out_sync_header,
     output logic        out_block_start,
+    output logic        out_start,
     output logic        out_first,
     output logic        out_second,
+    output logic        out_record,
     output logic        out_equalization,
     output logic        out_modified,
     output logic [5:0]  out_tag,
@@ -171,8 +173,10 @@ module rtmr_os_parser (
         out_data <= in_data;
         out_sync_header <= in_sync_header;
         out_block_start <= in_block_start;
+        out_start <= in_start;
         out_first <= training_start;
         out_second <= second_word && block_training;
+        out_record <= skp_record || second_word;
         out_equalization <= in_block_start ? training_start && is_ts1 : block_equalization;
         out_modified <= in_block_start ? training_start && modified_start : block_modified;
         out_tag <= word_tag;
