@@ -459,7 +459,7 @@ after the parser has seen its last word. For SKP and EIEOS, bits 43 to 0 are 0.
      - vendor field
      - symbol 12 (modified TS), else 0
 
-The sequence tag is the count of block starts, modulo 64, from the start word of the last arm
+The sequence tag is the count of valid words, modulo 64, from the start word of the last arm
 to the ordered set's first word, so the lanes of a direction give one ordered set the same tag.
 
 Decision

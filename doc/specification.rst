@@ -194,13 +194,19 @@ word at either rate. A missing or early block start is a framing error, reported
 
 After the last word of a TS1, TS2, modified TS1 or TS2, SKP or EIEOS, the parser's record
 register holds the field record for one cycle, with the direction's sequence tag, and both are 0
-in other cycles. The tag is the count of block starts, modulo 64, from the start word of the arm
-(the EIEOS that carries the start mark) to the ordered set's first word. It restarts at the start
-word, not at the arm itself, because words from before the arm still pass through the pipeline.
-Every aligned lane counts the same blocks whatever their contents, so the masked lanes give one
-ordered set one tag, in one cycle, and a lane that misses one record (a corrupted ordered set)
-still agrees on every later tag. A count of records would drift for good after one miss. The start word
-never counts as a framing error, since the parser can't know the block position before it.
+in other cycles. The tag is the count of valid words, modulo 64, from the start word of the arm
+(the EIEOS that carries the start mark, tag 0) to the ordered set's first word. A word that a SKP
+add passes on twice counts twice, and a dropped word not at all. At 64 GT/s, for example, an
+ordered set that follows a flit directly has a tag 32 above that of the flit's first word. The
+tag restarts at the start word, not at the arm itself, because words from before the arm still
+pass through the pipeline.
+
+The masked lanes read the same words in the same cycles, so they give one ordered set one tag,
+in one cycle, whatever the words hold. A lane that misses a record (a corrupted ordered set) or
+sees a missing or early block start still agrees on every later tag, and only the ordered sets
+that the error breaks go without a decision. A count of records or of block starts would stay
+shifted for good after one such error. The start word never counts as a framing error, since the
+parser can't know the block position before it.
 
 Negotiation and decision
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +261,7 @@ three bits of the tag and checked against the whole tag, so a decision waits for
 set even when later ordered sets have already been decided. Every ordered set that gives a record,
 whatever its kind, spends the entry of its tag with its last word, so a later ordered set whose
 tag has wrapped to the same value never finds it. A decision waits at most 4 cycles in the table
-for that word, and two ordered sets on one entry are at least 8 blocks apart.
+for that word, and two ordered sets on one entry are at least 8 words apart.
 
 The start word clears the table. A decision still stored then was made before the arm, and the
 new run gives its tag again, for example to a lane that left the mask, kept storing the

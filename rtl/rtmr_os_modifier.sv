@@ -108,7 +108,7 @@ module rtmr_os_modifier (
 
     // Every ordered set that gave a record spends the entry of its tag with its last word, so no
     // decision outlives its ordered set. A decision waits at most four cycles for that word, while
-    // the next ordered set on its entry is eight blocks away. Tags restart at the start word, and
+    // the next ordered set on its entry is eight words away. Tags restart at the start word, and
     // decisions still stored then belong to the run before, so the start word clears the table.
     always_ff @(posedge clk) begin
         if (rst || restart) begin

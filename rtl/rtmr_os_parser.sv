@@ -1,8 +1,8 @@
 // Ordered-set parser of one lane-direction.
 // It follows block starts, checks the framing of the current rate and marks the words of each
 // TS1 and TS2 for the modifier. After the last word of a TS1, TS2, SKP or EIEOS the record
-// register holds the field record for one cycle, tagged with the number of block starts from the
-// first word read after an arm (the buffer's start mark) to the ordered set's first word.
+// register holds the field record for one cycle, tagged with the number of words from the first
+// word read after an arm (the buffer's start mark) to the ordered set's first word.
 module rtmr_os_parser (
     input  logic        clk,
     input  logic        rst,
@@ -52,7 +52,8 @@ module rtmr_os_parser (
     logic        block_modified;
     logic [2:0]  block_kind;
     logic [15:0] first_fields;
-    logic [5:0]  block_count;
+    logic [5:0]  word_count;
+    logic [5:0]  block_tag;
 
     logic ordered_set;
     logic is_ts1;
@@ -66,6 +67,7 @@ module rtmr_os_parser (
     logic skp_record;
     logic second_word;
 
+    logic [5:0] word_position;
     logic [5:0] word_tag;
 
     assign ordered_set = in_block_start && in_sync_header == 2'b01;
@@ -83,9 +85,10 @@ module rtmr_os_parser (
     assign second_word = in_valid && !in_block_start && !in_skp && remaining == 5'd1
         && block_recorded;
 
-    // Block starts count alike in every aligned lane whatever the blocks hold, so a corrupted
-    // ordered set in one lane costs one decision and no more.
-    assign word_tag = in_start ? 6'd0 : block_count + 6'(in_block_start);
+    // Tags count words, not block starts, so a framing error in one lane leaves its tags in step
+    // with the other aligned lanes and costs only the ordered sets that it breaks.
+    assign word_position = in_start ? 6'd0 : word_count;
+    assign word_tag = (in_start || in_block_start) ? word_position : block_tag;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -97,7 +100,8 @@ module rtmr_os_parser (
             block_modified <= 1'b0;
             block_kind <= 3'd0;
             first_fields <= 16'd0;
-            block_count <= 6'd0;
+            word_count <= 6'd0;
+            block_tag <= 6'd0;
         end else if (in_valid) begin
             if (in_block_start) begin
                 in_skp <= skp_start && !is_skp_end;
@@ -125,7 +129,8 @@ module rtmr_os_parser (
                 remaining <= remaining - 1'b1;
             end
 
-            block_count <= word_tag;
+            word_count <= word_position + 1'b1;
+            block_tag <= word_tag;
         end
     end
 
