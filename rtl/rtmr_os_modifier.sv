@@ -45,11 +45,15 @@ module rtmr_os_modifier (
     } held_t;
 
     typedef struct packed {
-        logic       valid;
         logic [5:0] tag;
         logic [2:0] usage;
         logic [4:0] details;
         logic [7:0] vendor;
+    } entry_t;
+
+    typedef struct packed {
+        logic   valid;
+        entry_t fields;
     } decision_t;
 
     // Hold
@@ -73,8 +77,9 @@ module rtmr_os_modifier (
     end
 
     // Decision table, indexed by the low tag bits
-    decision_t decision_table [8];
-    decision_t decision_in;
+    logic [7:0] entry_valid;
+    entry_t     decision_table [8];
+    decision_t  decision_in;
 
     assign decision_in = decision;
 
@@ -85,11 +90,12 @@ module rtmr_os_modifier (
     logic        second_now;
     logic        record_now;
     logic        restart;
-    decision_t   entry;
+    entry_t      entry;
     logic        decided;
     logic        execute_held;
     logic [11:0] coefficients_held;
     logic        first_parity;
+    logic        first_parity_next;
     logic        rewrite_first;
     logic        rewrite_second;
     logic        rewrite_decision;
@@ -104,7 +110,7 @@ module rtmr_os_modifier (
     assign record_now = current_valid && current.record;
     assign restart = in_valid && in_start;
     assign entry = decision_table[current.tag[2:0]];
-    assign decided = entry.valid && entry.tag == current.tag;
+    assign decided = entry_valid[current.tag[2:0]] && entry.tag == current.tag;
 
     // Every ordered set that gave a record spends the entry of its tag with its last word, so no
     // decision outlives its ordered set. A decision waits at most four cycles for that word, while
@@ -112,16 +118,20 @@ module rtmr_os_modifier (
     // decisions still stored then belong to the run before, so the start word clears the table.
     always_ff @(posedge clk) begin
         if (rst || restart) begin
-            for (int i = 0; i < 8; i++) begin
-                decision_table[i].valid <= 1'b0;
-            end
+            entry_valid <= '0;
         end else begin
             if (record_now && decided) begin
-                decision_table[current.tag[2:0]].valid <= 1'b0;
+                entry_valid[current.tag[2:0]] <= 1'b0;
             end
             if (decision_in.valid) begin
-                decision_table[decision_in.tag[2:0]] <= decision_in;
+                entry_valid[decision_in.fields.tag[2:0]] <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (decision_in.valid) begin
+            decision_table[decision_in.fields.tag[2:0]] <= decision_in.fields;
         end
     end
 
@@ -142,6 +152,10 @@ module rtmr_os_modifier (
             symbol[6] = {1'b1, equalization[3:0], symbol[6][2:0]};
             symbol[7] = {symbol[7][7:6], equalization[9:4]};
         end
+
+        // Taken before the second word's rewrites, which never act on a first word, to keep the
+        // decision lookup out of this path
+        first_parity_next = ^{symbol[6], symbol[7]};
 
         // Symbols 8 to 15, which a second word carries in the byte lanes of 0 to 7
         if (rewrite_second) begin
@@ -171,7 +185,7 @@ module rtmr_os_modifier (
             if (first_now) begin
                 execute_held <= execute;
                 coefficients_held <= equalization[21:10];
-                first_parity <= ^{symbol[6], symbol[7]};
+                first_parity <= first_parity_next;
             end
             out_valid <= current_valid;
             decision_miss <= second_now && current.modified && !decided;
