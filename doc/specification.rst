@@ -269,18 +269,18 @@ direction's decisions while outside it and rejoins at the arm. The start word re
 only after the last word from before the arm has left the apply stage, because the buffers start
 and release only well after the arm, and an assertion in ``rtmr_os_modifier`` checks this.
 
-A modified TS1 or TS2 takes its
-usage, details and vendor fields from the decision with its own tag, and symbol 15 is
-recomputed. If no decision with its tag is present, the ordered set is forwarded unchanged and
-``sts_DIR_decision_miss`` pulses.
+A modified TS1 or TS2 takes its usage, details and vendor fields from the decision with its own
+tag, and symbol 15 is recomputed. If no decision with its tag is present, the ordered set is
+forwarded unchanged and ``sts_DIR_decision_miss`` pulses.
 
 In execution, every TS1 and modified TS1 of both directions of the lane takes use preset 1, the
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
-and its ``EQ`` value are sampled when the first word of each ordered set reaches the apply stage
-and hold for both its words, so a TS1 that passes while ``EQ`` is written carries the old value
-or the new one, never a mix. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
-already rewritten, and the first is forwarded unchanged. Other fields and other ordered sets are
-carried unchanged, and words stay in order.
+is sampled when the first word of each ordered set reaches the apply stage and holds for both
+its words. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
+already rewritten, and the first is forwarded unchanged. The ``EQ`` value is sampled and held
+with the mode, so a TS1 that passes while ``EQ`` is written carries the old value or the new
+one, never a mix. Other fields and other ordered sets are carried unchanged, and words stay in
+order.
 
 Equalization tracker
 ~~~~~~~~~~~~~~~~~~~~
