@@ -2,7 +2,8 @@
 // Every word waits a fixed HOLD_CYCLES after the parser, long enough for the decision on its own
 // ordered set to come back from the column, and is then rewritten in one apply stage. A modified
 // TS1 or TS2 takes the alternate-protocol and vendor fields of the decision with its tag, and in
-// execution a TS1 or modified TS1 takes the equalization values of the lane.
+// execution a TS1 or modified TS1 takes the equalization values that the lane holds at its first
+// word.
 module rtmr_os_modifier (
     input  logic        clk,
     input  logic        rst,
@@ -14,8 +15,10 @@ module rtmr_os_modifier (
     input  logic [63:0] in_data,
     input  logic [1:0]  in_sync_header,
     input  logic        in_block_start,
+    input  logic        in_start,
     input  logic        in_first,
     input  logic        in_second,
+    input  logic        in_record,
     input  logic        in_equalization,
     input  logic        in_modified,
     input  logic [5:0]  in_tag,
@@ -35,17 +38,22 @@ module rtmr_os_modifier (
         logic        block_start;
         logic        first;
         logic        second;
+        logic        record;
         logic        equalization;
         logic        modified;
         logic [5:0]  tag;
     } held_t;
 
     typedef struct packed {
-        logic       valid;
         logic [5:0] tag;
         logic [2:0] usage;
         logic [4:0] details;
         logic [7:0] vendor;
+    } entry_t;
+
+    typedef struct packed {
+        logic   valid;
+        entry_t fields;
     } decision_t;
 
     // Hold
@@ -61,7 +69,7 @@ module rtmr_os_modifier (
     end
 
     always_ff @(posedge clk) begin
-        hold_words[0] <= {in_data, in_sync_header, in_block_start, in_first, in_second,
+        hold_words[0] <= {in_data, in_sync_header, in_block_start, in_first, in_second, in_record,
             in_equalization, in_modified, in_tag};
         for (int i = 1; i < HOLD_CYCLES; i++) begin
             hold_words[i] <= hold_words[i-1];
@@ -69,8 +77,9 @@ module rtmr_os_modifier (
     end
 
     // Decision table, indexed by the low tag bits
-    decision_t decision_table [8];
-    decision_t decision_in;
+    logic [7:0] entry_valid;
+    entry_t     decision_table [8];
+    decision_t  decision_in;
 
     assign decision_in = decision;
 
@@ -79,10 +88,14 @@ module rtmr_os_modifier (
     logic        current_valid;
     logic        first_now;
     logic        second_now;
-    decision_t   entry;
+    logic        record_now;
+    logic        restart;
+    entry_t      entry;
     logic        decided;
     logic        execute_held;
+    logic [11:0] coefficients_held;
     logic        first_parity;
+    logic        first_parity_next;
     logic        rewrite_first;
     logic        rewrite_second;
     logic        rewrite_decision;
@@ -94,28 +107,36 @@ module rtmr_os_modifier (
     assign current_valid = hold_valid[HOLD_CYCLES-1];
     assign first_now = current_valid && current.first;
     assign second_now = current_valid && current.second;
+    assign record_now = current_valid && current.record;
+    assign restart = in_valid && in_start;
     assign entry = decision_table[current.tag[2:0]];
-    assign decided = entry.valid && entry.tag == current.tag;
+    assign decided = entry_valid[current.tag[2:0]] && entry.tag == current.tag;
 
-    // An entry is spent by the second word of its own ordered set, so it can't be taken again by
-    // a later ordered set whose tag has wrapped round to the same value. A decision waits at most
-    // four cycles for its ordered set, while the next one on its entry is eight blocks away.
+    // Every ordered set that gave a record spends the entry of its tag with its last word, so no
+    // decision outlives its ordered set. A decision waits at most four cycles for that word, while
+    // the next ordered set on its entry is eight words away. Tags restart at the start word, and
+    // decisions still stored then belong to the run before, so the start word clears the table.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int i = 0; i < 8; i++) begin
-                decision_table[i].valid <= 1'b0;
-            end
+        if (rst || restart) begin
+            entry_valid <= '0;
         end else begin
-            if (second_now && decided) begin
-                decision_table[current.tag[2:0]].valid <= 1'b0;
+            if (record_now && decided) begin
+                entry_valid[current.tag[2:0]] <= 1'b0;
             end
             if (decision_in.valid) begin
-                decision_table[decision_in.tag[2:0]] <= decision_in;
+                entry_valid[decision_in.fields.tag[2:0]] <= 1'b1;
             end
         end
     end
 
-    // The mode is taken at the first word and kept for the second
+    always_ff @(posedge clk) begin
+        if (decision_in.valid) begin
+            decision_table[decision_in.fields.tag[2:0]] <= decision_in.fields;
+        end
+    end
+
+    // Mode and coefficients are taken at the first word and kept for the second, so one TS1
+    // never mixes two EQ values
     assign rewrite_first = first_now && execute && current.equalization;
     assign rewrite_second = second_now && execute_held && current.equalization;
     assign rewrite_decision = second_now && current.modified && decided;
@@ -132,10 +153,14 @@ module rtmr_os_modifier (
             symbol[7] = {symbol[7][7:6], equalization[9:4]};
         end
 
+        // Taken before the second word's rewrites, which never act on a first word, to keep the
+        // decision lookup out of this path
+        first_parity_next = ^{symbol[6], symbol[7]};
+
         // Symbols 8 to 15, which a second word carries in the byte lanes of 0 to 7
         if (rewrite_second) begin
-            symbol[0] = {symbol[0][7:6], equalization[15:10]};
-            low_symbol_9 = {symbol[1][6], equalization[21:16]};
+            symbol[0] = {symbol[0][7:6], coefficients_held[5:0]};
+            low_symbol_9 = {symbol[1][6], coefficients_held[11:6]};
             symbol[1] = {^{first_parity, symbol[0], low_symbol_9}, low_symbol_9};
         end
         if (rewrite_decision) begin
@@ -152,13 +177,15 @@ module rtmr_os_modifier (
     always_ff @(posedge clk) begin
         if (rst) begin
             execute_held <= 1'b0;
+            coefficients_held <= 12'd0;
             first_parity <= 1'b0;
             out_valid <= 1'b0;
             decision_miss <= 1'b0;
         end else begin
             if (first_now) begin
                 execute_held <= execute;
-                first_parity <= ^{symbol[6], symbol[7]};
+                coefficients_held <= equalization[21:10];
+                first_parity <= first_parity_next;
             end
             out_valid <= current_valid;
             decision_miss <= second_now && current.modified && !decided;
@@ -169,6 +196,14 @@ module rtmr_os_modifier (
         out_data <= applied;
         out_sync_header <= current.sync_header;
         out_block_start <= current.block_start;
+    end
+
+    // Checks. The table is cleared at the start word only once every word of the run before has
+    // been applied.
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            start_check: assert (!(restart && hold_valid != '0));
+        end
     end
 
 endmodule
