@@ -78,7 +78,8 @@ Runs
      - a corrupted ordered set on one lane: only that ordered set goes without a decision; the
        transmit clock at +2,800 ppm with back-to-back SKP ordered sets, so that adds come on
        consecutive ones; decisions left in every table entry before a transmit reset must not be
-       taken by the ordered sets after it
+       taken by the ordered sets after it; the unspent decision, arm and early block start checks
+       below
      - D3
    * - ``relock``
      - every lane of one direction loses its recovered clock, the up lanes from lane 0 upwards
@@ -99,7 +100,8 @@ Runs
        stepped across a mismatch's report must end either frozen with the failing records or
        armed with none of them; a core reset alone in mid-capture clears the trace state and the
        status, the enable returns with the configuration sent again, and accesses in the first
-       cycle after the core reset and after ``hresetn`` answer as specified
+       cycle after the core reset and after ``hresetn`` answer as specified; then both directions
+       change to 32 GT/s for the early block start check below
      - E1, E2, E3
 
 The eleven runs of release 1.0 take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
@@ -156,6 +158,57 @@ read the ECO's list of used spares, ``eco/ts1_filter/spares_used.tsv``, and name
 the chains in each lane copy; a spare flop off the chains that the list doesn't name fails them.
 Their function is covered by the bench, by the sign-off's ``equiv`` and ``rtl`` checks on the ECO
 lane's netlist and by its gate-level simulation, not by scan patterns.
+
+Tags, decisions and EQ loads
+----------------------------
+
+These checks hold the RTL to the Parser and records and Modifier sections of
+:doc:`specification` on inputs that release 1.4's RTL got wrong. Each fails on that RTL (commit
+``41161cd``) and passes on the current one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - check
+     - run
+     - what it proves
+   * - EQ writes in a TS1 stream
+     - ``ts1filter``
+     - Up sends TS1s with EC 2 back to back in phase 2 while ``EQ`` is written 20 times at uneven
+       spacing, every field changed (cursor and post-cursor 0 and 3Fh). Every TS1 and modified
+       TS1 sent meanwhile must carry one of the two values in symbols 6 to 9, with use preset set
+       and the parity bit right, so a load between the two words of a TS1 can't mix them. Release
+       1.4 sends 96 mixed TS1s.
+   * - unspent decisions
+     - ``tags``
+     - A SKP, and then an EIEOS, is decided, and 63 ordered sets without a record later (64
+       blocks and 128 words) comes a modified TS1 with the same tag, corrupted on lane 4. The
+       other seven dn lanes must forward it unchanged and ``EVENTS`` must count seven decision
+       misses, so every recorded ordered set spends its entry. Release 1.4 rewrites it with the
+       SKP's or EIEOS's decision. A SKP that pacing changes moves the tag, and the step is then
+       repeated.
+   * - decisions across an arm
+     - ``tags``
+     - Lane 3 up leaves the mask by a receive reset of 20 ns while 16 TS1s are decided, and
+       ``UP_ARM`` takes it back. None of the 62 modified TS1s after the start EIEOS is decided (a
+       one-word SKP halfway gives them both tag parities), and every lane must forward them all
+       unchanged, so no decision from before an arm is taken after it. On release 1.4 lane 3
+       rewrites 7 of them.
+   * - early block start
+     - ``tags`` at 64 GT/s, ``mismatch`` at 32 GT/s
+     - One early block start inside a data block of lane 2 dn, with the vendor override on. From
+       100 ns after the error every dn lane must rewrite modified TSs again, and the dn mismatch
+       count must stand still for 400 ns (600 ns at 32 GT/s), so a framing error doesn't shift a
+       lane's tags. On release 1.4 the column's ``dn_tag_check`` assertion fires at the next
+       ordered set. With that assertion left out, the mismatch count grows (72 to 97 at 64 GT/s)
+       and no modified TS is rewritten.
+
+The scoreboard takes an ordered set's tag as the count of words passed on since the start word.
+The top's design file runs ``ts1filter`` and ``mismatch`` but not ``equalize``, and the lane's
+runs ``ts1filter`` and ``tags`` but not ``mismatch``, so the 32 GT/s case of the early block
+start counts for the top's mutants alone. The checks add 1.0 us of simulated time to
+``ts1filter``, 2.2 us to ``tags`` and 1.5 us to ``mismatch``.
 
 Sign-off's function checks
 --------------------------
