@@ -174,15 +174,24 @@ gains or loses one slot in about 178 words. The far transmitter sends a SKP orde
 every 37 blocks at 32 GT/s and after every 4 flits (128 words) at 64 GT/s, and the drift between
 two SKP ordered sets stays under one slot.
 
-Pacing watches the lowest seen fill among the masked lanes and holds the SKP command at drop
-while that fill is at least the seen center plus 1, at add while it is at most the seen center
-minus 1, and at none otherwise. The seen center is ``EB_DEPTH/2 - 3``, 6 slots for 18. One slot
-each way is enough, since the drift between SKP ordered sets is under one slot. In every masked lane, the read stage applies the command to the first ``AA`` word of
-the next SKP ordered set. A drop reads that word's slot and passes nothing on. An add passes the
-word on twice while reading its slot once. Block start goes with the first word that is passed
-on. A SKP ordered set without ``AA`` words is left as it is, and the command waits for the next
-one. Because the lanes are aligned and the command reaches them in one cycle, every lane adds or
-drops at the same SKP ordered set.
+Pacing watches the lowest seen fill among the masked lanes that are ready and show no fault, and
+holds the SKP command at drop while that fill is at least the seen center plus 1, at add while it
+is at most the seen center minus 1, and at none otherwise. The seen center is ``EB_DEPTH/2 - 3``,
+6 slots for 18. One slot each way is enough, since the drift between SKP ordered sets is under
+one slot.
+
+Each buffer holds the fill it reports while its write pointer stands still, which happens for a
+core cycle now and then and whenever the recovered clock has stopped. A stopped lane therefore
+shows its last fill until the clock watch takes it out of the mask, and no add is taken from a
+fill that falls only because writes have stopped. Such an add would reach every lane and overflow
+the earliest lane of a skewed direction.
+
+In every masked lane, the read stage applies the command to the first ``AA`` word of the next SKP
+ordered set. A drop reads that word's slot and passes nothing on. An add passes the word on twice
+while reading its slot once. Block start goes with the first word that is passed on. A SKP ordered
+set without ``AA`` words is left as it is, and the command waits for the next one. Because the lanes
+are aligned and the command reaches them in one cycle, every lane adds or drops at the same SKP
+ordered set.
 
 Parser and records
 ~~~~~~~~~~~~~~~~~~

@@ -196,6 +196,7 @@ module rtmr_elastic_buffer #(
     logic [SLOT_BITS-1:0] read_slot;
     logic [PTR_BITS-1:0]  write_gray_sync;
     logic [PTR_BITS-1:0]  write_view;
+    logic                 write_moved;
     logic                 overflow_sync;
     logic                 active_sync;
     logic                 toggle_sync;
@@ -261,6 +262,7 @@ module rtmr_elastic_buffer #(
             read_gray <= '0;
             read_slot <= '0;
             write_view <= '0;
+            write_moved <= 1'b0;
             toggle_seen <= 1'b0;
             quiet_cycles <= 3'd7;
             fill <= '0;
@@ -270,6 +272,7 @@ module rtmr_elastic_buffer #(
             // One register after the synchronizer keeps a receive reset, which crosses in two
             // flops, ahead of the pointer jump that it causes.
             write_view <= from_gray(write_gray_sync);
+            write_moved <= from_gray(write_gray_sync) != write_view;
 
             if (arm) begin
                 epoch <= !epoch;
@@ -300,8 +303,12 @@ module rtmr_elastic_buffer #(
                 quiet_cycles <= quiet_cycles + 1'b1;
             end
 
-            // Status
-            fill <= fill_slots[4:0];
+            // Status. The fill is held while the write pointer stands still: a stopped recovered
+            // clock would otherwise show a falling fill for about 8 cycles before the clock watch
+            // takes the lane out of the mask, and pacing would take SKP adds from it.
+            if (write_moved) begin
+                fill <= fill_slots[4:0];
+            end
             ready <= active_sync && clock_running && !overflow_sync && !underflow;
             fault <= overflow_sync || underflow;
         end

@@ -282,7 +282,8 @@ module rtmr_pacing #(
     assign running = state == RUNNING;
     assign waiting = state == ARMING || state == WAITING;
 
-    // Fill checks of the masked lanes
+    // Fill checks of the masked lanes. A lane that has lost readiness or shows a fault is left out
+    // in the cycle before it leaves the mask, since a receive reset has already cleared its fill.
     logic fill_released;
     logic fill_high;
     logic fill_low;
@@ -292,7 +293,7 @@ module rtmr_pacing #(
         fill_high = 1'b1;
         fill_low = 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
-            if (member[lane]) begin
+            if (kept[lane]) begin
                 fill_released &= lane_fill[lane] >= 5'(RELEASE_FILL);
                 fill_high &= lane_fill[lane] >= 5'(DROP_FILL);
                 fill_low |= lane_fill[lane] <= 5'(ADD_FILL);
