@@ -100,12 +100,15 @@ arbitrary phase and up to 4 ns of arrival skew. ``rtmr_pacing`` makes every deci
 the lanes of a direction, once, in the column, and delivers it over equal register stages, so
 that no lane moves on its own synchronizer.
 
-A lane is ready when its receive side is out of reset with valid words arriving (a valid word in
-one of the last four receive cycles), its receive clock is running, its buffer's core side is out of reset,
-and its buffer shows no fault. A stopped recovered clock freezes every receive-side flop, valid
-included, so the core side watches the clock itself: the receive side toggles a flop on every
-edge, and the core side, through a two-flop synchronizer, takes the clock as stopped when that
-copy has not changed for 8 core cycles. A direction is armed:
+A lane is ready when its receive side is out of reset with valid words arriving (a valid word in one
+of the last four receive cycles), its receive clock is running, its buffer's core side is out of
+reset, and its buffer shows no fault. When valid words stop, a masked lane stays ready until it has
+read every slot that its buffer held when it saw them stop. The earliest lane of a skewed direction
+holds its last words longest, and it would otherwise leave the mask before sending the words that
+came before electrical idle. A stopped recovered clock freezes every receive-side flop, valid
+included, so the core side watches the clock itself: the receive side toggles a flop on every edge,
+and the core side, through a two-flop synchronizer, takes the clock as stopped when that copy has
+not changed for 8 core cycles. A direction is armed:
 
 - automatically, when it is enabled (``CTRL.DN_EN`` or ``UP_EN``), not running, and its set of
   ready lanes is not empty and has not changed for 64 core cycles;

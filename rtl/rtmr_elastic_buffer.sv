@@ -199,6 +199,9 @@ module rtmr_elastic_buffer #(
     logic                 write_moved;
     logic                 overflow_sync;
     logic                 active_sync;
+    logic                 active_seen;
+    logic                 draining;
+    logic [PTR_BITS-1:0]  drain_mark;
     logic                 toggle_sync;
     logic                 toggle_seen;
     logic [2:0]           quiet_cycles;
@@ -265,6 +268,9 @@ module rtmr_elastic_buffer #(
             write_moved <= 1'b0;
             toggle_seen <= 1'b0;
             quiet_cycles <= 3'd7;
+            active_seen <= 1'b0;
+            draining <= 1'b0;
+            drain_mark <= '0;
             fill <= '0;
             ready <= 1'b0;
             fault <= 1'b0;
@@ -303,13 +309,27 @@ module rtmr_elastic_buffer #(
                 quiet_cycles <= quiet_cycles + 1'b1;
             end
 
+            // Drain after the last valid word. The write pointer crosses as fast as the activity
+            // level, which falls four receive cycles after the last valid slot, so every valid
+            // slot lies below the write pointer seen at the fall. The lane stays ready until it
+            // has read up to there, or an early lane of a skewed direction would leave the mask
+            // with the last words before electrical idle still in its buffer.
+            active_seen <= active_sync;
+            if (active_seen && !active_sync) begin
+                draining <= 1'b1;
+                drain_mark <= write_view;
+            end else if (read_binary == drain_mark || !member) begin
+                draining <= 1'b0;
+            end
+
             // Status. The fill is held while the write pointer stands still: a stopped recovered
             // clock would otherwise show a falling fill for about 8 cycles before the clock watch
             // takes the lane out of the mask, and pacing would take SKP adds from it.
             if (write_moved) begin
                 fill <= fill_slots[4:0];
             end
-            ready <= active_sync && clock_running && !overflow_sync && !underflow;
+            ready <= (active_sync || active_seen || draining) && clock_running && !overflow_sync
+                && !underflow;
             fault <= overflow_sync || underflow;
         end
     end
