@@ -138,8 +138,10 @@ the release threshold. The core sees a buffer's fill about 3 slots low, since th
 reaches it through two synchronizer flops and one register, and the write side sees it about
 2.5 slots high for the same reason. Every fill threshold of pacing is therefore set on the seen
 fill, so that the real fill of the latest lane sits at center fill. The threshold and its
-derivation are in :ref:`release-threshold`. The first read goes out in the cycle of the
-release.
+derivation are in :ref:`release-threshold`. Release also waits until every word entered before
+the arm has been strobed out of the tx FIFOs, as the core sees the strobe count, so that no lane
+starts behind a word of the previous run. The flush of the buffers before the start word normally
+takes longer than that. The first read goes out in the cycle of the release.
 
 Common read and pacing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -150,16 +152,18 @@ when its own fill is at least one; a read enable that finds the buffer empty is 
 which raises the fault, so the lane leaves the mask and never sends a slot twice.
 
 Pacing issues a read enable while the words in flight, between the read stage and the transmit
-register, stay below the set point of the current rate. It counts a word entering the pipeline
-in every cycle in which any counted lane raises ``ebs_word``. The masked lanes are aligned, so
-they raise it together. A lane whose buffer has run dry brings out no word until it leaves the
-mask, and counting the other lanes' words keeps those words from staying in their tx FIFOs. The previous mask stays counted for one read loop after an
-arm and while the direction is idle, since reads already sent still bring words out of its
-lanes. The read enables of the last 7 cycles, whose words have not yet been counted, are added
-to the words in flight, or the loop would swing by about 8 words. At 32 GT/s the count is kept in
-half-words, a read slot counting as half a word, so that the set point can be set finely. It counts words leaving the tx FIFOs in the transmit domain
-of the column, and brings that count to the core through a Gray counter and a two-flop
-synchronizer. The set points are constants of ``rtmr_pacing``, one per rate.
+register, stay below the set point of the current rate. It counts a word entering the pipeline in
+every cycle in which any counted lane raises ``ebs_word``. The masked lanes are aligned, so they
+raise it together. A lane whose buffer has run dry brings out no word until it leaves the mask, and
+counting the other lanes' words keeps those words from staying in their tx FIFOs. A lane is counted
+from one read loop after the arm that takes it into the mask until one read loop after the next arm,
+because reads already sent still bring words out of it after it leaves the mask, and those words
+must leave its tx FIFO before the next run starts. The read enables of the last 7 cycles, whose
+words have not yet been counted, are added to the words in flight, or the loop would swing by about
+8 words. At 32 GT/s the count is kept in half-words, a read slot counting as half a word, so that
+the set point can be set finely. It counts words leaving the tx FIFOs in the transmit domain of the
+column, and brings that count to the core through a Gray counter and a two-flop synchronizer. The
+set points are constants of ``rtmr_pacing``, one per rate.
 
 The transmit side of pacing moves every tx FIFO of the direction with one strobe,
 ``ebc_DIR_tx_read``, delivered over equal register stages. It starts strobing when the words

@@ -284,9 +284,12 @@ module rtmr_pacing #(
 
     // Fill checks of the masked lanes. A lane that has lost readiness or shows a fault is left out
     // in the cycle before it leaves the mask, since a receive reset has already cleared its fill.
+    // Release also waits until every word of the previous run has been strobed out, so that no
+    // lane starts behind one. The buffers' flush before the start word normally takes longer.
     logic fill_released;
     logic fill_high;
     logic fill_low;
+    logic [COUNT_BITS-1:0] backlog;
 
     always_comb begin
         fill_released = 1'b1;
@@ -306,7 +309,7 @@ module rtmr_pacing #(
             release_ready <= 1'b0;
             skp_command <= 2'b00;
         end else begin
-            release_ready <= fill_released;
+            release_ready <= fill_released && backlog == '0;
             if (state != RUNNING) begin
                 skp_command <= 2'b00;
             end else if (fill_high) begin
@@ -321,9 +324,9 @@ module rtmr_pacing #(
 
     // Words entered, counted when any lane of the counted mask brings one out. The masked lanes
     // bring out the same words, but a lane whose buffer has run dry brings none for a read that
-    // the others answer, and the others' words must still be strobed out of their tx FIFOs. The
-    // previous mask stays counted for a read loop after an arm and while the direction is idle,
-    // because reads already sent still bring words out of its lanes.
+    // the others answer, and the others' words must still be strobed out of their tx FIFOs. A
+    // lane that leaves the mask stays counted until a read loop after the next arm, because reads
+    // already sent still bring words out of it.
     logic [7:0]                 counted_lanes;
     logic                       counted_word;
     logic                       word_entered;
@@ -334,7 +337,6 @@ module rtmr_pacing #(
     logic [COUNT_BITS-1:0]      written_next;
     logic [COUNT_BITS-1:0]      written_gray;
     logic [COUNT_BITS-1:0]      read_gray_seen;
-    logic [COUNT_BITS-1:0]      backlog;
     logic [READ_LOOP-2:0]       read_history;
     logic [LOOP_BITS-1:0]       outstanding;
     logic [COUNT_BITS:0]        in_flight;
@@ -369,7 +371,7 @@ module rtmr_pacing #(
             read_history <= '0;
             outstanding <= '0;
         end else begin
-            if (member != 8'b0 && arm_age >= 4'(READ_LOOP - 1)) begin
+            if (arm_age == 4'(READ_LOOP - 1)) begin
                 counted_lanes <= member;
             end
             word_entered <= counted_word;
