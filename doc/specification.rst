@@ -100,12 +100,15 @@ arbitrary phase and up to 4 ns of arrival skew. ``rtmr_pacing`` makes every deci
 the lanes of a direction, once, in the column, and delivers it over equal register stages, so
 that no lane moves on its own synchronizer.
 
-A lane is ready when its receive side is out of reset with valid words arriving (a valid word in
-one of the last four receive cycles), its receive clock is running, its buffer's core side is out of reset,
-and its buffer shows no fault. A stopped recovered clock freezes every receive-side flop, valid
-included, so the core side watches the clock itself: the receive side toggles a flop on every
-edge, and the core side, through a two-flop synchronizer, takes the clock as stopped when that
-copy has not changed for 8 core cycles. A direction is armed:
+A lane is ready when its receive side is out of reset with valid words arriving (a valid word in one
+of the last four receive cycles), its receive clock is running, its buffer's core side is out of
+reset, and its buffer shows no fault. When valid words stop, a masked lane stays ready until it has
+read every slot that its buffer held when it saw them stop. The earliest lane of a skewed direction
+holds its last words longest, and it would otherwise leave the mask before sending the words that
+came before electrical idle. A stopped recovered clock freezes every receive-side flop, valid
+included, so the core side watches the clock itself: the receive side toggles a flop on every edge,
+and the core side, through a two-flop synchronizer, takes the clock as stopped when that copy has
+not changed for 8 core cycles. A direction is armed:
 
 - automatically, when it is enabled (``CTRL.DN_EN`` or ``UP_EN``), not running, and its set of
   ready lanes is not empty and has not changed for 64 core cycles;
@@ -136,8 +139,10 @@ the release threshold. The core sees a buffer's fill about 3 slots low, since th
 reaches it through two synchronizer flops and one register, and the write side sees it about
 2.5 slots high for the same reason. Every fill threshold of pacing is therefore set on the seen
 fill, so that the real fill of the latest lane sits at center fill. The threshold and its
-derivation are in :ref:`release-threshold`. The first read goes out in the cycle of the
-release.
+derivation are in :ref:`release-threshold`. Release also waits until every word entered before
+the arm has been strobed out of the tx FIFOs, as the core sees the strobe count, so that no lane
+starts behind a word of the previous run. The flush of the buffers before the start word normally
+takes longer than that. The first read goes out in the cycle of the release.
 
 Common read and pacing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -148,16 +153,18 @@ when its own fill is at least one; a read enable that finds the buffer empty is 
 which raises the fault, so the lane leaves the mask and never sends a slot twice.
 
 Pacing issues a read enable while the words in flight, between the read stage and the transmit
-register, stay below the set point of the current rate. It counts a word entering the pipeline
-in every cycle in which any counted lane raises ``ebs_word``. The masked lanes are aligned, so
-they raise it together. A lane whose buffer has run dry brings out no word until it leaves the
-mask, and counting the other lanes' words keeps those words from staying in their tx FIFOs. The previous mask stays counted for one read loop after an
-arm and while the direction is idle, since reads already sent still bring words out of its
-lanes. The read enables of the last 7 cycles, whose words have not yet been counted, are added
-to the words in flight, or the loop would swing by about 8 words. At 32 GT/s the count is kept in
-half-words, a read slot counting as half a word, so that the set point can be set finely. It counts words leaving the tx FIFOs in the transmit domain
-of the column, and brings that count to the core through a Gray counter and a two-flop
-synchronizer. The set points are constants of ``rtmr_pacing``, one per rate.
+register, stay below the set point of the current rate. It counts a word entering the pipeline in
+every cycle in which any counted lane raises ``ebs_word``. The masked lanes are aligned, so they
+raise it together. A lane whose buffer has run dry brings out no word until it leaves the mask, and
+counting the other lanes' words keeps those words from staying in their tx FIFOs. A lane is counted
+from one read loop after the arm that takes it into the mask until one read loop after the next arm,
+because reads already sent still bring words out of it after it leaves the mask, and those words
+must leave its tx FIFO before the next run starts. The read enables of the last 7 cycles, whose
+words have not yet been counted, are added to the words in flight, or the loop would swing by about
+8 words. At 32 GT/s the count is kept in half-words, a read slot counting as half a word, so that
+the set point can be set finely. It counts words leaving the tx FIFOs in the transmit domain of the
+column, and brings that count to the core through a Gray counter and a two-flop synchronizer. The
+set points are constants of ``rtmr_pacing``, one per rate.
 
 The transmit side of pacing moves every tx FIFO of the direction with one strobe,
 ``ebc_DIR_tx_read``, delivered over equal register stages. It starts strobing when the words
@@ -175,15 +182,24 @@ gains or loses one slot in about 178 words. The far transmitter sends a SKP orde
 every 37 blocks at 32 GT/s and after every 4 flits (128 words) at 64 GT/s, and the drift between
 two SKP ordered sets stays under one slot.
 
-Pacing watches the lowest seen fill among the masked lanes and holds the SKP command at drop
-while that fill is at least the seen center plus 1, at add while it is at most the seen center
-minus 1, and at none otherwise. The seen center is ``EB_DEPTH/2 - 3``, 6 slots for 18. One slot
-each way is enough, since the drift between SKP ordered sets is under one slot. In every masked lane, the read stage applies the command to the first ``AA`` word of
-the next SKP ordered set. A drop reads that word's slot and passes nothing on. An add passes the
-word on twice while reading its slot once. Block start goes with the first word that is passed
-on. A SKP ordered set without ``AA`` words is left as it is, and the command waits for the next
-one. Because the lanes are aligned and the command reaches them in one cycle, every lane adds or
-drops at the same SKP ordered set.
+Pacing watches the lowest seen fill among the masked lanes that are ready and show no fault, and
+holds the SKP command at drop while that fill is at least the seen center plus 1, at add while it
+is at most the seen center minus 1, and at none otherwise. The seen center is ``EB_DEPTH/2 - 3``,
+6 slots for 18. One slot each way is enough, since the drift between SKP ordered sets is under
+one slot.
+
+Each buffer holds the fill it reports while its write pointer stands still, which happens for a
+core cycle now and then and whenever the recovered clock has stopped. A stopped lane therefore
+shows its last fill until the clock watch takes it out of the mask, and no add is taken from a
+fill that falls only because writes have stopped. Such an add would reach every lane and overflow
+the earliest lane of a skewed direction.
+
+In every masked lane, the read stage applies the command to the first ``AA`` word of the next SKP
+ordered set. A drop reads that word's slot and passes nothing on. An add passes the word on twice
+while reading its slot once. Block start goes with the first word that is passed on. A SKP ordered
+set without ``AA`` words is left as it is, and the command waits for the next one. Because the lanes
+are aligned and the command reaches them in one cycle, every lane adds or drops at the same SKP
+ordered set.
 
 Parser and records
 ~~~~~~~~~~~~~~~~~~
