@@ -205,10 +205,19 @@ changed the architecture, so they are kept here with the same columns.
        others still brought words out. Pacing counted words on the lowest masked lane alone, so
        the others' last words were never strobed, stayed in their tx FIFOs, and went out ahead of
        the EIEOS at the next start, leaving those lanes one word behind.
+
+       Reopened in release 1.5: with arrival skew over 4 ns, when every recovered clock of a
+       direction stops, together or one after another within 8 ns, and starts again after 0.3 to
+       1 us with EIEOS and TS1, about one relock in twelve still starts a lane on a word from
+       before the stop and leaves it a word behind for the rest of the run. A lane that leaves the
+       mask stops being counted at once, while reads already sent still bring words out of it, and
+       when the remaining lanes have run dry those words are never strobed.
      - high
      - Pacing counts a word whenever any counted lane brings one out, so every tx FIFO drains.
-     - the ``relock`` run, which failed on the earlier RTL with stale words on up lanes 4 to 7 and
-       the dn lanes 2 ns apart
+       The second case is open.
+     - the ``relock`` run's fixed relocks, which failed on the earlier RTL with stale words on up
+       lanes 4 to 7 and the dn lanes 2 ns apart; open: its random relocks (``random_relock``), 24
+       with random stop orders and skews, which fail on release 1.4's RTL
    * - D6
      - Found with D5: while no lane was ready, the settle count of the automatic arm kept running
        over the empty set, so the direction armed on the first lane whose clock came back and

@@ -34,7 +34,7 @@ Runs
      - R1, R3, S4
    * - ``rate32``
      - 32 GT/s, every other word valid, ordered sets whose fields change with read bubbles
-       inside them; prints ``latency_32g_ns``
+       inside them; prints ``latency_32g_ns``; then electrical idle on ``up`` as in ``lanes``
      - R2, R3
    * - ``txslow``
      - the transmit clock at -2,800 ppm, so the upstream side sees the full 5,600 ppm; SKP drops
@@ -59,7 +59,10 @@ Runs
        (both phases of the clock monitor's divided copy), kept stopped through an arm, and every
        lane rejoining at the next arm. Each lane that leaves while its direction forwards must add
        a transmit fault to ``EVENTS``, and a ``LANE_STATUS`` read back to back with the arm must
-       show the stopped lanes in the mask, taken in by the underflow fault of their buffers
+       show the stopped lanes in the mask, taken in by the underflow fault of their buffers.
+       Last, each direction receives an EIOS and then valid low on every lane with the clocks
+       running. Every lane must send every word received before the idle, the EIOS's last word in
+       the same transmit cycle on every lane, and the direction must arm itself again
      - R5, S5
    * - ``armskew``
      - arms timed to land while one EIEOS is arriving across the skew range, and two arms back to
@@ -81,10 +84,18 @@ Runs
        taken by the ordered sets after it
      - D3
    * - ``relock``
-     - every lane of one direction loses its recovered clock, the up lanes from lane 0 upwards
-       5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's divided copy;
-       the direction must stay idle, arm itself when the clocks come back, and start every lane
-       with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
+     - first at 32 GT/s, with ``dn`` received at +2,800 ppm and the core and transmit clocks
+       2,800 ppm slow: six stops of one ``dn`` recovered clock close to a SKP ordered set's arrival
+       (lane 1 from 2.7 to 1.8 ns after it, lane 3 0.3 and 0.6 ns before it), each followed by an
+       arm, in which only the stopped lane may leave the mask. Then at 64 GT/s with the nominal
+       clocks, every lane of one direction loses its recovered clock, the up lanes from lane 0
+       upwards 5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's
+       divided copy; the direction must stay idle, arm itself when the clocks come back, and start
+       every lane with the start EIEOS on one slot in one cycle, with no skew for 300 ns after.
+       Last, both directions at once lose every clock 12 times each, in a random order within a
+       random spread of up to 8 ns, for 300 ns in which the lanes take new random arrival skews
+       spread over 4 ns, with the same start and no skew for 60 ns after. The seed is printed and
+       set by ``+seed=N`` (1 by default)
      - D5, D6
    * - ``mismatch``
      - the mismatch trigger: ``TRACE_CTRL`` bit 10 read back and reset by ``hresetn``; a
@@ -106,6 +117,44 @@ The eleven runs of release 1.0 take about 21 s together. Results on the RTL of c
 of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs pass, with
 ``tx_word_rate_pct`` 100.00, ``latency_ns`` 27.69, ``lane_skew_ns`` 0.000 and
 ``latency_32g_ns`` 28.62.
+
+Checks of release 1.5
+---------------------
+
+Three checks cover faults that release 1.4's RTL shows with input that the documents allow. Each
+fails on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - check
+     - runs
+     - what it proves
+     - on release 1.4's RTL
+   * - ``stop_near_skp``
+     - ``relock``
+     - A recovered clock that stops while a SKP ordered set reaches its lane takes only that lane
+       out of the mask, so no SKP add commanded from its falling fill overflows the earliest lane.
+     - three of the six stops end with lane 0 ``dn``, the earliest, out of the mask, two of them
+       with lane 4 as well
+   * - ``idle_entry``
+     - ``lanes``, ``rate32``
+     - Every word received before electrical idle leaves its own lane, aligned with the other
+       lanes, however much arrival skew the lane's buffer holds.
+     - at each of the three entries into idle, three to six lanes never send their last one to
+       three words
+   * - ``random_relock``
+     - ``relock``
+     - After a whole direction loses its clocks, every lane starts on the same EIEOS with no word
+       from before the stop and stays aligned to the word, whatever the order of the stops and
+       the arrival skews.
+     - with seed 1, two of the 24 relocks (relock 4 ``up`` and relock 9 ``dn``) start three lanes
+       on a word from before the stop, which leaves them behind the others
+
+A stop can cut a SKP ordered set short on the stopped lane. The scoreboard accepts the ``AA``
+words that such a lane still sends, while its direction tolerates its leaving, and fails any
+other word after them. The ``relock`` run takes about 6 s instead of 1 s.
 
 Release 1.4's TS1 filter
 ------------------------
