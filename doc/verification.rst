@@ -87,8 +87,9 @@ Runs
      - first at 32 GT/s, with ``dn`` received at +2,800 ppm and the core and transmit clocks
        2,800 ppm slow: six stops of one ``dn`` recovered clock close to a SKP ordered set's arrival
        (lane 1 from 2.7 to 1.8 ns after it, lane 3 0.3 and 0.6 ns before it), each followed by an
-       arm, in which only the stopped lane may leave the mask. Then at 64 GT/s with the nominal
-       clocks, every lane of one direction loses its recovered clock, the up lanes from lane 0
+       arm, in which only the stopped lane may leave the mask. Then a change to 64 GT/s behind an
+       EIOS and electrical idle, and three such stops of lane 1 from 0.2 to 0.6 ns after a SKP
+       ordered set, 6.5 us into the run. Then, with the nominal clocks, every lane of one direction loses its recovered clock, the up lanes from lane 0
        upwards 5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's
        divided copy; the direction must stay idle, arm itself when the clocks come back, and start
        every lane with the start EIEOS on one slot in one cycle, with no skew for 300 ns after.
@@ -136,8 +137,8 @@ fails on that RTL.
      - ``relock``
      - A recovered clock that stops while a SKP ordered set reaches its lane takes only that lane
        out of the mask, so no SKP add commanded from its falling fill overflows the earliest lane.
-     - three of the six stops end with lane 0 ``dn``, the earliest, out of the mask, two of them
-       with lane 4 as well
+     - three of the six stops at 32 GT/s end with lane 0 ``dn``, the earliest, out of the mask,
+       two of them with lane 4 as well, and so does the second stop at 64 GT/s
    * - ``idle_entry``
      - ``lanes``, ``rate32``
      - Every word received before electrical idle leaves its own lane, aligned with the other
@@ -149,12 +150,16 @@ fails on that RTL.
      - After a whole direction loses its clocks, every lane starts on the same EIEOS with no word
        from before the stop and stays aligned to the word, whatever the order of the stops and
        the arrival skews.
-     - with seed 1, two of the 24 relocks (relock 4 ``up`` and relock 9 ``dn``) start three lanes
-       on a word from before the stop, which leaves them behind the others
+     - with seed 1, relock 2 ``dn`` starts lanes 1 and 2 on words from before the stop, 2 ns
+       behind the others, and later relocks of both directions fail the same way. Seeds 2 to 7
+       fail too
 
 A stop can cut a SKP ordered set short on the stopped lane. The scoreboard accepts the ``AA``
 words that such a lane still sends, while its direction tolerates its leaving, and fails any
-other word after them. The ``relock`` run takes about 6 s instead of 1 s.
+other word after them. The stops near a SKP ordered set fail only at some moments, which depend
+on everything the run did before them, so they were chosen around moments seen to fail on
+release 1.4's RTL, and a change to the run ahead of them can move those moments. The ``relock``
+run takes about 8 s instead of 1 s, and ``lanes`` and ``rate32`` about 0.3 s more each.
 
 Release 1.4's TS1 filter
 ------------------------
