@@ -34,7 +34,7 @@ Runs
      - R1, R3, S4
    * - ``rate32``
      - 32 GT/s, every other word valid, ordered sets whose fields change with read bubbles
-       inside them; prints ``latency_32g_ns``
+       inside them; prints ``latency_32g_ns``; then electrical idle on ``up`` as in ``lanes``
      - R2, R3
    * - ``txslow``
      - the transmit clock at -2,800 ppm, so the upstream side sees the full 5,600 ppm; SKP drops
@@ -59,7 +59,10 @@ Runs
        (both phases of the clock monitor's divided copy), kept stopped through an arm, and every
        lane rejoining at the next arm. Each lane that leaves while its direction forwards must add
        a transmit fault to ``EVENTS``, and a ``LANE_STATUS`` read back to back with the arm must
-       show the stopped lanes in the mask, taken in by the underflow fault of their buffers
+       show the stopped lanes in the mask, taken in by the underflow fault of their buffers.
+       Last, each direction receives an EIOS and then valid low on every lane with the clocks
+       running. Every lane must send every word received before the idle, the EIOS's last word in
+       the same transmit cycle on every lane, and the direction must arm itself again
      - R5, S5
    * - ``armskew``
      - arms timed to land while one EIEOS is arriving across the skew range, and two arms back to
@@ -82,10 +85,19 @@ Runs
        below
      - D3
    * - ``relock``
-     - every lane of one direction loses its recovered clock, the up lanes from lane 0 upwards
-       5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's divided copy;
-       the direction must stay idle, arm itself when the clocks come back, and start every lane
-       with the start EIEOS on one slot in one cycle, with no skew for 300 ns after
+     - first at 32 GT/s, with ``dn`` received at +2,800 ppm and the core and transmit clocks
+       2,800 ppm slow: six stops of one ``dn`` recovered clock close to a SKP ordered set's arrival
+       (lane 1 from 2.7 to 1.8 ns after it, lane 3 0.3 and 0.6 ns before it), each followed by an
+       arm, in which only the stopped lane may leave the mask. Then a change to 64 GT/s behind an
+       EIOS and electrical idle, and three such stops of lane 1 from 0.2 to 0.6 ns after a SKP
+       ordered set, 6.5 us into the run. Then, with the nominal clocks, every lane of one direction loses its recovered clock, the up lanes from lane 0
+       upwards 5 ns apart and the dn lanes in a mixed order, at both phases of the monitor's
+       divided copy; the direction must stay idle, arm itself when the clocks come back, and start
+       every lane with the start EIEOS on one slot in one cycle, with no skew for 300 ns after.
+       Last, both directions at once lose every clock 12 times each, in a random order within a
+       random spread of up to 8 ns, for 300 ns in which the lanes take new random arrival skews
+       spread over 4 ns, with the same start and no skew for 60 ns after. The seed is printed and
+       set by ``+seed=N`` (1 by default)
      - D5, D6
    * - ``mismatch``
      - the mismatch trigger: ``TRACE_CTRL`` bit 10 read back and reset by ``hresetn``; a
@@ -130,6 +142,48 @@ configuration of exactly the writes that answered OKAY. On release 1.4's RTL, at
 phase of 301.7 ps, 3, 11 and 19 of the 281 moments of each access fail at 400, 600 and 800 ps,
 answering OKAY with the previous read's data or with the write taken. The run takes about 20 s.
 It uses one clock ratio and no delay on the acknowledge's own crossing.
+
+Checks of release 1.5
+---------------------
+
+Three checks cover faults that release 1.4's RTL shows with input that the documents allow. Each
+fails on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - check
+     - runs
+     - what it proves
+     - on release 1.4's RTL
+   * - ``stop_near_skp``
+     - ``relock``
+     - A recovered clock that stops while a SKP ordered set reaches its lane takes only that lane
+       out of the mask, so no SKP add commanded from its falling fill overflows the earliest lane.
+     - three of the six stops at 32 GT/s end with lane 0 ``dn``, the earliest, out of the mask,
+       two of them with lane 4 as well, and so does the second stop at 64 GT/s
+   * - ``idle_entry``
+     - ``lanes``, ``rate32``
+     - Every word received before electrical idle leaves its own lane, aligned with the other
+       lanes, however much arrival skew the lane's buffer holds.
+     - at each of the three entries into idle, three to six lanes never send their last one to
+       three words
+   * - ``random_relock``
+     - ``relock``
+     - After a whole direction loses its clocks, every lane starts on the same EIEOS with no word
+       from before the stop and stays aligned to the word, whatever the order of the stops and
+       the arrival skews.
+     - with seed 1, relock 2 ``dn`` starts lanes 1 and 2 on words from before the stop, 2 ns
+       behind the others, and later relocks of both directions fail the same way. Seeds 2 to 7
+       fail too
+
+A stop can cut a SKP ordered set short on the stopped lane. The scoreboard accepts the ``AA``
+words that such a lane still sends, while its direction tolerates its leaving, and fails any
+other word after them. The stops near a SKP ordered set fail only at some moments, which depend
+on everything the run did before them, so they were chosen around moments seen to fail on
+release 1.4's RTL, and a change to the run ahead of them can move those moments. The ``relock``
+run takes about 8 s instead of 1 s, and ``lanes`` and ``rate32`` about 0.3 s more each.
 
 Release 1.4's TS1 filter
 ------------------------
