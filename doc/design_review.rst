@@ -214,10 +214,11 @@ changed the architecture, so they are kept here with the same columns.
        when the remaining lanes have run dry those words are never strobed.
      - high
      - Pacing counts a word whenever any counted lane brings one out, so every tx FIFO drains.
-       The second case is open.
+       A lane that leaves the mask stays counted until a read loop after the next arm, and
+       release waits until every word of the previous run has been strobed out.
      - the ``relock`` run's fixed relocks, which failed on the earlier RTL with stale words on up
-       lanes 4 to 7 and the dn lanes 2 ns apart; open: its random relocks (``random_relock``), 24
-       with random stop orders and skews, which fail on release 1.4's RTL
+       lanes 4 to 7 and the dn lanes 2 ns apart, and its random relocks (``random_relock``), 24
+       with random stop orders and skews, which fail on release 1.4's RTL with seeds 1 to 7
    * - D6
      - Found with D5: while no lane was ready, the settle count of the automatic arm kept running
        over the empty set, so the direction armed on the first lane whose clock came back and
@@ -684,3 +685,69 @@ The rows from L1 on are faults that the work on release 1.4's metal-only change 
        netlist and chain list with release 1.3's byte for byte.
      - ``make ts1-checks`` in run R17; with a line added to the top ECO's copy of the DEF it
        fails with ``FAIL final.def differs from release 1.3's``
+
+Release 1.5
+-----------
+
+M1 to M7 are faults that release 1.4's RTL showed at its ports and registers with input that the
+documents allow. Each row's check fails on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - An ``EQ`` write between the two words of a TS1 in execution sends symbols 6 and 7 of the
+       old value and symbols 8 and 9 of the new one, with the parity over the mix.
+     - medium
+     - The modifier holds the coefficients that it takes at the first word for the second.
+     - the ``ts1filter`` run's ``EQ`` writes into back-to-back TS1s
+   * - M2
+     - Decisions for SKP and EIEOS ordered sets were never spent, and a lane outside the mask
+       kept storing its direction's decisions over an arm, so a later undecided modified TS with
+       the same tag was rewritten with a stale decision and counted no miss.
+     - high
+     - Every ordered set that gives a record spends its entry with its last word, and the start
+       word clears the table.
+     - the ``tags`` run: a SKP and an EIEOS decided 64 blocks ahead, and a lane that rejoins at
+       ``UP_ARM``
+   * - M3
+     - One early block start on one lane shifted that lane's tags for good, so every later
+       ordered set of the direction mismatched until software armed it again.
+     - high
+     - The tag counts words from the start word, which every masked lane reads together, so a
+       framing error costs only the ordered sets around it.
+     - the ``tags`` run at 64 GT/s and the ``mismatch`` run at 32 GT/s
+   * - M4
+     - A recovered clock that stops near a SKP's arrival lowers that lane's fill before the clock
+       watch takes it out of the mask, and the SKP add decided on it overflows the earliest lane
+       of a skewed direction.
+     - high
+     - A lane's fill is taken only while its write pointer moves, and a lane that lost readiness
+       or shows a fault is left out of the fill checks.
+     - the ``relock`` run's stops near a SKP at 32 and 64 GT/s
+   * - M5
+     - With arrival skew, the early lanes left the mask at electrical idle with the last words
+       before it still in their buffers.
+     - high
+     - A lane that sees valid words stop stays ready until it has read up to the write pointer
+       seen at that moment.
+     - the ``lanes`` and ``rate32`` runs' entries into electrical idle
+   * - M6
+     - The reopened case of D5.
+     - high
+     - As D5.
+     - as D5
+   * - M7
+     - A core reset during a core or trace read, or a config write waiting for its transfer, could
+       end OKAY with stale data when the reset's change of an acknowledge reached the fabric one
+       ``hclk`` edge before the raw reset did.
+     - high
+     - Each acknowledge passes one more ``hclk`` register after its synchronizer, so the reset
+       status is never seen later than it.
+     - ``make bench-ahb-reset``, with the raw reset up to 800 ps late
