@@ -598,13 +598,6 @@ to use takes its clock from a leaf of its own domain's tree, behind the clock mu
 ``test_clk`` in ``shift`` like its neighbours, but it stays off the chains and is neither loaded
 nor observed by scan.
 
-Release 1.4 puts six spare flops of each lane to use as the tracker's new registers: the last
-EC of each direction (two bits each) and whether each direction has seen a TS1. They are on no
-chain, so scan neither sets nor reads them, and the logic between them and the phase registers
-is tested only through the phase registers' own capture. That is 6 of the lane's 8,169
-registers (8,155 on the chains and 8 reset synchronizers besides), 48 of the die's 68,573 with
-the column's 3,221, and every chain keeps its length.
-
 Budgets
 -------
 
