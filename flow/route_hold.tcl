@@ -31,10 +31,6 @@ repair_hold -hold_margin $route_hold_margin {*}$routed_repair_options
 read_checked_sdc $::env(OTHER_SDC) -mode [mode_of $::env(OTHER_SDC)]
 set_propagated_clock [all_clocks]
 read_parasitics $out/13_hold.spef
-if {[info exists route_shift_input_hold_margin]} {
-    set_input_delay {*}[at_mean_arrival test_clk] -min [expr {$route_shift_hold_margin - $route_shift_input_hold_margin}] \
-        [all_inputs -no_clocks]
-}
 repair_hold -hold_margin $route_shift_hold_margin {*}$routed_repair_options
 
 # A delay cell that took a long wire can break the slew limit at the slow corner. The functional

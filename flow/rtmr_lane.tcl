@@ -156,9 +156,6 @@ set hold_margin 5
 # which read the reset inputs' hold into the lane 2.5 ps lower than the lane alone (R12).
 set route_hold_margin 8
 set route_shift_hold_margin 10
-# Inputs aim 13 ps in shift: sign-off read an input's hold 5.6 ps under this repair's own timing
-# (R18, dec_dn[13] at FF), its reference register 2.4 ps earlier and the capturing one 2.4 ps later.
-set route_shift_input_hold_margin 13
 # After the last hold repair, SLVT data cells go back to LVT where setup keeps this slack (ps),
 # 10 ps over the target's 20, since the flow's own figure is at the slow corner alone: sign-off
 # read the lane's setup from 4 ps under it (R13) to 2.5 ps over it (R14).
