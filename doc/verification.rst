@@ -185,23 +185,18 @@ on everything the run did before them, so they were chosen around moments seen t
 release 1.4's RTL, and a change to the run ahead of them can move those moments. The ``relock``
 run takes about 8 s instead of 1 s, and ``lanes`` and ``rate32`` about 0.3 s more each.
 
-Release 1.4's TS1 filter
-------------------------
+TS1 filter
+----------
 
-Release 1.4 keeps ``tb/`` and ``model/`` as released, so its bench and model are patches in
-``eco/ts1_filter/`` that make applies to a copy. The model patch adds the tracker of the
-Equalization tracker section of :doc:`specification`. The bench patch changes one expectation
-that every run shares: the scoreboard lets a TS1 be sampled in a phase only when some TS1 of the
-lane confirmed that phase, where it used to take every TS1. All twelve runs pass with it on the
-patched RTL, with no other change.
-
-The new run ``ts1filter`` sends only TS2s, EIEOSs and SKP ordered sets between the TS1s and
+The ``ts1filter`` run holds the Equalization tracker section of :doc:`specification` to the
+model's tracker. The scoreboard lets a TS1 be sampled in a phase only when some TS1 of the lane
+confirmed that phase. The run sends only TS2s, EIEOSs and SKP ordered sets between the TS1s and
 modified TS1s that it places, 140 ns apart, each behind a TS2. Each direction sends the two kinds
-in turn, so every run of two holds one of each. ``EQ_STATUS`` is read after every
-one, once its record has reached the tracker and before the next one's does, and compared for all
-eight lanes with the model's tracker. Every one of these TS1s must also leave every lane's
-transmit pins forwarded or rewritten as the phase after its own record says, besides the
-scoreboard's word-by-word check. The steps are:
+in turn, so every run of two holds one of each. ``EQ_STATUS`` is read after every one, once its
+record has reached the tracker and before the next one's does, and compared for all eight lanes
+with the model's tracker. Every one of these TS1s must also leave every lane's transmit pins
+forwarded or rewritten as the phase after its own record says, besides the scoreboard's
+word-by-word check. The steps are:
 
 * A single TS1 with another EC in each phase and each direction, on one lane or on every lane,
   in ordinary traffic and between two SKP ordered sets.
@@ -215,25 +210,8 @@ scoreboard's word-by-word check. The steps are:
   and must leave the phase at 0. The second moves it to 2, and the two are forwarded and
   rewritten on every lane.
 
-The run takes about 6 s. ``make ts1-bench`` builds the patched bench and runs the twelve runs and
-``ts1filter``, which must all end in ``BENCH PASS``. ``make ts1-bench-released`` builds the same
-bench and model around release 1.3's ``rtl/`` and passes only when ``ts1filter`` ends in
-``BENCH FAIL`` there, so that the run is known to tell the two trackers apart. It fails at its
-first step, where release 1.3 already takes the first TS1 after reset (``EQ_STATUS`` reads
-``249249`` instead of ``000000``). The sign-off allows twelve runs a design, so the lane's ECO
-design file runs ``ts1filter`` beside ``equalize``, and the top's runs it in place of ``equalize``.
-With the lane's ECO design file, the sign-off's bench, coverage and mutant checks pass on the
-patched RTL, with 100% of lines and 148 of 149 branches covered, and 27 of 30 mutants caught over
-all and 19 of 20 in control logic. The four survivors are those of release 1.3. With the top's,
-the same checks pass with 27 of 30 mutants caught (3 set aside) and 20 of 20, and release 1.3's
-three survivors. Two of the top's mutants fall in the tracker, and ``ts1filter`` catches both.
-
-The ECO's six new registers of each lane are spare flops, which have no scan pins, so scan can't
-set or read them (see Modes in :doc:`specification`). The scan shift check and the spares check
-read the ECO's list of used spares, ``eco/ts1_filter/spares_used.tsv``, and name the six as off
-the chains in each lane copy; a spare flop off the chains that the list doesn't name fails them.
-Their function is covered by the bench, by the sign-off's ``equiv`` and ``rtl`` checks on the ECO
-lane's netlist and by its gate-level simulation, not by scan patterns.
+The sign-off allows twelve runs a design, so the top's design file runs ``ts1filter`` in place of
+``equalize``, and the lane's runs both. ``make bench`` runs every run.
 
 Tags, decisions and EQ loads
 ----------------------------
