@@ -276,12 +276,9 @@ registers are, so those in the middle third are the farthest from one. At the to
 islands stand 24 and 43 um from the register that they were put at, below the SRAM groups,
 because the channels between the SRAM groups and the lanes have rows only 2 um long.
 
-Release 1.4 used 65 of the lane's spares, from ``spare_core_clk_0``, ``spare_core_clk_1`` and
-``spare_ds_rx_clk_0`` (record E02; Spare cells in :doc:`integration` lists what each island
-keeps). The tracker sits in the middle third, 35 um from the nearest island, and the up
-parser's record registers 26 um from ``spare_core_clk_0``: the taps that the change put on
-those registers cost their port paths up to 40 ps. A later change of the middle third's logic
-meets the same distances.
+The equalization tracker sits in the middle third, 35 um from the nearest core island, and the up
+parser's record registers 26 um from ``spare_core_clk_0``. A metal-only change of the middle
+third's logic that taps registers on port paths pays for those distances on the ports' setup.
 
 Power
 -----

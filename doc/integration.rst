@@ -693,25 +693,14 @@ the list of the spares that it uses, and the check, the scan shift check and the
 read it (``LANE_USED_SPARES``): a listed spare must be wired and its flops clocked, and every
 other spare stays as released.
 
-Release 1.4 uses 65 spares of the lane, with M2 to M4 and the vias V1 to V3 changed and M5 and
-above as released (``eco/ts1_filter/spares_used.tsv``, record E02): 42 gates, 17 buffers and the
-six flops of the tracker's new registers, from ``spare_core_clk_0`` (24), ``spare_core_clk_1``
-(29) and ``spare_ds_rx_clk_0`` (12). ``spare_core_clk_1`` has no OAI22, NOR2, AND3 or OR3 left
-and four of its eight flops; ``spare_core_clk_0`` keeps six flops and four OAI22. The islands
-``spare_us_rx_clk_0`` and the two ``tx_clk`` islands are untouched. ``make ts1-spares-report``
-lists what each island keeps by class.
+The released layouts use no spare.
 
 Views
 -----
 
-Release 1.4 changes the lane alone, in metal, and its top is release 1.3's. ``make ts1-layout``
-writes the ECO lane's abstract and timing views into ``build/eco/ts1_filter/lane/views`` and
-the top's GDS with the ECO lane in its eight places, and ``make ts1-handoff`` runs the model
-check of both levels with those views. ``make handoff`` writes the views of release 1.3 into
-``build/handoff``, with ``manifest.sha256`` over every file. Release 1.3 is a respin of release 1.2 with spare cells:
-``rtl/`` holds the function of release 1.1, whose trace has the mismatch trigger that 1.1 added
-by an ECO on the released top, and both levels are laid out again from it by the project's flow
-(``make signoff`` builds them). No ECO layout goes over.
+``make handoff`` writes the views of both levels into ``build/handoff``, with ``manifest.sha256``
+over every file. Both levels are laid out from ``rtl/`` by the project's flow (``make signoff``
+builds them), and no ECO layout goes over.
 
 .. list-table::
    :header-rows: 1
