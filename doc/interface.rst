@@ -265,12 +265,12 @@ is registered inside the lane. All are on ``core_clk`` except ``ebc_dn_tx_read``
    * - ``ebs_DIR_fill``
      - out
      - 5
-     - buffer fill in slots, as the core side sees it
+     - buffer fill in slots, as the core side sees it, held while the write pointer stands still
    * - ``ebs_DIR_ready``
      - out
      - 1
-     - receive side out of reset with valid words arriving, and the buffer's core side out of
-       reset
+     - receive side out of reset with valid words arriving, or, after they stop, until the core
+       side has read every word written before, and the buffer's core side out of reset
    * - ``ebs_DIR_started``
      - out
      - 1
