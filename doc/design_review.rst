@@ -191,7 +191,8 @@ changed the architecture, so they are kept here with the same columns.
      - A tag that counts records drifts for good once one lane misses a record, so every later
        comparison of the direction mismatches and no ordered set is rewritten until a re-arm.
      - high
-     - The tag counts block starts from the start word, which every aligned lane counts alike.
+     - The tag counts words from the start word, which every aligned lane reads alike (block
+       starts until release 1.5, see M3).
      - the ``tags`` run, with a record missing on one lane
    * - D4
      - The core sees a buffer's fill about 3 slots low through its pointer synchronizer, so SKP
