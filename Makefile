@@ -144,10 +144,10 @@ ci-flow:
 	@$(MAKE) --no-print-directory LANE_VIEWS=$(CI_VIEWS) LANE_VIEWS_FROM=5_stitch lane-views top-synth
 	$(SIGNOFF_RUN) signoff/rtmr_lane.toml --early $(LANE)/5_stitch.def
 	$(SIGNOFF_RUN) signoff/rtmr_top.toml --early $(TOP)/1_synth.v -D lane_views=$(CI_VIEWS)
-	@$(call check_floorplan,rtmr_lane,6_place)
 	@$(MAKE) --no-print-directory check-spares-placed check-cases-spares
 	@$(MAKE) --no-print-directory check-trace-proof check-trace-proof-fault
 	@$(MAKE) --no-print-directory check-faults
+	@$(call check_floorplan,rtmr_lane,6_place)
 
 .PHONY: ci-equivalence
 ci-equivalence:

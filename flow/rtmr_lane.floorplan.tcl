@@ -31,6 +31,10 @@ set exact_height [expr {(sqrt($linear * $linear + 4 * $die_aspect * $lane_count 
 set core_height [expr {round($exact_height / $row_height) * $row_height}]
 set site_width [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getWidth] / double($dbu)}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline locked at release 1.0 stands whatever the RTL adds since, and utilization follows.
+if {[info exists locked_core]} {
+    lassign $locked_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set top_width [expr {$lane_count * $die_width + $fixed_width - 2 * $lane_count * $core_margin}]

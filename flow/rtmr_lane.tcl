@@ -8,6 +8,9 @@ set core_margin 0.54
 set row_height 0.27
 set utilization 0.58
 set utilization_tolerance 1.5
+# Core of the outline locked at release 1.0 (a 47.25 x 141.75 um die, 521 rows), which the
+# top's floorplan and the specification's die area rest on
+set locked_core {46.170 140.670}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
