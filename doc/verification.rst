@@ -82,7 +82,7 @@ Runs
        transmit clock at +2,800 ppm with back-to-back SKP ordered sets, so that adds come on
        consecutive ones; decisions left in every table entry before a transmit reset must not be
        taken by the ordered sets after it; the unspent decision, arm and early block start checks
-       below
+       below, the first also on every entry of the ``up`` tables
      - D3
    * - ``relock``
      - first at 32 GT/s, with ``dn`` received at +2,800 ppm and the core and transmit clocks
@@ -263,7 +263,9 @@ These checks hold the RTL to the Parser and records and Modifier sections of
        other seven dn lanes must forward it unchanged and ``EVENTS`` must count seven decision
        misses, so every recorded ordered set spends its entry. Release 1.4 rewrites it with the
        SKP's or EIEOS's decision. A SKP that pacing changes moves the tag, and the step is then
-       repeated.
+       repeated. Up then decides eight EIEOSs in a row, each followed 64 blocks later by a
+       modified TS1 of its tag corrupted on lane 1, and after a one-word SKP eight more, so every
+       entry of both tag parities must be spent on every other up lane.
    * - decisions across an arm
      - ``tags``
      - Lane 3 up leaves the mask by a receive reset of 20 ns while 16 TS1s are decided, and
