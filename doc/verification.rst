@@ -34,7 +34,8 @@ Runs
      - R1, R3, S4
    * - ``rate32``
      - 32 GT/s, every other word valid, ordered sets whose fields change with read bubbles
-       inside them; prints ``latency_32g_ns``; then electrical idle on ``up`` as in ``lanes``
+       inside them; prints ``latency_32g_ns``; then electrical idle on ``up`` as in ``lanes``,
+       and again once the ``up`` arrival skews are rotated so that lane 4 is the earliest
      - R2, R3
    * - ``txslow``
      - the transmit clock at -2,800 ppm, so the upstream side sees the full 5,600 ppm; SKP drops
