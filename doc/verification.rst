@@ -48,7 +48,8 @@ Runs
        by a core reset, clearing and setting an enable
      - R4, R6, S3
    * - ``fabric``
-     - reset values, ERROR cases, address and field masking, back-to-back and held transfers,
+     - reset values, ``RESET_STATUS`` read six times more with no transfer in flight, ERROR
+       cases, address and field masking, back-to-back and held transfers,
        writes to read-only registers, ``hresetn`` after an odd and after an even number of
        configuration writes with an access in its first cycle; the trace is armed across both
        pulses and must still be capturing after the transfer of reset values that follows each
