@@ -80,7 +80,9 @@ Runs
        lanes and the vendor override, each checked word by word on every lane. Both sides are
        received at +2,800 ppm. Last, the recovered clock of lane 0 stops four times in each
        direction, from 1 ns before to 2 ns after a SKP ordered set reaches it, and no SKP may
-       take an add in the 150 ns after, so the stopped buffer holds the fill it reports
+       take an add in the 150 ns after, so the stopped buffer holds the fill it reports. Seven more
+       ``up`` stops at later SKP ordered sets find the write pointer's Gray code with bit 4 at both
+       values
      - R2
    * - ``tags``
      - a corrupted ordered set on one lane: only that ordered set goes without a decision; the
