@@ -401,6 +401,7 @@ module rtmr_lane #(
     rtmr_os_modifier u_dn_modifier (
         .clk(core_clock),
         .rst(pipeline_reset),
+        .core_rst_n_pin(core_rst_n),
         .execute(execute),
         .equalization(equalization),
         .decision(dn_decision),
@@ -543,6 +544,7 @@ module rtmr_lane #(
     rtmr_os_modifier u_up_modifier (
         .clk(core_clock),
         .rst(pipeline_reset),
+        .core_rst_n_pin(core_rst_n),
         .execute(execute),
         .equalization(equalization),
         .decision(up_decision),

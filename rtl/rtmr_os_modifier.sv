@@ -7,6 +7,7 @@
 module rtmr_os_modifier (
     input  logic        clk,
     input  logic        rst,
+    input  logic        core_rst_n_pin,
     input  logic        execute,
     input  logic [21:0] equalization,
     input  logic [22:0] decision,
@@ -199,9 +200,10 @@ module rtmr_os_modifier (
     end
 
     // Checks. The table is cleared at the start word only once every word of the run before has
-    // been applied.
+    // been applied. The raw reset pin keeps the check off until a reset has cleared the pipeline,
+    // whatever state the flops start in.
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (core_rst_n_pin && !rst) begin
             start_check: assert (!(restart && hold_valid != '0));
         end
     end
