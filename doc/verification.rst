@@ -382,6 +382,10 @@ release 1.2 takes the timestamp as the count less one. The three survivors are a
 below: the exit to idle of ``rtmr_pacing``, the reset value of ``underflow_delayed`` in
 ``rtmr_tx_fifo`` and the test bypass of ``rtmr_reset_sync``.
 
+The parser's mutant that tags each ordered set by its last word sits in every lane alike, so the
+lanes still agree on every tag. A check of the lanes' ``rec_DIR_tag`` ports now tells it apart:
+the first record after a lane reports its start must be the start EIEOS with tag 0.
+
 The other survivors change nothing that a sequence at the ports and registers can show, for
 the reasons below. They are weaknesses of the bench, and none of them is counted as covered.
 
@@ -401,13 +405,6 @@ the reasons below. They are weaknesses of the bench, and none of them is counted
        synchronizers. Only a recovered clock that stops before the reset and restarts after
        it gives ``ready`` about two core cycles early, which matters only to an arm in exactly
        those cycles.
-   * - ``rtmr_os_parser``: ``in_start`` stuck at 1 in the choice of ``word_tag``
-     - lane
-     - Every word then takes its own position as its tag, so an ordered set is tagged by its
-       last word rather than its first. The mutant sits in every lane alike, so the lanes still
-       agree on every tag, and each decision is stored and looked up under the same shifted tag.
-       Tags leave the lane only for the column, which asserts that lanes presenting records
-       together carry one tag, so no input that the assertion allows sets one lane's tag apart.
    * - ``rtmr_tx_fifo``: bit 0 of the synchronized read pointer stuck at 1
      - lane
      - The bit is used only in the full compare, which then fires at 15 words or misses 16.
