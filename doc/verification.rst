@@ -382,10 +382,6 @@ release 1.2 takes the timestamp as the count less one. The three survivors are a
 below: the exit to idle of ``rtmr_pacing``, the reset value of ``underflow_delayed`` in
 ``rtmr_tx_fifo`` and the test bypass of ``rtmr_reset_sync``.
 
-The parser's mutant that tags each ordered set by its last word sits in every lane alike, so the
-lanes still agree on every tag. A check of the lanes' ``rec_DIR_tag`` ports now tells it apart:
-the first record after a lane reports its start must be the start EIEOS with tag 0.
-
 The other survivors change nothing that a sequence at the ports and registers can show, for
 the reasons below. They are weaknesses of the bench, and none of them is counted as covered.
 
@@ -405,6 +401,14 @@ the reasons below. They are weaknesses of the bench, and none of them is counted
        synchronizers. Only a recovered clock that stops before the reset and restarts after
        it gives ``ready`` about two core cycles early, which matters only to an arm in exactly
        those cycles.
+   * - ``rtmr_os_parser``: ``in_start`` stuck at 1 in the choice of ``word_tag``
+     - lane
+     - Every word then takes its own position as its tag, so an ordered set is tagged by its
+       last word rather than its first. The mutant sits in every lane alike, so the lanes still
+       agree on every tag, and each decision is stored and looked up under the same shifted tag.
+       Tags leave the lane only for the column, and the sign-off's bench may not reach inside
+       the top to read them there. A check of the first record's tag after a start at the lanes'
+       ports killed it and was taken out for that reason; a bench of the lane alone could hold it.
    * - ``rtmr_tx_fifo``: bit 0 of the synchronized read pointer stuck at 1
      - lane
      - The bit is used only in the full compare, which then fires at 15 words or misses 16.
