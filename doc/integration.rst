@@ -9,13 +9,13 @@ on its east edge. This page gives what the chip needs to place, connect, power a
 block. The behaviour behind the ports is in :doc:`specification` and every port and register is
 in :doc:`interface`.
 
-The block as handed over is release 1.3 (see `Views`_), release 1.2's function and outline
-with spare cells in both levels (see `Spare cells`_). Figures marked R16 come from run R16, a
-clean ``make signoff`` of commit ``aa4bc1f`` from a fresh checkout, which built both levels of
-release 1.3 to GDS and ran their sign-off and the project's own checks. Figures marked R14 are
-those of release 1.2 (commit ``aba31a5``), and are given where release 1.3 did not change what
-they describe: the outline, the pins, the grid and the constraints are the same, while the trees,
-the delay cells and the slacks moved with the new layout (record R16 gives release 1.3's).
+The block as handed over is release 1.5 (see `Views`_): release 1.3's outline, pins, grid,
+constraints and spare cells, with the RTL repaired and both levels laid out again. Figures marked
+R19 come from run R19, a clean ``make signoff`` of release 1.5 from a fresh checkout. Figures marked
+R16 are those of release 1.3 (commit ``aa4bc1f``) and R14 those of release 1.2 (commit
+``aba31a5``); they describe what release 1.5 did not change, such as the outline, the pins, the
+grid and the constraints, while the trees, the delay cells and the slacks moved with each new
+layout (the records of R16 and R19 give theirs).
 Figures of releases 1.0 and 1.1 appear only where the page compares releases, and are marked as
 such. What remains open is listed at the end of this page.
 
@@ -710,14 +710,14 @@ builds them), and no ECO layout goes over.
      - release
      - written from
    * - ``rtmr_top``
-     - 1.3
+     - 1.5
      - the routed top, ``build/flow/rtmr_top``, with the lane's views below
    * - ``rtmr_lane``
-     - 1.3
+     - 1.5
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and releases 1.2 and 1.3 have the same ports. R16's top has the
+Release 1.1 changed no port, and releases 1.2 to 1.5 have the same ports. R19's top has the
 outline and the lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_
 moved.
 
