@@ -252,5 +252,25 @@ The records beside this file give the report lines and the reasons.
        that the stopped frozen check could not measure), OPEN when run again with their
        ``tool:`` row; every own script passes; hand-off model check within 5 ps
 
+   * - R18
+     - both
+     - development layouts of release 1.4's tracker in ``rtl/``, then of the seven repairs
+     - lane +35 / +29, top +101 / +86
+     - 0
+     - lane +4.6 / +6.1, top +7.3
+     - 0
+     - 0
+     - top clock slew at TT 70.2 ps (two SRAMs on a leaf), lane hold 4.6 ps (goal 5); lane die
+       6,761.6 um2 once repaired, over the locked 6,698
+   * - R19
+     - both
+     - clean ``make signoff --record``, release 1.5
+     - R19_SETUP
+     - 0
+     - R19_HOLD
+     - 0
+     - 0
+     - R19_NOTE
+
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
