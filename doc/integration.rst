@@ -829,9 +829,11 @@ model, for them.
 Open items
 ----------
 
-Both levels of release 1.3 pass their whole sign-off (R16) and their release runs, and
-``signoff/pending`` is empty. No check bounds crosstalk. The spares have not been used by a
-change: no metal-only change has been routed on release 1.3 and judged by the frozen check. In
+Release 1.5 is not signed off (R19): the lane's mutants (25 of 30 caught against 85%), the top's
+cell-area goal, the lane's utilization inside the locked outline and one top spare island's
+distance stand in ``signoff/pending``, and the top's power, IR drop and levels checks were not
+measured in R19. The hand-off of release 1.5 has not been written or model-checked yet.
+No check bounds crosstalk. In
 R16's lane 30 of the 303 output buffers stand more than 20 um from their pins (at most 48.1 um),
 which the lane's timing model takes as one load at the pin; the model check bounds the effect
 (:doc:`design_review`, K6).

@@ -265,12 +265,13 @@ The records beside this file give the report lines and the reasons.
    * - R19
      - both
      - clean ``make signoff --record``, release 1.5
-     - R19_SETUP
+     - lane +47, top +93
      - 0
-     - R19_HOLD
+     - lane +8.1, top +5.2
      - 0
      - 0
-     - R19_NOTE
+     - FAIL lane (mutants 25/30), FAIL top (cell-area goal; power, IR and levels unmeasured);
+       own scripts fail on lane utilization 59.86% and one top spare island
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
