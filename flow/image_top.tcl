@@ -183,10 +183,12 @@ foreach {island insts} $islands {
     odb::dbBox_create $region [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]
     gui::select Region "spare $island" "" "" 1 4
 
-    set gap $pad
     set x [expr {($xl + $xh) / 2}]
     set y [expr {($yl + $yh) / 2}]
     set placed 0
+    # Farther rings when the nearest one is taken
+    foreach gap [list $pad [expr {3 * $pad}] [expr {6 * $pad}]] {
+    if {$placed} break
     foreach {px py anchor} [list [expr {$xh + $gap}] $y "left center" [expr {$xl - $gap}] $y "right center" \
             $x [expr {$yh + $gap}] "bottom center" $x [expr {$yl - $gap}] "top center" \
             [expr {$xh + $gap}] [expr {$yh + $gap}] "bottom left" [expr {$xl - $gap}] [expr {$yh + $gap}] "bottom right" \
@@ -202,6 +204,7 @@ foreach {island insts} $islands {
             set placed 1
             break
         }
+    }
     }
     if {!$placed} { error "image_top: no clear place for the name of spare island $island" }
 }
