@@ -157,6 +157,12 @@ therefore unmeasured in R19. Its goals failed on cell area and on the missing po
 
     FAIL  present by class and region: 18 islands of 18 planned, 2178 cells, each within 10 um of a register of its domain (farthest 26.9 um, spare_core_clk_6) (1 fault: spare_core_clk_6 is 26.9 um from the nearest register of u_core_clock_mux.u_select)
 
+Run again on R19's build with the pending row's key corrected, the lane's sign-off gave:
+
+::
+
+    SIGNOFF OPEN rtmr_lane (not signed off): 26 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
 Not done in R19: the top's power, IR drop and levels checks, a second clean run after the pending
 rows were added, the hand-off (``make handoff``) and its timing model check, and CI on the final
 commit.
