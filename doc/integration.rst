@@ -831,8 +831,8 @@ Open items
 
 Release 1.5 is not signed off (R19): the lane's mutants (25 of 30 caught against 85%), the top's
 cell-area goal, the lane's utilization inside the locked outline and one top spare island's
-distance stand in ``signoff/pending``, and the top's power, IR drop and levels checks were not
-measured in R19. The hand-off of release 1.5 has not been written or model-checked yet.
+distance stand in ``signoff/pending``, and the top's power and IR drop checks passed only in a
+partial run after R19 (198.87 mW, 1.23%). The hand-off of release 1.5 has not been written or model-checked yet.
 No check bounds crosstalk. In
 R16's lane 30 of the 303 output buffers stand more than 20 um from their pins (at most 48.1 um),
 which the lane's timing model takes as one load at the pin; the model check bounds the effect

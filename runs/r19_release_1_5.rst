@@ -163,7 +163,12 @@ Run again on R19's build with the pending row's key corrected, the lane's sign-o
 
     SIGNOFF OPEN rtmr_lane (not signed off): 26 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-Not done in R19: the top's power, IR drop and levels checks, a second clean run after the pending
+The top's ``power``, ``ir``, ``levels`` and ``goals`` were then run alone on R19's build with
+their own ``--out``: ``power`` passed (198.87 mW, each lane counted at its own 9.48 mW), ``ir``
+passed (1.23% on the worse supply), ``levels`` was open on the lane's open row, and ``goals``
+could not judge the figures that a partial run does not measure. It is no verdict of the top.
+
+Not done in R19: a whole top sign-off with its power, IR drop and levels checks, a second clean run after the pending
 rows were added, the hand-off (``make handoff``) and its timing model check, and CI on the final
 commit.
 
