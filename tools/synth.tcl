@@ -22,8 +22,11 @@ foreach lef $lefs { read_lef $lef }
 
 # Cells
 # Plain flops go to DFFHQN and are swapped for SDFHx1 after the floorplan. DFFHQx4 has no scan
-# twin, and the smallest cells crowd the pins of a partition that routes on M1 to M5 only.
+# twin, and the smallest cells crowd the pins of a partition that routes on M1 to M5 only. OAI22xp33
+# is the exception: repair had put 757 of them into R19's routed lane, which routed clean, and
+# taken by synthesis it saves about 90 um2 of the lane's cells.
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {OAI22xp33_ASAP7*}
 
 # Registers
 # Every register of the RTL stays under its own name and stores its own value, so that the
