@@ -109,6 +109,9 @@ set spare_tie_fanout 16
 set spare_rows 6
 set spare_search 12.0
 set spare_search_step 1
+# Half the checked distance from an island to a register of its domain, for the moves of detailed
+# placement and repair
+set spare_register_reach 5.0
 set spare_macro_margin 0.0
 
 # Routing

@@ -285,12 +285,25 @@ foreach {label root count} $spare_islands {
                 lappend candidates [list [expr {hypot($row_step * $row_height, $site_step * $site_width)}] $row_step $site_step]
             }
         }
+        # A place that blocked rows push far from the centre must still lie next to a register of
+        # the domain, or a change there would need long wires to reach it.
+        set reach_limit [expr {round($spare_register_reach * $dbu)}]
         set places {}
         foreach candidate [lsort -real -index 0 $candidates] {
             lassign $candidate distance row_step site_step
             set corner [expr {[$core xMin] + ($centre_site + $site_step) * $site_width}]
-            set places [lay_out $corner [expr {$centre_row + $row_step}] $widths]
-            if {[llength $places]} break
+            set first_row [expr {$centre_row + $row_step}]
+            set places [lay_out $corner $first_row $widths]
+            if {![llength $places]} continue
+            set xs [lmap place $places { lindex $place 1 }]
+            set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] + $site_width) / 2}]
+            set middle_y [expr {[lindex $rows $first_row 0] + $spare_rows * $row_height / 2}]
+            set nearest inf
+            foreach point [dict get $registers $root] {
+                set nearest [expr {min($nearest, abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y))}]
+            }
+            if {$nearest <= $reach_limit} break
+            set places {}
         }
         if {![llength $places]} { error "spares: no room for island $label $index near [expr {$cx / $dbu}] [expr {$cy / $dbu}] um" }
 
