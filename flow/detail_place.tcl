@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $out/cells.txt w]
 dict for {key count} $counts { puts $report "$key $count" }
-puts $report [format "slvt_pct %.2f" [expr {100.0 * [dict get $counts flavor_SL] / [dict get $counts cells]}]]
+puts $report [format "slvt_pct %.2f" [expr {100.0 * ([dict exists $counts flavor_SL] ? [dict get $counts flavor_SL] : 0) / [dict get $counts cells]}]]
 dict for {root count} $domains { puts $report "flops $root $count" }
 close $report
 
