@@ -2,6 +2,14 @@
 include = "signoff/rtmr_lane.limits.toml"
 design = "designs/rtmr_lane.json"
 
+# The lane alone, with one pacing per direction as the column's model, so that its own ports
+# (records, tags, buffer status) are checked
+[[extra_bench]]
+top = "rtmr_lane_tb"
+files = ["rtl/rtmr_pacing.sv", "model/rtmr_model_pkg.sv", "tb/rtmr_tb_pkg.sv", "tb/rtmr_lane_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=tags", "+test=tags32", "+test=rearm", "+test=rxreset"]
+
 # The layout that is judged: the routed lane, or an earlier checkpoint by -D layout=...
 [vars]
 layout = "build/flow/rtmr_lane/final"
