@@ -60,6 +60,30 @@ bench: $(BENCH_BIN)
 		case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	$(MAKE) --no-print-directory bench-ahb-reset || status=1; \
+	$(MAKE) --no-print-directory bench-lane || status=1; \
+	exit $$status
+
+# rtmr_lane alone with the column's pacing, each run in Verilator and in the four-state simulator
+LANE_BENCH_DIR := build/lane_bench
+LANE_BENCH_RUNS := tags tags32 rearm rxreset
+LANE_BENCH_FILES := tb/rtmr_lane_tb.f
+.PHONY: bench-lane
+bench-lane:
+	@mkdir -p $(LANE_BENCH_DIR)
+	@verilator --binary --timing -j $(THREADS) --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+		--top-module rtmr_lane_tb --Mdir $(LANE_BENCH_DIR)/obj -o ../rtmr_lane_tb -f $(LANE_BENCH_FILES) \
+		> $(LANE_BENCH_DIR)/build.log 2>&1 || { tail -40 $(LANE_BENCH_DIR)/build.log; exit 1; }
+	@$(if $(SIMULATOR),,echo "bench-lane: the tool layer has no SIMULATOR"; exit 1;) \
+	status=0; \
+	for run in $(LANE_BENCH_RUNS); do \
+		$(LANE_BENCH_DIR)/rtmr_lane_tb +test=$$run > $(LANE_BENCH_DIR)/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $(LANE_BENCH_DIR)/$$run.log | tail -1); \
+		$(SIMULATOR) sim -f $(LANE_BENCH_FILES) --top rtmr_lane_tb --timescale 1ns/1fs +test=$$run \
+			> $(LANE_BENCH_DIR)/$$run.four_state.log 2>&1; \
+		four_state=$$(grep -E '^BENCH (PASS|FAIL)$$' $(LANE_BENCH_DIR)/$$run.four_state.log | tail -1); \
+		echo "lane $$run: $$last; four-state: $${four_state:-no verdict}"; \
+		[ "$$last" = "BENCH PASS" ] && [ "$$four_state" = "BENCH PASS" ] || status=1; \
+	done; \
 	exit $$status
 
 # Core resets swept across the AHB slave's accesses that wait on the core, with rtmr_ahb_slave
