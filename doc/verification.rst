@@ -273,6 +273,65 @@ runs ``ts1filter`` and ``tags`` but not ``mismatch``, so the 32 GT/s case of the
 start counts for the top's mutants alone. The checks add 1.0 us of simulated time to
 ``ts1filter``, 2.2 us to ``tags`` and 1.5 us to ``mismatch``.
 
+Lane testbench
+--------------
+
+``tb/rtmr_lane_tb.sv`` tests ``rtmr_lane`` alone, so that the ports which reach only the column
+(``rec_DIR_tag``, ``ebs_DIR_*``, ``sts_DIR_*``) can be checked directly. Each direction receives
+lane 0's stream of the top bench's far transmitter and is paced by its own ``rtmr_pacing``
+behind the column's input and output registers, with this lane as the only lane of the mask.
+``dn`` is received at 0.997 ns and ``up`` at 1.003 ns (the other way round at 32 GT/s), so pacing
+drops ``AA`` words in one direction and adds them in the other. The sign-off takes it as an extra
+bench of the lane's configuration, which counts for the bench, coverage and mutant checks but
+not at a release. ``make bench-lane`` runs it in Verilator and in the four-state simulator.
+
+The tag check follows the Parser and records section of :doc:`specification`. The words that the
+read stage passes on (``ebs_DIR_word``) leave the transmit port in the same order, so the bench
+counts them from the first word after ``ebs_DIR_started`` rises and finds every ordered set's
+first and last word in the transmit stream. Each record must belong to the last word passed on
+before it appeared, have that ordered set's kind, and carry the count of its first word modulo
+64. A SKP that an add passes on twice counts twice, and a dropped word not at all, as the stream
+shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it does and checks
+   * - ``tags``
+     - 64 GT/s (flits), 3 us of forwarding. Every record's tag and kind, a record for every
+       ordered set, every SKP leaving with at most one ``AA`` word more or less than it came with
+       (a SKP without one unchanged), drops in ``dn`` and adds in ``up``, and no framing error, tx
+       fault or decision miss
+   * - ``tags32``
+     - the same at 32 GT/s, every other word valid
+   * - ``rearm``
+     - three pairs of arms 2, 3 and 4 core cycles apart in each direction while it forwards. The
+       second arm comes before the first has found its EIEOS, while the buffer still holds slots
+       of the second arm's epoch, and every run must start on an EIEOS with tag 0
+   * - ``rxreset``
+     - a 30 ns receive reset of each direction while valid words arrive, which stop as it ends.
+       ``ebs_DIR_ready`` must stay low for 200 ns, until valid words come again, and the lane must
+       then start again at the next arm
+
+The runs take under 0.1 s each in Verilator. Two survivors of the lane's mutant check are caught
+by it, each in a scratch copy of the RTL with the mutant in ``u_dn_*`` alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - what catches it
+   * - ``rtmr_os_parser``: ``in_start`` stuck at 1 in the choice of ``word_tag``
+     - every run. Each ordered set takes the tag of its last word, so the start EIEOS has tag 1,
+       every later TS1, TS2 and EIEOS record is one above its count, and a SKP as many above as
+       it leaves with ``AA`` words.
+   * - ``rtmr_elastic_buffer``: the start mark left out of ``head_is_start``
+     - ``rearm``. After the second arm of a pair the buffer starts on an old data slot of the
+       same epoch, and the run starts on a data word.
+
 Sign-off's function checks
 --------------------------
 
@@ -399,16 +458,11 @@ the reasons below. They are weaknesses of the bench, and none of them is counted
        to change. The receive edge that first changes it after the reset also rewrites
        ``active`` from the reset valid history, and both cross in equal two-flop
        synchronizers. Only a recovered clock that stops before the reset and restarts after
-       it gives ``ready`` about two core cycles early, which matters only to an arm in exactly
-       those cycles.
-   * - ``rtmr_os_parser``: ``in_start`` stuck at 1 in the choice of ``word_tag``
-     - lane
-     - Every word then takes its own position as its tag, so an ordered set is tagged by its
-       last word rather than its first. The mutant sits in every lane alike, so the lanes still
-       agree on every tag, and each decision is stored and looked up under the same shifted tag.
-       Tags leave the lane only for the column, and the sign-off's bench may not reach inside
-       the top to read them there. A check of the first record's tag after a start at the lanes'
-       ports killed it and was taken out for that reason; a bench of the lane alone could hold it.
+       it gives ``ready`` about two core cycles early. Such a reset sees no receive cycle, which
+       the Clocks, resets and test section of :doc:`interface` does not allow, and in the lane
+       testbench it fails the buffer's ``fill_bound_check`` on the unchanged RTL. The lane
+       testbench's ``rxreset`` run catches a receive port whose valid history ignores the reset
+       too, but not ``active`` alone.
    * - ``rtmr_tx_fifo``: bit 0 of the synchronized read pointer stuck at 1
      - lane
      - The bit is used only in the full compare, which then fires at 15 words or misses 16.
