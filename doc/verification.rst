@@ -332,6 +332,13 @@ by it, each in a scratch copy of the RTL with the mutant in ``u_dn_*`` alone:
      - ``rearm``. After the second arm of a pair the buffer starts on an old data slot of the
        same epoch, and the run starts on a data word.
 
+With the lane testbench, ``signoff run signoff/rtmr_lane.toml --only
+lock,design,bench,coverage,mutants`` gives ``all: 90 % (at least 85), 27 of 30 caught`` and
+``control: 95 % (at least 70), 19 of 20 caught``, against 25 of 30 and 19 of 20 with the top's
+bench alone, which is what a release counts. The survivors left are the receive port's ``active``
+reset, bit 0 of the tx FIFO's synchronized read pointer and one tx FIFO entry's inverted gate
+clock, and in control logic the reset of ``up_tx_read``, each in the table below.
+
 Sign-off's function checks
 --------------------------
 
