@@ -194,10 +194,11 @@ clean-flow:
 
 # Continuous integration: the sign-off's function checks with coverage and mutants of both
 # levels on rtl/, the lane's flow through detailed placement with its own checks, equivalence
-# and early sign-off, and the AHB slave's core reset sweep. The parts share nothing, so they run side by side, each log kept
-# whole.
+# and early sign-off, the AHB slave's core reset sweep and the lane testbench in both
+# simulators. The parts share nothing, so they run side by side, each log kept whole.
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow bench-ahb-reset
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow bench-ahb-reset \
+		bench-lane
 
 .PHONY: ci-function-lane ci-function-top
 ci-function-lane:
