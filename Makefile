@@ -30,7 +30,9 @@ help:
 	@echo "                          flow checks"
 	@echo "make signoff              both levels from rtl/ to GDS, the whole sign-off of each and the own scripts"
 	@echo "                          (earlier releases from their commits: README.rst)"
-	@echo "make bench                the testbench's runs on the RTL (built on THREADS cores)"
+	@echo "make bench                the testbench's runs on the RTL (built on THREADS cores), the AHB reset sweep"
+	@echo "                          and the lane testbench"
+	@echo "make bench-lane           the lane testbench's runs, in Verilator and in the four-state simulator"
 	@echo "make lane                 the lane partition through placement and placed timing"
 	@echo "make lane-cts             the lane's clock trees, repair against them and post-tree timing"
 	@echo "make lane-route           the lane routed, checked for antennas and filled, with its final timing"
@@ -192,10 +194,11 @@ clean-flow:
 
 # Continuous integration: the sign-off's function checks with coverage and mutants of both
 # levels on rtl/, the lane's flow through detailed placement with its own checks, equivalence
-# and early sign-off, and the AHB slave's core reset sweep. The parts share nothing, so they run side by side, each log kept
-# whole.
+# and early sign-off, the AHB slave's core reset sweep and the lane testbench in both
+# simulators. The parts share nothing, so they run side by side, each log kept whole.
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow bench-ahb-reset
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-lane ci-function-top ci-flow bench-ahb-reset \
+		bench-lane
 
 .PHONY: ci-function-lane ci-function-top
 ci-function-lane:
