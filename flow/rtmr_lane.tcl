@@ -146,7 +146,11 @@ set test_keeps_trees 1
 # routes, in the 250 of the plan, but 194 to 257 ps on the tree stage's own estimate.
 set clock_gate_copies 0
 set shift_buffer_percent 40
-set shift_hold_margin 8
+# Shift hold on the global routes mends misses alone, and the last repair on the extracted routes
+# takes the margin. Aiming 8 ps there put 1,396 delay cells into the lane synthesized with
+# OAI22xp33, 1,206 of which the routed lane no longer needed (R20), and the lane went over its
+# 1,744. Aiming 0 ps gave 1,456 in all with hold at +6.8 ps (a trial on R20's placement).
+set shift_hold_margin 0
 set reset_sink_limit 16
 set reset_delay_cell HB4xp67_ASAP7_75t_R
 set reset_delay_cells 2
