@@ -209,6 +209,7 @@ set insertion_limit 600
 set hold_margin 5
 # The last hold repair, on the extracted routes, aims 9 ps for the target's 5, since sign-off read
 # up to 3.1 ps less than this repair's own timing (development runs of R12; 2.5 ps in R14).
-# Shift's hold after the routing stage's setup repair is left to it too.
+# Shift's hold after the routing stage's setup repair is left to it too, and aims 11 ps: in R21
+# sign-off read the lanes' receive inputs in shift at FF 4.4 ps under this repair's 9.
 set route_hold_margin 9
-set route_shift_hold_margin 9
+set route_shift_hold_margin 11
