@@ -3,19 +3,19 @@ rtmr_lane,bench_lane_skew_ns,0
 rtmr_lane,bench_latency_32g_ns,28.44
 rtmr_lane,bench_latency_ns,27.69
 rtmr_lane,bench_tx_word_rate_pct,100
-rtmr_lane,cell_area_um2,4127.06
+rtmr_lane,cell_area_um2,4126.04
 rtmr_lane,core_area_um2,6494.73
 rtmr_lane,die_area_um2,6697.69
 rtmr_lane,excepted_endpoints,9147
 rtmr_lane,exceptions,21
-rtmr_lane,hold_slack_ns,0.0081
+rtmr_lane,hold_slack_ns,0.006764
 rtmr_lane,max_delays_ns,1.3
 rtmr_lane,period_ns,0.8888
-rtmr_lane,power_mw,9.48022
-rtmr_lane,setup_slack_ns,0.046793
-rtmr_lane,synth_cells,16152
+rtmr_lane,power_mw,9.54451
+rtmr_lane,setup_slack_ns,0.036982
+rtmr_lane,synth_cells,16603
 rtmr_lane,timed_endpoints,33726
-rtmr_lane,wire_length_um,122568
+rtmr_lane,wire_length_um,125647
 rtmr_lane_eco,bench_lane_skew_ns,0
 rtmr_lane_eco,bench_latency_32g_ns,28.62
 rtmr_lane_eco,bench_latency_ns,27.69
@@ -37,18 +37,19 @@ rtmr_top,bench_lane_skew_ns,0
 rtmr_top,bench_latency_32g_ns,28.44
 rtmr_top,bench_latency_ns,27.69
 rtmr_top,bench_tx_word_rate_pct,100
-rtmr_top,cell_area_um2,2760.78
+rtmr_top,cell_area_um2,2680.77
 rtmr_top,core_area_um2,92296.8
 rtmr_top,die_area_um2,92351.5
 rtmr_top,excepted_endpoints,4699
 rtmr_top,exceptions,21
-rtmr_top,hold_slack_ns,0.00518
+rtmr_top,hold_slack_ns,0.006838
 rtmr_top,max_delays_ns,0.8
 rtmr_top,period_ns,0.8888
-rtmr_top,setup_slack_ns,0.092706
-rtmr_top,synth_cells,11413
+rtmr_top,power_mw,200.035
+rtmr_top,setup_slack_ns,0.06701
+rtmr_top,synth_cells,11277
 rtmr_top,timed_endpoints,22054
-rtmr_top,wire_length_um,549891
+rtmr_top,wire_length_um,544226
 rtmr_top_eco,bench_lane_skew_ns,0
 rtmr_top_eco,bench_latency_32g_ns,28.62
 rtmr_top_eco,bench_latency_ns,27.69
