@@ -752,3 +752,49 @@ documents allow. Each row's check fails on that RTL.
      - Each acknowledge passes one more ``hclk`` register after its synchronizer, so the reset
        status is never seen later than it.
      - ``make bench-ahb-reset``, with the raw reset up to 800 ps late
+
+M8 to M12 are what the layouts and checks of release 1.5 found (runs R19 to R22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M8
+     - The repaired lane's placed scan netlist took 59.86% of the outline locked at release 1.0,
+       over 58% +/- 1.5.
+     - medium
+     - Synthesis takes ``OAI22xp33``, which repair had already put into the routed lane 757
+       times; the placed lane takes 59.29%.
+     - ``make check-floorplan`` and ``check-utilization`` in runs R20 to R22, and CI's floorplan
+       check
+   * - M9
+     - A top spare island found no room near its target register and stood 26.9 um from every
+       core register.
+     - medium
+     - An island's place must lie within 5 um of a register of its domain.
+     - ``make check-spares`` in runs R20 to R22 (farthest 3.3 um at the top)
+   * - M10
+     - The lane synthesized with ``OAI22xp33`` took 1,833 delay cells against release 1.2's
+       1,744, 1,206 of them not called for on the routed lane.
+     - medium
+     - Shift hold on the global routes mends misses alone; the last repair on extracted routes
+       takes the margin.
+     - ``make check-delay-cells`` in runs R21 and R22 (1,456)
+   * - M11
+     - The top's hold goal missed by 0.4 ps on a PHY receive input into lane 0 in shift at FF,
+       which sign-off read 4.4 ps under the flow's last repair.
+     - low
+     - The top's last shift hold repair aims 11 ps.
+     - the top's ``goals`` check in run R22 (+6.8 ps)
+   * - M12
+     - The parser's tag and the buffer's start mark could be broken in every lane alike with no
+       change at the top's ports, so the top's bench missed both.
+     - medium
+     - A lane testbench checks the lane's own ports: tags against the specification's word
+       count, the start after two quick arms, SKP steps and receive resets.
+     - ``make bench-lane``, and the lane's mutant check (27 of 30) in run R22

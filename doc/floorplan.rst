@@ -184,7 +184,8 @@ and 20 ``BUFx2``, 4 ``BUFx4`` and 6 ``HB1xp67`` delay cells for hold. A ``TIELOx
 
 The lane holds six islands: one for each receive domain, two for the core domain and one for
 the transmit registers along each PHY edge. They take 65.00 um2, which brings the placed
-utilization to 59.29% against the bound of 58% +/- 1.5 (R16). A seventh island, one
+utilization to 59.29% against the bound of 58% +/- 1.5 (R16, and R22 with release 1.5's RTL, whose
+synthesis takes ``OAI22xp33``). A seventh island, one
 per third for the core domain, would take it to about 59.46%, within 0.04 points of the bound,
 so the core domain, whose registers fill the whole lane, has two. The top holds 18: three for the transmit registers, one for the fabric
 registers and 14 for the core domain, whose registers reach from the column into the channels
@@ -195,8 +196,11 @@ island so far, mostly in the channels.
 ``flow/spares.tcl`` places them after global placement, before legalization. It groups each
 domain's registers into clusters, starting from the point
 farthest from those already taken (one cluster an island, or as many as ``spare_clusters``
-gives, the further islands going to the farthest registers), and puts each island at the
-register nearest to its cluster's mean that no macro covers. The island's cells go in six rows
+gives, the further islands going to the farthest registers), and aims each island at the
+register nearest to its cluster's mean that no macro covers. The island goes to the free place
+nearest to that register whose middle lies within 5 um of some register of the domain
+(``spare_register_reach``), half the bound of the spares check, so that where rows near the
+target are taken the island still lands beside registers of its domain. The island's cells go in six rows
 (twelve at the top, to fit the channels) around taps, blockages and the gaps where macros cut
 the rows, wholly inside or outside the
 lane's middle region, and are fixed there. Legalization then moves the logic around them. A
@@ -272,9 +276,10 @@ two islands hold the change twice over. In R16:
 A receive domain of the lane has one island, whose eight flops hold the change's four twice; a
 change of its flops there takes spare gates from that island and the core island in its third.
 The lane's two core islands stand in the north and south thirds, where most of its core
-registers are, so those in the middle third are the farthest from one. At the top, two core
-islands stand 24 and 43 um from the register that they were put at, below the SRAM groups,
-because the channels between the SRAM groups and the lanes have rows only 2 um long.
+registers are, so those in the middle third are the farthest from one. At the top, an island whose
+target register has no free rows near it, as below the SRAM groups, where the channels to the
+lanes have rows only 2 um long, goes to the nearest free place beside other registers of its
+domain.
 
 The equalization tracker sits in the middle third, 35 um from the nearest core island, and the up
 parser's record registers 26 um from ``spare_core_clk_0``. A metal-only change of the middle
