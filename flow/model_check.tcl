@@ -119,14 +119,30 @@ if {$view in {flat lanes}} {
 
 # Ports of one level
 # Clocked paths and the reset inputs' recovery and removal checks are compared, since a model
-# carries the latter as setup and hold arcs. The bounded port paths are reported apart.
+# carries the latter as setup and hold arcs. The bounded port paths, bounded resets among them,
+# are reported apart.
 if {$view in {netlist model}} {
     set groups [concat [lmap clock [all_clocks] { get_name $clock }] asynchronous]
+
+    # Where the constraints hold the reset inputs to the crossing bound (reset_inputs, in the
+    # functional mode), the netlist's recovery check runs against that bound and the model's
+    # against its clock, so those paths go with the bounded ones on setup.
+    set inputs [all_inputs -no_clocks]
+    set bounded_resets {}
+    if {[info exists ::reset_inputs]} {
+        set bounded_resets [lmap port $::reset_inputs { get_full_name $port }]
+        set inputs [lmap port $inputs { expr {[get_full_name $port] in $bounded_resets ? [continue] : $port} }]
+    }
     foreach delay {max min} kind {setup hold} {
-        figure inputs_$kind $delay $groups -from [all_inputs -no_clocks]
+        figure inputs_$kind $delay $groups -from [expr {$kind eq "setup" ? $inputs : [all_inputs -no_clocks]}]
         figure outputs_$kind $delay $groups -to [all_outputs]
     }
     figure ports_bounded_setup max {{path delay}}
+    if {[llength $bounded_resets]} {
+        figure resets_bounded_setup max asynchronous -from [get_ports $bounded_resets]
+    } else {
+        puts "FIGURE resets_bounded_setup none"
+    }
     if {$view eq "netlist"} {
         set ::clock_tree_built 1
         foreach clock [all_clocks] {

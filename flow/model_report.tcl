@@ -197,6 +197,8 @@ foreach level $levels {
             set model [figures $logs/model-$level-$mode-$corner.log]
             lappend lines [format "%-14s %-16s %9s %9s" "$mode $corner" "bounded, setup" \
                 [dict get $netlist ports_bounded_setup] [dict get $model ports_bounded_setup]]
+            lappend lines [format "%-14s %-16s %9s %9s" "$mode $corner" "resets, setup" \
+                [dict get $netlist resets_bounded_setup] [dict get $model resets_bounded_setup]]
         }
     }
     set arrivals [lmap {name value} [figures $logs/netlist-$level-[lindex $modes 0]-[lindex $corners 0].log] {
