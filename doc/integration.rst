@@ -11,11 +11,11 @@ in :doc:`interface`.
 
 The block as handed over is release 1.5 (see `Views`_): release 1.3's outline, pins, grid,
 constraints and spare cells, with the RTL repaired and both levels laid out again. Figures marked
-R19 come from run R19, a clean ``make signoff`` of release 1.5 from a fresh checkout. Figures marked
+R22 come from run R22, a clean ``make signoff`` of release 1.5 from a fresh checkout. Figures marked
 R16 are those of release 1.3 (commit ``aa4bc1f``) and R14 those of release 1.2 (commit
 ``aba31a5``); they describe what release 1.5 did not change, such as the outline, the pins, the
 grid and the constraints, while the trees, the delay cells and the slacks moved with each new
-layout (the records of R16 and R19 give theirs).
+layout (the records of R16 and R22 give theirs).
 Figures of releases 1.0 and 1.1 appear only where the page compares releases, and are marked as
 such. What remains open is listed at the end of this page.
 
@@ -561,7 +561,7 @@ serves: ``us_rx_clk``, ``ds_rx_clk``, ``core_clk`` and ``tx_clk`` in each lane, 
 for example), its tie cells are ``spare_CLOCK_N_tielo_K`` and their nets ``spare_CLOCK_N_tie_K``.
 ``spares.txt`` in each level's layout build lists the islands with their places.
 
-.. list-table:: Spare islands of R16 (um, from each level's origin; the lanes' in R0)
+.. list-table:: Spare islands of R22 (um, from each level's origin; the lanes' in R0)
    :header-rows: 1
    :widths: 14 30 28 28
 
@@ -571,100 +571,100 @@ for example), its tie cells are ``spare_CLOCK_N_tielo_K`` and their nets ``spare
      - upper right
    * - lane
      - ``spare_us_rx_clk_0``
-     - 14.42, 114.21
-     - 21.76, 115.83
+     - 13.88, 114.21
+     - 21.22, 115.83
    * - lane
      - ``spare_ds_rx_clk_0``
-     - 15.66, 26.19
-     - 23.00, 27.81
+     - 14.09, 25.11
+     - 21.44, 26.73
    * - lane
      - ``spare_core_clk_0``
-     - 18.58, 107.19
-     - 26.68, 108.81
+     - 21.44, 33.21
+     - 28.40, 34.83
    * - lane
      - ``spare_core_clk_1``
-     - 19.33, 31.59
-     - 27.05, 33.21
+     - 18.14, 105.03
+     - 25.49, 106.65
    * - lane
      - ``spare_tx_clk_0``
-     - 27.97, 8.10
-     - 35.32, 9.72
+     - 26.03, 130.95
+     - 33.37, 132.57
    * - lane
      - ``spare_tx_clk_1``
-     - 28.35, 128.79
-     - 35.69, 130.41
+     - 29.16, 8.64
+     - 36.50, 10.26
    * - top
      - ``spare_core_clk_0``
-     - 377.57, 53.19
-     - 381.89, 56.43
+     - 225.29, 147.96
+     - 229.61, 151.20
    * - top
      - ``spare_core_clk_1``
-     - 226.21, 53.19
-     - 230.69, 56.43
+     - 434.11, 58.32
+     - 438.43, 61.56
    * - top
      - ``spare_core_clk_2``
-     - 216.76, 148.50
-     - 227.29, 151.74
+     - 248.18, 43.20
+     - 252.83, 46.44
    * - top
      - ``spare_core_clk_3``
-     - 303.05, 108.54
-     - 307.53, 111.78
+     - 324.22, 133.11
+     - 328.54, 136.35
    * - top
      - ``spare_core_clk_4``
-     - 342.58, 44.82
-     - 346.90, 48.06
+     - 299.38, 101.25
+     - 303.70, 104.49
    * - top
      - ``spare_core_clk_5``
-     - 278.86, 51.30
-     - 283.18, 54.54
+     - 331.51, 42.12
+     - 335.83, 45.36
    * - top
      - ``spare_core_clk_6``
-     - 434.59, 2.97
-     - 438.91, 6.21
+     - 113.08, 60.75
+     - 117.40, 63.99
    * - top
      - ``spare_core_clk_7``
-     - 169.13, 4.59
-     - 173.45, 7.83
+     - 170.26, 3.24
+     - 174.58, 6.48
    * - top
      - ``spare_core_clk_8``
-     - 433.51, 144.18
-     - 437.83, 147.42
+     - 434.81, 146.34
+     - 439.13, 149.58
    * - top
      - ``spare_core_clk_9``
-     - 170.37, 104.49
-     - 174.69, 107.73
+     - 170.32, 92.88
+     - 174.64, 96.12
    * - top
      - ``spare_core_clk_10``
-     - 242.84, 8.64
-     - 247.16, 11.88
+     - 377.62, 53.19
+     - 381.94, 56.43
    * - top
      - ``spare_core_clk_11``
-     - 351.22, 148.50
-     - 357.53, 151.74
+     - 377.57, 9.45
+     - 381.89, 12.69
    * - top
      - ``spare_core_clk_12``
-     - 434.75, 74.52
-     - 439.07, 77.76
+     - 113.02, 138.51
+     - 117.34, 141.75
    * - top
      - ``spare_core_clk_13``
-     - 277.13, 148.50
-     - 281.45, 151.74
+     - 279.67, 10.53
+     - 283.99, 13.77
    * - top
      - ``spare_tx_clk_0``
-     - 371.52, 49.14
-     - 375.84, 52.38
+     - 301.48, 52.65
+     - 305.80, 55.89
    * - top
      - ``spare_tx_clk_1``
-     - 286.69, 52.92
-     - 291.01, 56.16
+     - 296.24, 51.57
+     - 300.56, 54.81
    * - top
      - ``spare_tx_clk_2``
-     - 293.27, 84.24
-     - 297.59, 87.48
+     - 296.62, 99.90
+     - 305.96, 103.14
    * - top
      - ``spare_hclk_0``
-     - 313.04, 110.43
-     - 317.36, 113.67
+     - 311.96, 105.57
+     - 316.28, 108.81
 
 Every input of a spare is tied low to a tie cell of its island, every output is open, and the
 cells are fixed in place. Gates, ties and tie nets are dont_touch, so that repair, the trees and
@@ -717,7 +717,7 @@ builds them), and no ECO layout goes over.
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and releases 1.2 to 1.5 have the same ports. R19's top has the
+Release 1.1 changed no port, and releases 1.2 to 1.5 have the same ports. R22's top has the
 outline and the lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_
 moved.
 
@@ -777,6 +777,11 @@ paths that a model stands for with the netlist and parasitics behind it: the top
 models against flat timing of every level, and each level's model against its own netlist at its
 ports.
 
+The 1.5 hand-off, ``make handoff`` on the layouts of R22, wrote the views of both levels, the
+Gray-bus report and the measurements. Its model check passed 71 of 72 comparisons and failed one by
+0.4 ps (Open items), so ``manifest.sha256`` is missing. The model report repeats R22's sign-off
+slacks: lane +37.0 / +6.8 ps, top +67.0 / +6.8 ps.
+
 The 1.3 hand-off, ``make handoff`` on the layouts of R16, took 8 minutes. It wrote the views of
 both levels, the Gray-bus report, the measurements and the model report, whose comparisons all
 lie within 5 ps, the largest 3.8 ps (the top with the lane's model against flat timing in shift
@@ -829,10 +834,14 @@ model, for them.
 Open items
 ----------
 
-Release 1.5 is not signed off (R19): the lane's mutants (25 of 30 caught against 85%), the top's
-cell-area goal, the lane's utilization inside the locked outline and one top spare island's
-distance stand in ``signoff/pending``, and the top's power and IR drop checks passed only in a
-partial run after R19 (198.87 mW, 1.23%). The hand-off of release 1.5 has not been written or model-checked yet.
+Release 1.5 is signed off (R22). Its hand-off is not complete: ``make handoff`` on R22's layouts
+wrote every view, the Gray-bus report and the measurements, but the timing model check failed one
+of its 72 comparisons, and no ``manifest.sha256`` was written. The lane's model reads the shift
+paths out of the lanes at SS 5.4 ps worse than flat timing (9,112.7 against 9,118.1 ps), against
+a bound of 5 ps; the error is on the safe side and its cause was not traced. Every other
+comparison lies within 5.0 ps. The top's reset inputs, which the functional constraints hold to
+the crossing bound, are reported apart in that check, since its model carries them as setup arcs
+to ``core_clk`` (+414.8 ps at SS in the netlist under the bound).
 No check bounds crosstalk. In
 R16's lane 30 of the 303 output buffers stand more than 20 um from their pins (at most 48.1 um),
 which the lane's timing model takes as one load at the pin; the model check bounds the effect

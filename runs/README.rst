@@ -272,6 +272,37 @@ The records beside this file give the report lines and the reasons.
      - 0
      - FAIL lane (mutants 25/30), FAIL top (cell-area goal; power, IR and levels unmeasured);
        own scripts fail on lane utilization 59.86% and one top spare island
+   * - R20
+     - both
+     - clean ``make signoff --record``, ``9367e8f``: synthesis with ``OAI22xp33``, spare islands
+       near registers
+     - lane +38, top +65
+     - 0
+     - lane +6.5, top +6.4
+     - 0
+     - 0
+     - OPEN lane (mutants, before the lane bench), FAIL top (a pending row with no miss); own
+       scripts fail on the lane's 1,833 delay cells; utilization 59.29%, top area 2,692.6 um2
+   * - R21
+     - both
+     - clean ``make signoff --record``, ``d393c48``: shift hold on global routes aims 0 ps, lane
+       bench
+     - lane +37, top +67
+     - 0
+     - lane +6.8, top +4.6
+     - 0
+     - 0
+     - PASS lane; FAIL top on its hold goal (``us_rx_data`` into lane 0, shift at FF); every own
+       script passes
+   * - R22
+     - both
+     - clean ``make signoff --record``, ``6880e36``: release 1.5
+     - lane +37, top +67
+     - 0
+     - lane +6.8, top +6.8
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes; lane 4,126 and top 2,681 um2 of cells
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.
