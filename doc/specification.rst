@@ -294,11 +294,11 @@ In execution, every TS1 and modified TS1 of both directions of the lane takes us
 preset and the three coefficients from ``EQ``, and the parity bit is recomputed. The lane's mode
 follows the phase in the cycle in which the first word of each ordered set reaches the apply
 stage, and holds for both its words. By then the phase has taken the record of every TS1 that
-ends within 8 core cycles of that first word at the parser, which is 7 or 8 words at 64 GT/s and
-3 or 4 at 32 GT/s. The TS1 that moves the phase to 2, the second in a row with EC 2, is therefore
-already rewritten. With TS1s back to back, the records of up to three later TS1s at 64 GT/s, or
-one at 32 GT/s, move the phase for a TS1 before it reaches the apply stage, so the first TS1 with
-EC 2 is rewritten too. The ``EQ`` value is sampled and held with the mode, so a TS1 that passes
+ends within 8 core cycles of that first word at the parser, which is at most 8 words at 64 GT/s
+and 4 at 32 GT/s, fewer while pacing holds reads back. The TS1 that moves the phase to 2, the
+second in a row with EC 2, is therefore already rewritten. With TS1s back to back, the records of
+up to three later TS1s at 64 GT/s, or one at 32 GT/s, can move the phase first, so the first TS1
+with EC 2 can be rewritten too. The ``EQ`` value is sampled and held with the mode, so a TS1 that passes
 while ``EQ`` is written carries the old value or the new one, never a mix. Other fields and other
 ordered sets are carried unchanged, and words stay in order.
 
