@@ -77,14 +77,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 
 # The fabric clock is asynchronous. Configuration crosses as held values with a toggle
-# handshake, and trace reads as a request and acknowledge with held data.
+# handshake, and trace reads as a request and acknowledge with held data. The AHB slave takes
+# each acknowledge, which the core reset clears, one hclk register after its rtmr_sync_bit, and
+# so sees the raw core_rst_n first only while both arrive within this bound: keep it far below
+# one hclk period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Resets assert asynchronously and are released through rtmr_reset_sync in every domain they
-# reach, so they are bounded like a crossing and have no hold check.
+# reach, so they are bounded like a crossing and have no hold check. core_rst_n also reaches the
+# AHB slave's hclk synchronizer, which must see it no later than the acknowledges that it clears
+# (above): keep the bound far below one hclk period.
 set reset_inputs [get_ports {core_rst_n tx_rst_n us_rx_rst_n_* ds_rx_rst_n_*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
