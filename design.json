@@ -243,7 +243,8 @@
       "+test=ts1filter",
       "+test=tags",
       "+test=relock",
-      "+test=mismatch"
+      "+test=mismatch",
+      "+test=ratechange"
     ],
     "timescale": "1ns/1fs"
   },

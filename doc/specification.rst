@@ -169,10 +169,13 @@ set points are constants of ``rtmr_pacing``, one per rate.
 The transmit side of pacing moves every tx FIFO of the direction with one strobe,
 ``ebc_DIR_tx_read``, delivered over equal register stages. It starts strobing when the words
 written into the FIFOs (the entering count delayed by the fixed pipeline latency, seen in the
-transmit domain through a Gray counter) exceed the words read by the start threshold, and stops
-only when a strobe is due and no word is left, so that a word still in the synchronizers
-doesn't cost a gap. At 64 GT/s it strobes on every transmit cycle and at 32 GT/s on every other
-one (a free-running phase), which rebuilds the 32 GT/s valid pattern at the PHY.
+transmit domain through a Gray counter) exceed the words read by the start threshold (2 words at
+64 GT/s, 1 at 32 GT/s), and stops only when a strobe is due and no word is left, so that a word
+still in the synchronizers doesn't cost a gap. Fewer words than the threshold, the last of a run,
+are strobed out once the written count seen has stood still for 3 transmit cycles, so every
+counted word leaves the tx FIFOs at either rate and a release that waits for them comes. At
+64 GT/s it strobes on every transmit cycle and at 32 GT/s on every other one (a free-running
+phase), which rebuilds the 32 GT/s valid pattern at the PHY.
 
 SKP add and drop
 ~~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@
 // all of them have started on one EIEOS and hold enough slots, and then sends one read enable
 // while the words counted into the pipeline, less the words sent by the transmit side, stay
 // below the set point of the rate. The transmit side strobes every tx FIFO of the direction
-// once enough words have been written, at the word rate of the line.
+// once enough words have been written, or once the last few have stood still, at the word rate of
+// the line.
 module rtmr_pacing #(
     parameter int EB_DEPTH = 18,
     parameter int READ_LATENCY = 3,
@@ -98,6 +99,14 @@ module rtmr_pacing #(
     // synchronizers' uncertainty. At 32 GT/s the strobe after the first is two cycles away.
     localparam int START_64G = 2;
     localparam int START_32G = 1;
+
+    // Fewer words than the start threshold are strobed out once the seen count has stood still
+    // for this many transmit cycles. Words written at most every other core cycle move the seen
+    // count within 3 transmit cycles, synchronizers included, so none is still on its way then:
+    // the words are the last of a run, and every word that the core counts leaves the tx FIFOs
+    // however few remain. A word left below the threshold would otherwise stay there, and the
+    // release, which waits for it, would never come.
+    localparam int LONE_WAIT = 3;
 
     localparam int COUNT_BITS = 6;
 
@@ -395,6 +404,9 @@ module rtmr_pacing #(
     logic [COUNT_BITS-1:0] read_gray;
     logic [COUNT_BITS-1:0] available;
     logic [COUNT_BITS-1:0] start_threshold;
+    logic [COUNT_BITS-1:0] written_next_seen;
+    logic [2:0]            still_cycles;
+    logic                  count_still;
     logic                  strobing;
     logic                  strobe_due;
     logic                  phase;
@@ -414,6 +426,8 @@ module rtmr_pacing #(
         );
     end
 
+    assign written_next_seen = gray_to_binary(written_gray_seen);
+    assign count_still = still_cycles == 3'(LONE_WAIT);
     assign available = written_seen - read_count;
     assign start_threshold = rate_tx ? COUNT_BITS'(START_64G) : COUNT_BITS'(START_32G);
     assign strobe_due = rate_tx || phase;
@@ -423,13 +437,19 @@ module rtmr_pacing #(
     always_ff @(posedge tx_clk) begin
         if (tx_reset) begin
             written_seen <= '0;
+            still_cycles <= '0;
             read_count <= '0;
             read_gray <= '0;
             strobing <= 1'b0;
             phase <= 1'b0;
             tx_strobe <= 1'b0;
         end else begin
-            written_seen <= gray_to_binary(written_gray_seen);
+            written_seen <= written_next_seen;
+            if (written_next_seen != written_seen) begin
+                still_cycles <= '0;
+            end else if (!count_still) begin
+                still_cycles <= still_cycles + 3'd1;
+            end
             read_count <= read_next;
             read_gray <= binary_to_gray(read_next);
             phase <= !phase;
@@ -440,7 +460,7 @@ module rtmr_pacing #(
             if (strobing) begin
                 strobing <= !(strobe_due && available == '0);
             end else begin
-                strobing <= available >= start_threshold;
+                strobing <= available >= start_threshold || (available != '0 && count_still);
             end
         end
     end

@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/rtmr_tb
-BENCH_RUNS := workload rate32 txslow resets fabric lanes armskew trace equalize tags relock mismatch ts1filter
+BENCH_RUNS := workload rate32 txslow resets fabric lanes armskew trace equalize tags relock mismatch ts1filter ratechange
 BENCH_SOURCES := model/asap7_cells.sv model/fakeram7_128x64.sv $(shell cat rtl/top.f) $(shell cat tb/bench.f)
 
 # The build
