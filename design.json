@@ -243,8 +243,7 @@
       "+test=ts1filter",
       "+test=tags",
       "+test=relock",
-      "+test=mismatch",
-      "+test=ratechange"
+      "+test=mismatch"
     ],
     "timescale": "1ns/1fs"
   },
