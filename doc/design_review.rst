@@ -798,3 +798,34 @@ M8 to M12 are what the layouts and checks of release 1.5 found (runs R19 to R22)
      - A lane testbench checks the lane's own ports: tags against the specification's word
        count, the start after two quick arms, SKP steps and receive resets.
      - ``make bench-lane``, and the lane's mutant check (27 of 30) in run R22
+
+M13 and M14 are what release 1.6 mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M13
+     - A rate change to 64 GT/s that met the last words of a 32 GT/s run left one counted word
+       below the transmit side's start threshold of 2. It was never strobed, and the release,
+       which waits until every counted word has left the tx FIFOs, never came: the direction
+       armed, started, overflowed and armed again without forwarding.
+     - high
+     - The transmit side also strobes out fewer words than the threshold once the written count
+       that it sees has stood still for 3 transmit cycles, at either rate.
+     - the ``ratechange`` run and the last three cases of ``rate32`` (Check of release 1.6 in
+       :doc:`verification`)
+   * - M14
+     - The constraints did not say that the AHB acknowledge registers of M7 order the reset
+       status ahead of an acknowledge only while the crossing bound stays far below one ``hclk``
+       period, so the bound could be widened past it.
+     - low
+     - The Exceptions table of the constraints' page and the comments beside the ``hclk``
+       crossings and the reset inputs state it.
+     - ``make bench-ahb-reset``, with the raw reset up to the bound (800 ps) late; the
+       constraints now give the reason beside the bound

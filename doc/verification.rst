@@ -35,8 +35,9 @@ Runs
    * - ``rate32``
      - 32 GT/s, every other word valid, ordered sets whose fields change with read bubbles
        inside them; prints ``latency_32g_ns``; then electrical idle on ``up`` as in ``lanes``,
-       and again once the ``up`` arrival skews are rotated so that lane 4 is the earliest
-     - R2, R3
+       and again once the ``up`` arrival skews are rotated so that lane 4 is the earliest; last,
+       three rate changes to 64 GT/s as in ``ratechange``
+     - R2, R3, M13
    * - ``txslow``
      - the transmit clock at -2,800 ppm, so the upstream side sees the full 5,600 ppm; SKP drops
        must outnumber adds; three back-to-back modified TS1s with different fields, six times;
@@ -122,6 +123,20 @@ Runs
        cycle after the core reset and after ``hresetn`` answer as specified; then both directions
        change to 32 GT/s for the early block start check below
      - E1, E2, E3
+   * - ``ratechange``
+     - rate changes to 64 GT/s that meet the last words of a 32 GT/s run, each from both
+       directions forwarding at 32 GT/s with TS1s, TS2s and modified TSs and no EIEOS. Six times
+       ``CTRL`` = 007h is written while the far transmitters still send at 32 GT/s, and they hold
+       valid low on every lane (electrical idle, clocks running) 100 to 400 ns later, drawn from
+       the seed that ``+seed=N`` sets (1 by default); eight times the idle comes first, at a block
+       boundary, and the write 0, 5, 10, 15, 25, 50, 100 and 150 ns into it. 300 ns after the idle
+       begins the far transmitters send an EIEOS and TS1s at 64 GT/s, and every lane of each
+       direction must start once on that EIEOS, on one slot in one cycle, with no skew for 100 ns
+       after. Until that start the words of the old run may leave at either rate's cadence, but
+       every lane must send each in one cycle. Each case ends with a change back to 32 GT/s. The
+       ``rate32`` run ends with three such cases: the idle 182 and 265 ns after the write, and the
+       write 5 ns into the idle
+     - M13
 
 The eleven runs of release 1.0 take about 21 s together. Results on the RTL of commit ``dc08e51`` with the bench
 of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs pass, with
@@ -131,7 +146,7 @@ of ``d9e87ea``, from the sign-off's ``bench`` check in run R08: all eleven runs 
 Core reset against AHB accesses
 -------------------------------
 
-``make bench-ahb-reset``, which ``make bench`` runs after the twelve runs, tests
+``make bench-ahb-reset``, which ``make bench`` runs after the top's runs, tests
 ``rtmr_ahb_slave`` alone with the core's reset synchronizer in the simulator's four states
 (``tb/rtmr_ahb_slave_tb.sv``). It shows that a core reset during an access that waits on the core
 answers ERROR (Where requests meet in :doc:`interface`) whatever the order in which the reset and
@@ -192,6 +207,20 @@ on everything the run did before them, so they were chosen around moments seen t
 release 1.4's RTL, and a change to the run ahead of them can move those moments. The ``relock``
 run takes about 8 s instead of 1 s, and ``lanes`` and ``rate32`` about 0.3 s more each.
 
+Check of release 1.6
+--------------------
+
+The ``ratechange`` run, and the three cases at the end of ``rate32``, cover the fault that release
+1.5's RTL shows when a rate change to 64 GT/s meets the last words of a 32 GT/s run
+(Common read and pacing in :doc:`specification`). On release 1.5's RTL (``1cad400``) with this
+bench, no lane starts again in case 1 of ``ratechange``: neither direction forwards 1.5 us after
+the 64 GT/s words come, and ``LANE_STATUS`` reads 000CFFFFh (both masks full, both directions
+waiting). The error count also rises in cases 2 to 4 of the six with the write first and in the
+first two of the eight with the idle first (the write 0 and 5 ns into it), and in each of the three
+cases of ``rate32``. The bench prints only the first errors of a run, so the messages of those later
+cases were not read. On this release's RTL every case passes. ``ratechange`` takes about 11 s, and
+``rate32`` about 4 s (run on this machine in Verilator, one thread).
+
 TS1 filter
 ----------
 
@@ -218,7 +247,8 @@ word-by-word check. The steps are:
   rewritten on every lane.
 
 The sign-off allows twelve runs a design, so the top's design file runs ``ts1filter`` in place of
-``equalize``, and the lane's runs both. ``make bench`` runs every run.
+``equalize``, and the lane's runs both. Neither runs ``ratechange``, whose cases ``rate32`` samples.
+``make bench`` runs every run.
 
 Tags, decisions and EQ loads
 ----------------------------
