@@ -184,8 +184,8 @@ and 20 ``BUFx2``, 4 ``BUFx4`` and 6 ``HB1xp67`` delay cells for hold. A ``TIELOx
 
 The lane holds six islands: one for each receive domain, two for the core domain and one for
 the transmit registers along each PHY edge. They take 65.00 um2, which brings the placed
-utilization to 59.29% against the bound of 58% +/- 1.5 (R16, and R22 with release 1.5's RTL, whose
-synthesis takes ``OAI22xp33``). A seventh island, one
+utilization to 59.29% against the bound of 58% +/- 1.5 (R16, and R22 and R23 with the RTL of releases 1.5
+and 1.6, whose synthesis takes ``OAI22xp33``). A seventh island, one
 per third for the core domain, would take it to about 59.46%, within 0.04 points of the bound,
 so the core domain, whose registers fill the whole lane, has two. The top holds 18: three for the transmit registers, one for the fabric
 registers and 14 for the core domain, whose registers reach from the column into the channels

@@ -9,13 +9,13 @@ on its east edge. This page gives what the chip needs to place, connect, power a
 block. The behaviour behind the ports is in :doc:`specification` and every port and register is
 in :doc:`interface`.
 
-The block as handed over is release 1.5 (see `Views`_): release 1.3's outline, pins, grid,
+The block as handed over is release 1.6 (see `Views`_): release 1.3's outline, pins, grid,
 constraints and spare cells, with the RTL repaired and both levels laid out again. Figures marked
-R22 come from run R22, a clean ``make signoff`` of release 1.5 from a fresh checkout. Figures marked
+R23 come from run R23, a clean ``make signoff`` of release 1.6 from a fresh checkout. Figures marked
 R16 are those of release 1.3 (commit ``aa4bc1f``) and R14 those of release 1.2 (commit
-``aba31a5``); they describe what release 1.5 did not change, such as the outline, the pins, the
+``aba31a5``); they describe what release 1.6 did not change, such as the outline, the pins, the
 grid and the constraints, while the trees, the delay cells and the slacks moved with each new
-layout (the records of R16 and R22 give theirs).
+layout (the records of R16, R22 and R23 give theirs).
 Figures of releases 1.0 and 1.1 appear only where the page compares releases, and are marked as
 such. What remains open is listed at the end of this page.
 
@@ -561,7 +561,7 @@ serves: ``us_rx_clk``, ``ds_rx_clk``, ``core_clk`` and ``tx_clk`` in each lane, 
 for example), its tie cells are ``spare_CLOCK_N_tielo_K`` and their nets ``spare_CLOCK_N_tie_K``.
 ``spares.txt`` in each level's layout build lists the islands with their places.
 
-.. list-table:: Spare islands of R22 (um, from each level's origin; the lanes' in R0)
+.. list-table:: Spare islands of R23 (um, from each level's origin; the lanes' in R0)
    :header-rows: 1
    :widths: 14 30 28 28
 
@@ -595,76 +595,76 @@ for example), its tie cells are ``spare_CLOCK_N_tielo_K`` and their nets ``spare
      - 36.50, 10.26
    * - top
      - ``spare_core_clk_0``
-     - 225.29, 147.96
-     - 229.61, 151.20
-   * - top
-     - ``spare_core_clk_1``
-     - 434.11, 58.32
-     - 438.43, 61.56
-   * - top
-     - ``spare_core_clk_2``
-     - 248.18, 43.20
-     - 252.83, 46.44
-   * - top
-     - ``spare_core_clk_3``
-     - 324.22, 133.11
-     - 328.54, 136.35
-   * - top
-     - ``spare_core_clk_4``
-     - 299.38, 101.25
-     - 303.70, 104.49
-   * - top
-     - ``spare_core_clk_5``
-     - 331.51, 42.12
-     - 335.83, 45.36
-   * - top
-     - ``spare_core_clk_6``
-     - 113.08, 60.75
-     - 117.40, 63.99
-   * - top
-     - ``spare_core_clk_7``
-     - 170.26, 3.24
-     - 174.58, 6.48
-   * - top
-     - ``spare_core_clk_8``
-     - 434.81, 146.34
-     - 439.13, 149.58
-   * - top
-     - ``spare_core_clk_9``
-     - 170.32, 92.88
-     - 174.64, 96.12
-   * - top
-     - ``spare_core_clk_10``
      - 377.62, 53.19
      - 381.94, 56.43
    * - top
+     - ``spare_core_clk_1``
+     - 170.21, 51.57
+     - 174.53, 54.81
+   * - top
+     - ``spare_core_clk_2``
+     - 225.23, 147.96
+     - 229.55, 151.20
+   * - top
+     - ``spare_core_clk_3``
+     - 302.89, 108.00
+     - 307.26, 111.24
+   * - top
+     - ``spare_core_clk_4``
+     - 262.98, 51.84
+     - 267.30, 55.08
+   * - top
+     - ``spare_core_clk_5``
+     - 327.73, 46.98
+     - 332.05, 50.22
+   * - top
+     - ``spare_core_clk_6``
+     - 433.51, 3.24
+     - 438.75, 6.48
+   * - top
+     - ``spare_core_clk_7``
+     - 433.51, 141.48
+     - 437.83, 144.72
+   * - top
+     - ``spare_core_clk_8``
+     - 351.11, 148.23
+     - 358.88, 151.47
+   * - top
+     - ``spare_core_clk_9``
+     - 170.32, 122.04
+     - 174.64, 125.28
+   * - top
+     - ``spare_core_clk_10``
+     - 240.19, 8.91
+     - 244.51, 12.15
+   * - top
      - ``spare_core_clk_11``
-     - 377.57, 9.45
-     - 381.89, 12.69
+     - 276.21, 148.50
+     - 280.53, 151.74
    * - top
      - ``spare_core_clk_12``
-     - 113.02, 138.51
-     - 117.34, 141.75
+     - 226.21, 53.19
+     - 230.69, 56.43
    * - top
      - ``spare_core_clk_13``
-     - 279.67, 10.53
-     - 283.99, 13.77
+     - 434.65, 61.83
+     - 438.97, 65.07
    * - top
      - ``spare_tx_clk_0``
-     - 301.48, 52.65
-     - 305.80, 55.89
+     - 312.61, 142.02
+     - 316.93, 145.26
    * - top
      - ``spare_tx_clk_1``
-     - 296.24, 51.57
-     - 300.56, 54.81
+     - 298.73, 53.19
+     - 303.21, 56.43
    * - top
      - ``spare_tx_clk_2``
-     - 296.62, 99.90
-     - 305.96, 103.14
+     - 290.52, 101.25
+     - 294.84, 104.49
    * - top
      - ``spare_hclk_0``
-     - 311.96, 105.57
-     - 316.28, 108.81
+     - 310.55, 111.51
+     - 314.87, 114.75
 
 Every input of a spare is tied low to a tie cell of its island, every output is open, and the
 cells are fixed in place. Gates, ties and tie nets are dont_touch, so that repair, the trees and
@@ -710,14 +710,14 @@ builds them), and no ECO layout goes over.
      - release
      - written from
    * - ``rtmr_top``
-     - 1.5
+     - 1.6
      - the routed top, ``build/flow/rtmr_top``, with the lane's views below
    * - ``rtmr_lane``
-     - 1.5
+     - 1.6
      - the routed lane, ``build/flow/rtmr_lane``, and the views that the top was built with
        (``build/flow/rtmr_lane/views``)
 
-Release 1.1 changed no port, and releases 1.2 to 1.5 have the same ports. R22's top has the
+Release 1.1 changed no port, and releases 1.2 to 1.6 have the same ports. R23's top has the
 outline and the lane and SRAM placement of release 1.0, and only the pins listed under `Pins`_
 moved.
 
@@ -777,6 +777,11 @@ paths that a model stands for with the netlist and parasitics behind it: the top
 models against flat timing of every level, and each level's model against its own netlist at its
 ports.
 
+The 1.6 hand-off, ``make handoff`` on the layouts of R23, wrote the views of both levels, the
+Gray-bus report and the measurements. Its model check passed 71 of 72 comparisons and failed one by
+0.3 ps, the same one as in the 1.5 hand-off (Open items), so ``manifest.sha256`` is missing. The
+model report repeats R23's sign-off slacks: lane +37.0 / +6.8 ps, top +72.3 / +5.9 ps.
+
 The 1.5 hand-off, ``make handoff`` on the layouts of R22, wrote the views of both levels, the
 Gray-bus report and the measurements. Its model check passed 71 of 72 comparisons and failed one by
 0.4 ps (Open items), so ``manifest.sha256`` is missing. The model report repeats R22's sign-off
@@ -834,14 +839,21 @@ model, for them.
 Open items
 ----------
 
-Release 1.5 is signed off (R22). Its hand-off is not complete: ``make handoff`` on R22's layouts
+Release 1.6 is signed off (R23). Its hand-off is not complete: ``make handoff`` on R23's layouts
 wrote every view, the Gray-bus report and the measurements, but the timing model check failed one
-of its 72 comparisons, and no ``manifest.sha256`` was written. The lane's model reads the shift
-paths out of the lanes at SS 5.4 ps worse than flat timing (9,112.7 against 9,118.1 ps), against
-a bound of 5 ps; the error is on the safe side and its cause was not traced. Every other
-comparison lies within 5.0 ps. The top's reset inputs, which the functional constraints hold to
-the crossing bound, are reported apart in that check, since its model carries them as setup arcs
-to ``core_clk`` (+414.8 ps at SS in the netlist under the bound).
+of its 72 comparisons, as release 1.5's did, and no ``manifest.sha256`` was written. The lane's
+model reads the shift paths out of the lanes at SS 5.3 ps worse than flat timing (9,143.5 against
+9,148.8 ps), against a bound of 5 ps. The path runs from ``u_lane_6``'s ``ebs_up_fault`` to the
+column's ``column_fault[14]``: with the top's derate, the lane's model brings it out of the lane
+6.1 ps later than flat timing does, and the top's buffer after it then takes 0.8 ps less. Timed
+alone with the views' constraints, which derate it by 1.05, the routed lane gives that arc 388.5
+to 410.4 ps at the corners of the view's table (clock transition 0 and 40 ps, load 0.18 and
+5.76 fF). The view holds 372.3 to 393.2 ps there, which the top's derate of 1.05 makes 390.9 to
+412.9 ps, 2.4 ps more than the lane's own timing; the rest comes from the lane in the top's
+context. Neither part was traced further. The error is on the safe side, and
+every other comparison lies within 5.0 ps (the largest 5.0, 4.7 and 4.3 ps, all in shift at SS).
+The top's reset inputs, which the functional constraints hold to the crossing bound, are reported
+apart in that check, since its model carries them as setup arcs to ``core_clk``.
 No check bounds crosstalk. In
 R16's lane 30 of the 303 output buffers stand more than 20 um from their pins (at most 48.1 um),
 which the lane's timing model takes as one load at the pin; the model check bounds the effect

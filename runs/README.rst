@@ -303,6 +303,15 @@ The records beside this file give the report lines and the reasons.
      - 0
      - 0
      - SIGNOFF PASS both; every own script passes; lane 4,126 and top 2,681 um2 of cells
+   * - R23
+     - both
+     - clean ``make signoff --record``, ``db5b773``: release 1.6
+     - lane +37, top +72
+     - 0
+     - lane +6.8, top +5.9
+     - 0
+     - 0
+     - SIGNOFF PASS both; every own script passes; lane 4,126 and top 2,685 um2 of cells
 
 R04 is a simulation record and has no row. ``signoff.csv`` holds the figures of the last recorded
 whole sign-off of each level, which the sign-off's record check compares with later runs.

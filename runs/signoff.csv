@@ -37,19 +37,19 @@ rtmr_top,bench_lane_skew_ns,0
 rtmr_top,bench_latency_32g_ns,28.44
 rtmr_top,bench_latency_ns,27.69
 rtmr_top,bench_tx_word_rate_pct,100
-rtmr_top,cell_area_um2,2680.77
+rtmr_top,cell_area_um2,2685.39
 rtmr_top,core_area_um2,92296.8
 rtmr_top,die_area_um2,92351.5
-rtmr_top,excepted_endpoints,4699
+rtmr_top,excepted_endpoints,4705
 rtmr_top,exceptions,21
-rtmr_top,hold_slack_ns,0.006838
+rtmr_top,hold_slack_ns,0.005861
 rtmr_top,max_delays_ns,0.8
 rtmr_top,period_ns,0.8888
-rtmr_top,power_mw,200.035
-rtmr_top,setup_slack_ns,0.06701
-rtmr_top,synth_cells,11277
-rtmr_top,timed_endpoints,22054
-rtmr_top,wire_length_um,544226
+rtmr_top,power_mw,199.67
+rtmr_top,setup_slack_ns,0.072345
+rtmr_top,synth_cells,11437
+rtmr_top,timed_endpoints,22078
+rtmr_top,wire_length_um,534166
 rtmr_top_eco,bench_lane_skew_ns,0
 rtmr_top_eco,bench_latency_32g_ns,28.62
 rtmr_top_eco,bench_latency_ns,27.69
