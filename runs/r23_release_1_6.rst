@@ -185,4 +185,6 @@ Not done
 --------
 
 - No second clean run and no ``signoff run --release``.
-- The ``ratechange`` run was run with seed 1 only.
+- The ``ratechange`` run was run on release 1.5's RTL with seed 1 only. On this release's RTL it
+  passed with seeds 1 to 8 (``+seed=N``, the bench that ``make bench`` builds in the working
+  checkout).
